@@ -1,0 +1,199 @@
+Units
+=====
+
+The RTL is one module per file in ``rtl/``. ``rtl/bicm.sv`` instantiates
+every unit and is the reference for their port lists. This document gives the
+protocol of each connection between units. All enables and requests are
+active high, and all flip-flops of a domain take that domain's reset.
+
+Clocks and resets inside the block
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Domain
+     - Meaning
+   * - ``clk_core``
+     - CORE
+     - ``core_clk`` after its test mux
+   * - ``clk_cfg``
+     - CFG
+     - divider register clocked by ``clk_core``, then its test mux
+   * - ``clk_cell``
+     - CELL
+     - rate mux output, then its test mux
+   * - ``rst_core_n``
+     - CORE, CFG
+     - ``core_rst_n`` sampled by two ``clk_core`` flip-flops; in ``test_mode`` the port itself
+   * - ``cell_rst_seen``
+     - CORE
+     - ``cell_rst_n`` sampled by two ``clk_core`` flip-flops, active high; 0 in ``test_mode``
+   * - ``rst_cell_ld_n``
+     - CELL
+     - registered AND of ``cell_rst_n`` and ``core_rst_n``, each sampled by two ``clk_cell`` flip-flops; in ``test_mode`` the ``cell_rst_n`` port
+   * - ``rst_cell_dp_n``
+     - CELL
+     - as ``rst_cell_ld_n``, and also low while ``cell_hold`` (two ``clk_cell`` flip-flops) is high; in ``test_mode`` the ``cell_rst_n`` port
+   * - ``cell_ack``
+     - CORE
+     - ``rst_cell_dp_n`` sampled by two ``clk_core`` flip-flops
+   * - ``cell_ld_in_reset``
+     - CORE
+     - inverse of ``rst_cell_ld_n`` sampled by two ``clk_core`` flip-flops
+   * - ``mux_running``, ``rate_active``
+     - CORE
+     - the rate mux's open gate, sampled by two ``clk_core`` flip-flops: running is 1 when the gate named by ``rate_sel`` is open, ``rate_active`` names the open gate
+
+Flip-flops use their domain reset as an asynchronous clear. It changes only
+just after a clock edge of that domain, so recovery and removal are timed.
+Flip-flops that drive an SRAM pin use it as a synchronous clear instead
+(``always_ff @(posedge clk)`` with the reset tested first).
+
+``RATE`` is held in ``clk_rst`` in the CORE domain. It is written by
+``rate_wr`` with ``rate_wdata`` (a CFG register, so the write lasts two CORE
+cycles) and cleared when ``rst_core_n`` and ``cell_rst_seen`` both show reset
+in the same CORE cycle.
+
+Sequencer
+---------
+
+``restart_seq`` (CORE) runs the states of doc/specification.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - ``readers_run``
+     - ``fifo_wr_rst``
+     - ``cell_hold``
+     - ``input_enable``
+   * - STOPPED
+     - 0
+     - 1
+     - 1
+     - 0
+   * - START
+     - 0
+     - 1
+     - 1 until ``mux_running`` and ``rate_active == rate_sel``, then 0
+     - 0
+   * - RUN
+     - 1
+     - 0
+     - 0
+     - 1
+   * - DRAIN
+     - 1
+     - 0
+     - 0
+     - 0
+
+START ends when ``cell_ack`` is 1. The sequencer then pulses
+``reader_restart`` for one cycle and enters RUN. When ``cell_rst_seen`` rises
+in RUN or DRAIN, the sequencer drops ``readers_run``, pulses
+``reader_restart``, sets ``fifo_wr_rst`` and ``cell_hold``, keeps
+``input_enable`` as it was, waits until ``cell_rst_seen`` is 0, and then
+continues as START does (reporting START) before returning to the state it
+left. DRAIN ends in STOPPED when ``drain_done`` is 1 for one cycle.
+
+Baseband path
+-------------
+
+``bb_rx`` registers every port. Its output beat carries 32 bits, ``nbytes``
+(1 to 4 valid bytes from bit 31 down), ``first`` and ``last`` of the frame.
+It hands on exactly K_bch bits per frame (padding short frames with zero
+bytes, dropping extra beats), counts length errors and frames, and starts a
+new frame only while ``input_enable`` is 1. ``idle`` is 1 when no frame is in
+progress and no beat is held.
+
+``bch_enc`` passes the information beats through unchanged and then sends the
+parity, 32 bits a beat from the highest-degree coefficient, with ``nbytes`` on
+the last parity beat (168 bits end with one byte) and ``last`` on it.
+
+``group_fmt`` packs the stream into 360-bit groups, bit m of the group in
+``group_data[m]``, the earliest bit in bit 0. ``group_last`` marks the last
+information group of a codeword. K_ldpc is a multiple of 360, so a codeword
+ends exactly at a group boundary.
+
+All three use valid/ready handshakes: a transfer happens in a cycle in which
+both are high.
+
+Encoder and store
+-----------------
+
+``ldpc_ctrl`` with ``row_shift`` and ``LANES`` copies of ``parity_lane``
+drives the six store strips and the table SRAM through the raw SRAM ports of
+their wrappers, with the store frame of four CORE cycles (encoder read,
+reader A, reader B, encoder write). Table writes come from ``cfg_regs`` as a
+toggle (``tbl_wr_toggle``) with held address and data; each change of the
+toggle writes one word. The table also answers permutation reads for the
+readers in their own slots.
+
+Reader word port: the reader holds ``word_req`` with ``word_row`` and
+``word_strip``. The controller samples the request in the reader's slot and
+returns the strip's 64-bit word on ``word_data`` with a one-cycle
+``word_valid`` pulse, at least one cycle before it samples that reader's next
+slot. In the cycle after ``word_valid`` the reader drops the request or
+presents the next one. ``word_data`` is shared by both readers and is valid
+only with a ``word_valid``. The permutation port (``perm_req``,
+``perm_group``, ``perm_data``, ``perm_valid``) works alike and returns
+pi(``perm_group``).
+
+Codeword handshake: ``cw_valid`` is 1 while a finished codeword is waiting
+for this reader, in slot ``cw_slot``. The reader pulses ``cw_take`` when it
+begins that codeword and ``cw_done`` when it has read its last word. The
+controller frees a slot when both readers are done with it. On
+``reader_restart`` the controller frees every slot that either reader has
+taken, and points both readers at the oldest codeword that neither has
+taken. ``store_empty`` is 1 when no slot holds a codeword and the encoder is
+not filling one. ``enc_idle`` is 1 when the encoder holds no group and has no
+codeword in progress.
+
+Readers and FIFOs
+-----------------
+
+``cell_reader`` (CORE) walks the block interleaver of each codeword it takes,
+fetching a permutation entry whenever a column enters a new group and a word
+whenever a column enters a new word. It forms every cell of the codeword and
+pushes to its FIFO only the cells of its channel (``CHANNEL`` 0 for A, 1 for
+B). The alternation parity is kept across codewords and cleared by
+``reader_restart``, and the reader waits for ``cw_valid`` and ``run``. A
+restart abandons the codeword in progress without ``cw_done``.
+
+``cell_fifo`` holds 16 labels. The write side (``push``, ``wr_data``,
+``full``, ``wr_empty``) is in CORE and the read side (``pop``, ``rd_data``,
+``empty``) in CELL, first word fall-through. The pointers cross in Gray code
+through two-flip-flop synchronizers.
+
+Time interleaver and framer port
+--------------------------------
+
+``time_intlv`` (CELL) pops a label when its prefetch stage is free,
+time-interleaves it through its ``ti_ram``, maps it through the NUC points at
+words 896 to 927 and holds the result in the answer stage. A framer request
+is answered from the answer stage in the next cycle. Its NUC loader takes
+``nuc_req_toggle`` through a two-flip-flop synchronizer, writes the held
+``nuc_addr`` and ``nuc_data`` to the SRAM, and then toggles
+``nuc_ack_toggle``. The loader runs on ``rst_cell_ld_n`` and works while the
+datapath is held by ``rst_cell_dp_n``.
+
+Wrappers
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Contents
+   * - ``store_ram``, ``table_ram``, ``ti_ram``
+     - one kit SRAM, A_DLY tied to 1, BIST inputs inactive (``table_ram`` writes all 32 bits)
+   * - ``sync_2ff``
+     - two flip-flops in series with an asynchronous clear input (tied high where the input is itself a reset port)
+   * - ``clk_gate``
+     - one ``sg13g2_lgcp_1``
+   * - ``clk_mux``
+     - one ``sg13g2_mux2_1``; used for the five test muxes and the reset bypasses
+   * - ``clk_or``
+     - one ``sg13g2_or2_1`` that joins the two gated sample clocks
