@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements by working concrete
+cases through it. R1 to R16 come from the first review, S1 to S6 from the
+second. Each row gives the failing case, its severity, the fix now in the
+specification, and the test or run that covers it. Bench runs are named by
+their ``+test=`` plusarg in ``tb/bicm_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - 64,800 at 7/15 is a Type A code (Q1 = 3, Q2 = 93). Accumulating all 96 rows, with no input for the three extra table groups, makes every part-2 bit wrong.
+     - high
+     - ``CODE.type_a``, ``q1`` and ``q2``; passes over the Q1 rows only; part-1 rows read back as extra input groups through the rotator; no pass over part 2.
+     - model test of the parity checks; bench ``codes``
+   * - R2
+     - 4-bit entry counts hold 15, but group degrees reach 32 (16,200 at 8/15).
+     - medium
+     - 6-bit counts, five a word; 870 entries fit against 765 in the largest code.
+     - bench ``tables`` (degree-32 group, 765-entry table)
+   * - R3
+     - Restarting the A/B alternation at each codeword starves channel B after about 770 codewords of 2,025 cells.
+     - medium
+     - The alternation follows the stream's cell count across codewords.
+     - model test; bench ``drift`` (2,025 cells per channel over two codewords)
+   * - R4
+     - An inclusive prefix in pass 2 turns row 0 column 0 into the next parity bit, so every Type B codeword is wrong.
+     - medium
+     - Exclusive prefix of the last row, latched before pass 2 writes.
+     - model test with one information bit and an inclusive variant that fails; bench against the model
+   * - R5
+     - Parity rows were never cleared, so a reused slot or a power-up SRAM adds stale data.
+     - medium
+     - Every parity row of the slot is cleared in the write slot before the first entry.
+     - bench back-to-back codewords; gate simulation from random memory contents
+   * - R6
+     - A CELL reset forced the FIFO read pointer to zero while the CORE side refilled, so delivered labels were sent again; the interleaver held old labels.
+     - high
+     - Fixed restart order with both FIFO sides and CELL held; readers restart at a codeword; fill cells come from the revolution count, never the SRAM.
+     - bench ``rate_switch`` and ``reset_cell``; mode-switch netlist simulation
+   * - R7
+     - Scan shift passed through the reset synchronizers and cleared chains.
+     - medium
+     - ``test_mode`` bypasses the port resets' synchronizers and holds internal resets inactive; SHIFT times every port against ``scan_clk``.
+     - scan shift simulation; sign-off in SHIFT
+   * - R8
+     - The CFG divider as an ordinary CORE sink put CFG registers 1.2 ns after CORE.
+     - medium
+     - The divider is clocked from the CORE trunk ahead of the root delay; CORE and CFG form one skew group.
+     - clock figures script; hold in sign-off
+   * - R9
+     - ``core_rst_n`` alone cleared the rate and moved the mux to SMP8 while the framers stayed on SMP6.
+     - medium
+     - ``RATE`` is cleared only when both resets are seen together; the mux opens only the selected gate.
+     - bench ``reset_cell`` and ``reset_core`` in FUNC6
+   * - R10
+     - A bit-ordered rotator in the row channel needs more tracks than Metal3 and Metal5 give.
+     - high
+     - ``row_shift`` is a compact block at the west mouth; the rotated bus is ``LANES`` wide; one 64-bit word bus to the readers.
+     - placement and global route congestion in runs/
+   * - R11
+     - Six of the eight 16,200-bit frames end within a word, and the port had no byte enables.
+     - medium
+     - ``bb_tkeep`` marks the bytes of the last beat.
+     - bench ``codes`` at every 16,200-bit rate
+   * - R12
+     - Modulation, depth or NUC points changed while cells are in flight remap interleaved cells.
+     - medium
+     - CELL configuration changes only while STOPPED, and every start flushes the interleaver.
+     - bench ``tables`` (SLVERR outside STOPPED), ``workload`` (change through a stop)
+   * - R13
+     - The locked cell count of 62,000 passes up to 93,000 synthesized cells.
+     - none
+     - The lock is a ceiling at twice the estimate; the size is set by ``LANES`` and reported.
+     - first synthesis counts in runs/
+   * - R14
+     - The lock bounds neither insertion nor skew.
+     - none
+     - The project's clock figures script measures every sink, SRAM clock pins included, at every corner and mode.
+     - clock figures script
+   * - R15
+     - ``LANES`` moves only about 1,000 cells.
+     - note
+     - The rotator output, XOR and write data are ``LANES`` wide; the planned size is corrected, never padded.
+     - first synthesis at 360 and 120 in runs/
+   * - R16
+     - ``scan_clk`` reaches the east roots about 1 ns late in SHIFT.
+     - note
+     - A buffered scan trunk; skew in SHIFT held per root branch, with lockup latches between branches.
+     - clock figures script in SHIFT
+   * - S1
+     - Loading a new code's table while the encoder runs mixes old and new entries in one codeword, and readers apply a new permutation to an old codeword.
+     - high
+     - Table and code writes are accepted only in STOPPED, which is reached through DRAIN: input stops at a frame boundary, the encoder finishes, the readers empty the store. Other writes end with SLVERR.
+     - bench ``tables``
+   * - S2
+     - The NUC table could be loaded neither inside a restart (CELL in reset) nor outside it (live traffic).
+     - medium
+     - In STOPPED the CELL clock, the NUC loader and the interleaver SRAM port run while the datapath, FIFOs and framer answers are held.
+     - bench ``tables`` (NUC load in STOPPED)
+   * - S3
+     - After a CELL reset with drifted framers, the two readers restarted at different codewords, so both channels sent the same half of every codeword.
+     - high
+     - Both readers restart at the oldest codeword that neither had begun, channel A first; slots either had begun are freed.
+     - bench ``reset_cell`` with drifted framers
+   * - S4
+     - The framer ports are timed against ``cell_clk``, which the framers never receive.
+     - high
+     - ``fa_clk`` and ``fb_clk`` carry the CELL clock out beside each framer port, taken after the rate and test muxes.
+     - bench framer models clocked by ``fa_clk`` and ``fb_clk``; sign-off of the framer ports
+   * - S5
+     - An asynchronous reset edge during an interleaver write can move the SRAM controls inside the hold window and corrupt a NUC point.
+     - medium
+     - Every reset is sampled by two flip-flops of the domain for assertion as well as release, so SRAM controls change only after clock edges.
+     - unit structure (no SRAM control flip-flop has an asynchronous clear); crossings check of the reset synchronizers
+   * - S6
+     - A CELL reset during a NUC write left the CFG toggle behind, so the next write was skipped but reported complete.
+     - medium
+     - A NUC write waiting for the CELL side when it resets ends with SLVERR, and the CFG toggle is cleared.
+     - bench ``tables`` (NUC write racing a CELL reset)

@@ -1,0 +1,332 @@
+import os
+import random
+
+import pytest
+
+import bicm_model as model
+
+
+def random_bits(count, seed):
+    generator = random.Random(seed)
+    return [generator.getrandbits(1) for _ in range(count)]
+
+
+def polynomial_remainder(dividend, divisor):
+    degree = divisor.bit_length() - 1
+    while dividend.bit_length() - 1 >= degree:
+        dividend ^= divisor << (dividend.bit_length() - 1 - degree)
+    return dividend
+
+
+def natural_parity(u_bits, params):
+    K = params["K_ldpc"]
+    q1, q2 = params["q1"], params["q2"]
+    parity = [0] * (params["N"] - K)
+    for row in range(q1 + q2):
+        for bit in range(360):
+            if row < q1:
+                address = q1 * bit + row
+            else:
+                address = 360 * q1 + q2 * bit + row - q1
+            parity[address] = u_bits[K + 360 * row + bit]
+    return parity
+
+
+def parity_address(row, shift, m, params):
+    # the standard's rule (x + m Q) mod M, with part 2 of a type a code
+    # starting at M1
+    q1, q2 = params["q1"], params["q2"]
+    if row < q1:
+        x = q1 * shift + row
+        return (x + m * q1) % (360 * q1)
+    part1 = 360 * q1
+    x = part1 + q2 * shift + row - q1
+    return part1 + (x - part1 + m * q2) % (360 * q2)
+
+
+def syndrome(u_bits, table, long, rate):
+    params = model.code_params(long, rate)
+    q1 = params["q1"]
+    part1 = 360 * q1
+    entries = model.table_entries(table, params)
+    parity = natural_parity(u_bits, params)
+    checks = [0] * len(parity)
+
+    # information columns
+    for group in range(params["k_groups"]):
+        for m in range(360):
+            if u_bits[360 * group + m]:
+                for row, shift in entries[group]:
+                    checks[parity_address(row, shift, m, params)] ^= 1
+
+    # part-1 parity as input of the extra groups
+    if params["type_a"]:
+        for extra in range(q1):
+            for m in range(360):
+                if parity[q1 * m + extra]:
+                    for row, shift in entries[params["k_groups"] + extra]:
+                        checks[parity_address(row, shift, m, params)] ^= 1
+
+    # accumulator, then identity for part 2
+    accumulated = part1 if params["type_a"] else len(parity)
+    for address in range(len(parity)):
+        checks[address] ^= parity[address]
+        if 0 < address < accumulated:
+            checks[address] ^= parity[address - 1]
+
+    return checks
+
+
+def trace_positions(function, count):
+    # find where every input bit lands by running one bit plane of the
+    # input index at a time
+    sources = [0] * count
+    for plane in range(count.bit_length()):
+        output = function([(index >> plane) & 1 for index in range(count)])
+        for position, bit in enumerate(output):
+            sources[position] |= bit << plane
+    return sources
+
+
+def label_bits(labels, eta):
+    return [(label >> (eta - 1 - bit)) & 1 for label in labels for bit in range(eta)]
+
+
+# bch
+
+def test_minimal_polynomials_of_alpha3():
+    assert model.minimal_polynomial(3, True) == sum(1 << d for d in (0, 1, 4, 5, 6, 8, 16))
+    assert model.minimal_polynomial(3, False) == sum(1 << d for d in (0, 6, 8, 11, 14))
+    assert model.minimal_polynomial(1, True) == model.PRIMITIVE_LONG
+    assert model.minimal_polynomial(1, False) == model.PRIMITIVE_SHORT
+
+
+def test_generator_degrees():
+    assert model.bch_generator(True).bit_length() - 1 == 192
+    assert model.bch_generator(False).bit_length() - 1 == 168
+
+
+@pytest.mark.parametrize("long, rate", [(True, 0), (True, 7), (False, 2), (False, 7)])
+def test_bch_codeword_divisible(long, rate):
+    params = model.code_params(long, rate)
+    frame = random_bits(params["K_bch"], rate)
+    codeword = model.bch_encode(frame, long)
+    assert len(codeword) == params["K_ldpc"]
+    assert codeword[:params["K_bch"]] == frame
+
+    # first bit carries the highest degree
+    generator = model.bch_generator(long)
+    polynomial = int("".join(map(str, codeword)), 2)
+    assert polynomial_remainder(polynomial, generator) == 0
+    assert polynomial_remainder(polynomial ^ (1 << 100), generator) != 0
+
+
+# ldpc
+
+@pytest.mark.parametrize("long, rate", [(True, 0), (True, 1), (False, 2), (False, 7)])
+def test_ldpc_codeword_meets_parity_checks(long, rate):
+    params = model.code_params(long, rate)
+    table = model.make_table(long, rate, 11)
+    bch_bits = model.bch_encode(random_bits(params["K_bch"], 100 + rate), long)
+    u_bits = model.ldpc_encode(bch_bits, table, long, rate)
+    assert len(u_bits) == params["N"]
+    assert u_bits[:params["K_ldpc"]] == bch_bits
+    assert not any(syndrome(u_bits, table, long, rate))
+
+    damaged = list(u_bits)
+    damaged[params["K_ldpc"] + 1234] ^= 1
+    assert any(syndrome(damaged, table, long, rate))
+
+
+def one_bit_word(long, rate, table):
+    # place the bit in a group with an odd number of accumulated-row entries
+    # so that the last accumulated row is nonzero
+    params = model.code_params(long, rate)
+    entries = model.table_entries(table, params)[:params["k_groups"]]
+    group = next(index for index, group_entries in enumerate(entries)
+                 if sum(row < params["q1"] for row, _ in group_entries) % 2)
+    bits = [0] * params["K_ldpc"]
+    bits[360 * group + 17] = 1
+    return bits
+
+
+@pytest.mark.parametrize("long, rate", [(True, 1), (True, 4), (False, 0)])
+def test_one_bit_word_needs_exclusive_prefix(long, rate, monkeypatch):
+    table = model.make_table(long, rate, 5)
+    bits = one_bit_word(long, rate, table)
+
+    u_bits = model.ldpc_encode(bits, table, long, rate)
+    assert any(u_bits[len(bits):])
+    assert not any(syndrome(u_bits, table, long, rate))
+
+    exclusive = model.exclusive_prefix
+    monkeypatch.setattr(model, "exclusive_prefix", lambda row: exclusive(row) ^ row)
+    u_inclusive = model.ldpc_encode(bits, table, long, rate)
+    assert any(syndrome(u_inclusive, table, long, rate))
+
+
+def test_exclusive_prefix():
+    assert model.exclusive_prefix(0b1) == model.ROW_MASK ^ 0b1
+    assert model.exclusive_prefix(0b101) == 0b110
+    assert model.exclusive_prefix(1 << 359) == 0
+
+
+# tables
+
+@pytest.mark.parametrize("long", [True, False])
+@pytest.mark.parametrize("rate", range(8))
+def test_table_structure(long, rate):
+    params = model.code_params(long, rate)
+    table = model.make_table(long, rate, 3)
+    assert len(table) == 512 and all(0 <= word < 1 << 32 for word in table)
+    assert table == model.make_table(long, rate, 3)
+    assert table != model.make_table(long, rate, 4)
+
+    entries = model.table_entries(table, params)
+    degrees = [len(group_entries) for group_entries in entries]
+    assert degrees == model.group_degrees(long, rate)
+    assert max(degrees) <= 32 and sum(degrees) <= 870
+    if (long, rate) == (False, 2):
+        assert max(degrees) == 32
+    if params["type_a"]:
+        assert len(entries) == params["k_groups"] + 3 and sum(degrees) == 765
+
+    rows = params["q1"] + params["q2"]
+    for group, group_entries in enumerate(entries):
+        assert len(set(group_entries)) == len(group_entries)
+        named = [row for row, _ in group_entries]
+        assert len(set(named)) == min(len(named), rows)
+        lowest = params["q1"] if group >= params["k_groups"] else 0
+        assert all(lowest <= row < rows for row in named)
+        assert all(0 <= shift < 360 for _, shift in group_entries)
+
+    permutation = model.table_permutation(table, 180)
+    groups = params["groups"]
+    assert sorted(permutation[:groups]) == list(range(groups))
+    assert not any(permutation[groups:])
+
+
+def test_nuc_points():
+    nuc = model.make_nuc(7)
+    assert len(nuc) == 64 and len(set(nuc)) == 64
+    assert all(1 <= i <= 2047 and 1 <= q <= 2047 for i, q in nuc)
+    assert nuc == model.make_nuc(7)
+
+
+# bit interleaver
+
+@pytest.mark.parametrize("long", [True, False])
+def test_group_interleave_is_permutation(long):
+    table = model.make_table(long, 3, 9)
+    count = 64800 if long else 16200
+    sources = trace_positions(lambda bits: model.group_interleave(bits, table, long), count)
+    assert sorted(sources) == list(range(count))
+    assert sources != list(range(count))
+
+
+@pytest.mark.parametrize("mod", range(4))
+def test_block_cells_is_permutation(mod):
+    eta = 2 * (mod + 1)
+    sources = trace_positions(lambda bits: label_bits(model.block_cells(bits, mod), eta), 16200)
+    assert sorted(sources) == list(range(16200))
+    assert sources[:eta] == [16200 // eta * column for column in range(eta)]
+
+
+# channels
+
+def test_alternation_over_two_odd_codewords():
+    first = [("first", cell) for cell in range(2025)]
+    second = [("second", cell) for cell in range(2025)]
+
+    channel_a, channel_b = model.split_channels([first])
+    assert (len(channel_a), len(channel_b)) == (1013, 1012)
+
+    channel_a, channel_b = model.split_channels([first, second])
+    assert len(channel_a) == 2025 and len(channel_b) == 2025
+    assert channel_a[1013] == ("second", 1)
+    assert channel_b[1012] == ("second", 0)
+
+    channel_a, channel_b = model.split_channels([first], parity=1)
+    assert channel_b[0] == ("first", 0) and len(channel_b) == 1013
+
+
+def test_time_interleaver_delays():
+    labels = list(range(12))
+    assert model.time_interleave(labels, 3) == [0, None, None, 3, 1, None, 6, 4, 2, 9, 7, 5]
+    assert model.time_interleave(labels, 0) == labels
+    assert model.time_interleave(labels, 1) == labels
+
+
+@pytest.mark.parametrize("depth", [2, 7, 120])
+def test_time_interleaver_fill_cells(depth):
+    labels = list(range(depth * depth + 5 * depth))
+    cells = model.time_interleave(labels, depth)
+    assert cells.count(None) == depth * (depth - 1) // 2
+    assert None not in cells[depth * (depth - 1):]
+    for index, cell in enumerate(cells):
+        if cell is not None:
+            assert index - cell == (index % depth) * depth
+
+
+# mapping
+
+def test_nuc_sign_rules():
+    nuc = [(100 + point, 200 + point) for point in range(64)]
+    assert model.map_cell(0b00, 0, nuc) == (100, 200)
+    assert model.map_cell(0b10, 0, nuc) == (4096 - 100, 200)
+    assert model.map_cell(0b01, 0, nuc) == (100, 4096 - 200)
+    assert model.map_cell(0b11_10, 1, nuc) == (4096 - 102, 4096 - 202)
+    assert model.map_cell(0b01_1111, 2, nuc) == (115, 4096 - 215)
+    assert model.map_cell(0b10_111111, 3, nuc) == (4096 - 163, 263)
+    assert model.map_cell(None, 3, nuc) == (0, 0)
+    assert model.map_cell(0b10, 0, [(2047, 1)] * 64) == (0x801, 1)
+
+
+# baseband beats and case files
+
+def test_frame_beats():
+    params = model.code_params(False, 0)
+    frame = [0] * params["K_bch"]
+    frame[0] = 1
+    frame[-1] = 1
+    beats = model.frame_beats(frame)
+    assert len(beats) == 198
+    assert beats[0] == (1 << 31, 0xF, 0)
+    assert beats[-1] == (1 << 24, 0x8, 1)
+    assert model.frame_beats([1] * 25728)[-1] == (0xFFFFFFFF, 0xF, 1)
+
+
+def test_write_case(tmp_path):
+    long, rate, mod, ti_rows = False, 7, 3, 4
+    params = model.code_params(long, rate)
+    frames = [random_bits(params["K_bch"], seed) for seed in (1, 2)]
+    table = model.make_table(long, rate, 1)
+    nuc = model.make_nuc(1)
+    model.write_case(str(tmp_path), long=long, rate=rate, mod=mod, ti_rows=ti_rows,
+                     rate_mode=1, frames=frames, table=table, nuc=nuc,
+                     generator="test_model.py")
+
+    contents = {}
+    for name in ("setup", "frames", "cells_a", "cells_b", "cw_cells", "info"):
+        with open(os.path.join(tmp_path, name + ".hex")) as file:
+            lines = file.read().splitlines()
+        assert lines[0] == "// generated by test_model.py"
+        contents[name] = [int(line, 16) for line in lines[1:]]
+
+    info = contents["info"]
+    assert info == [581, 2 * 434, 2025, 2025, 2, 2025, 2, ti_rows, mod, 0, rate, 1]
+    assert len(contents["setup"]) == info[0]
+    assert len(contents["frames"]) == info[1]
+    assert len(contents["cells_a"]) == info[2] and len(contents["cells_b"]) == info[3]
+    assert len(contents["cw_cells"]) == 2 * 2025
+
+    setup = contents["setup"]
+    assert setup[1] == (0x08 << 32) | 39 | (6 << 8)
+    assert setup[2] == (0x0C << 32) | mod | (ti_rows << 8)
+    assert [line & 0xFFFFFFFF for line in setup[4:516]] == table
+    assert setup[517] == (0x2C << 32) | nuc[0][0] | (nuc[0][1] << 16)
+
+    cw_cells = contents["cw_cells"]
+    assert contents["cells_a"][0] == cw_cells[0]
+    assert contents["cells_a"][1] == 0 and contents["cells_b"][1] == 0
+    assert contents["cells_a"][ti_rows + 1] == cw_cells[2]
