@@ -1,0 +1,318 @@
+module cell_reader #(
+  parameter int CHANNEL = 0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        run,
+  input  logic        restart,
+  input  logic        code_long,
+  input  logic [1:0]  cell_mod,
+  input  logic        cw_valid,
+  input  logic        cw_slot,
+  output logic        cw_take,
+  output logic        cw_done,
+  output logic        word_req,
+  output logic [8:0]  word_row,
+  output logic [2:0]  word_strip,
+  input  logic [63:0] word_data,
+  input  logic        word_valid,
+  output logic        perm_req,
+  output logic [7:0]  perm_group,
+  input  logic [7:0]  perm_data,
+  input  logic        perm_valid,
+  output logic        push,
+  output logic [7:0]  label,
+  input  logic        full
+);
+
+  // cells per codeword, indexed by {code_long, cell_mod}
+  localparam int unsigned CELLS [8] = '{8100, 4050, 2700, 2025, 32400, 16200, 10800, 8100};
+
+  logic [2:0] code_mode;
+
+  assign code_mode = {code_long, cell_mod};
+
+  // column start and end positions
+  logic [7:0] start_group [8];
+  logic [2:0] start_strip [8];
+  logic [5:0] start_bit [8];
+  logic [7:0] end_group [8];
+  logic [2:0] end_strip [8];
+  logic [7:0] active;
+
+  for (genvar b = 0; b < 8; b++) begin : u_column
+    logic [7:0] start_group_of [8];
+    logic [2:0] start_strip_of [8];
+    logic [5:0] start_bit_of [8];
+    logic [7:0] end_group_of [8];
+    logic [2:0] end_strip_of [8];
+
+    for (genvar k = 0; k < 8; k++) begin : u_mode
+      localparam int unsigned FIRST = b * CELLS[k];
+      localparam int unsigned LIMIT = (b + 1) * CELLS[k];
+
+      assign start_group_of[k] = 8'(FIRST / 360);
+      assign start_strip_of[k] = 3'((FIRST % 360) / 64);
+      assign start_bit_of[k]   = 6'((FIRST % 360) % 64);
+      assign end_group_of[k]   = 8'(LIMIT / 360);
+      assign end_strip_of[k]   = 3'(((LIMIT % 360) + 63) / 64);
+    end
+
+    assign start_group[b] = start_group_of[code_mode];
+    assign start_strip[b] = start_strip_of[code_mode];
+    assign start_bit[b]   = start_bit_of[code_mode];
+    assign end_group[b]   = end_group_of[code_mode];
+    assign end_strip[b]   = end_strip_of[code_mode];
+  end
+
+  always_comb begin
+    case (cell_mod)
+      2'd0:    active = 8'h03;
+      2'd1:    active = 8'h0f;
+      2'd2:    active = 8'h3f;
+      default: active = 8'hff;
+    endcase
+  end
+
+  // codeword state
+  logic        walking;
+  logic        slot;
+  logic        done_sent;
+  logic [14:0] cells_left;
+  logic        stream_odd;
+  logic        start;
+  logic        step;
+  logic        mine;
+  logic        all_fetched;
+
+  // column state
+  logic [63:0] current_word [8];
+  logic [5:0]  offset [8];
+  logic [7:0]  current_valid;
+  logic [7:0]  current_short;
+  logic [63:0] next_word [8];
+  logic [7:0]  next_valid;
+  logic [7:0]  next_short;
+  logic [7:0]  pi [8];
+  logic [7:0]  pi_valid;
+  logic [7:0]  fetch_group [8];
+  logic [2:0]  fetch_strip [8];
+  logic [7:0]  fetching;
+
+  logic [7:0]  column_bit;
+  logic [7:0]  at_last;
+  logic [7:0]  load_current;
+  logic [7:0]  word_arrival;
+  logic [7:0]  perm_arrival;
+  logic [7:0]  word_wanted;
+  logic [7:0]  word_urgent;
+  logic [7:0]  perm_wanted;
+  logic [7:0]  formed;
+
+  // request selection
+  logic [2:0]  word_column;
+  logic [2:0]  word_pick;
+  logic [2:0]  perm_column;
+  logic [2:0]  perm_pick;
+
+  assign start       = ~walking & run & cw_valid & ~restart;
+  assign mine        = (stream_odd == CHANNEL[0]);
+  assign step        = walking & (&(current_valid | ~active)) & ~(mine & full);
+  assign all_fetched = ~|fetching;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      column_bit[b]   = current_word[b][offset[b]];
+      at_last[b]      = current_short[b] ? (offset[b] == 6'd39) : (offset[b] == 6'd63);
+      load_current[b] = next_valid[b] & (~current_valid[b] | (step & at_last[b]));
+      word_arrival[b] = word_req & word_valid & (word_column == 3'(b));
+      perm_arrival[b] = perm_req & perm_valid & (perm_column == 3'(b));
+      word_wanted[b]  = walking & fetching[b] & pi_valid[b] & ~next_valid[b] & ~word_arrival[b];
+      word_urgent[b]  = word_wanted[b] & ~current_valid[b];
+      perm_wanted[b]  = walking & fetching[b] & ~pi_valid[b] & ~perm_arrival[b];
+    end
+  end
+
+  // lowest column first, a starved column ahead of a prefetch
+  always_comb begin
+    word_pick = 3'd0;
+    perm_pick = 3'd0;
+    for (int b = 7; b >= 0; b--) begin
+      if (word_wanted[b]) begin
+        word_pick = 3'(b);
+      end
+      if (perm_wanted[b]) begin
+        perm_pick = 3'(b);
+      end
+    end
+    for (int b = 7; b >= 0; b--) begin
+      if (word_urgent[b]) begin
+        word_pick = 3'(b);
+      end
+    end
+  end
+
+  // label, y0 in the most significant used bit
+  always_comb begin
+    case (cell_mod)
+      2'd0:    formed = {6'd0, column_bit[0], column_bit[1]};
+      2'd1:    formed = {4'd0, column_bit[0], column_bit[1], column_bit[2], column_bit[3]};
+      2'd2:    formed = {2'd0, column_bit[0], column_bit[1], column_bit[2], column_bit[3],
+                         column_bit[4], column_bit[5]};
+      default: formed = {column_bit[0], column_bit[1], column_bit[2], column_bit[3],
+                         column_bit[4], column_bit[5], column_bit[6], column_bit[7]};
+    endcase
+  end
+
+  // codeword handshake and walk
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walking    <= 1'b0;
+      slot       <= 1'b0;
+      done_sent  <= 1'b0;
+      cells_left <= 15'd0;
+      stream_odd <= 1'b0;
+      cw_take    <= 1'b0;
+      cw_done    <= 1'b0;
+    end else if (restart) begin
+      walking    <= 1'b0;
+      stream_odd <= 1'b0;
+      cw_take    <= 1'b0;
+      cw_done    <= 1'b0;
+    end else begin
+      cw_take <= start;
+      cw_done <= walking & all_fetched & ~done_sent;
+
+      if (start) begin
+        walking    <= 1'b1;
+        slot       <= cw_slot;
+        done_sent  <= 1'b0;
+        cells_left <= 15'(CELLS[code_mode] - 1);
+      end else begin
+        if (walking && all_fetched) begin
+          done_sent <= 1'b1;
+        end
+        if (step) begin
+          cells_left <= cells_left - 15'd1;
+          stream_odd <= ~stream_odd;
+          if (cells_left == 15'd0) begin
+            walking <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // cell output
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push  <= 1'b0;
+      label <= 8'd0;
+    end else begin
+      push  <= step & mine & ~restart;
+      label <= formed;
+    end
+  end
+
+  // word port
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_req    <= 1'b0;
+      word_row    <= 9'd0;
+      word_strip  <= 3'd0;
+      word_column <= 3'd0;
+    end else if (restart) begin
+      word_req <= 1'b0;
+    end else if (!word_req || word_valid) begin
+      word_req    <= |word_wanted;
+      word_row    <= {slot, pi[word_pick]};
+      word_strip  <= fetch_strip[word_pick];
+      word_column <= word_pick;
+    end
+  end
+
+  // permutation port
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      perm_req    <= 1'b0;
+      perm_group  <= 8'd0;
+      perm_column <= 3'd0;
+    end else if (restart) begin
+      perm_req <= 1'b0;
+    end else if (!perm_req || perm_valid) begin
+      perm_req    <= |perm_wanted;
+      perm_group  <= fetch_group[perm_pick];
+      perm_column <= perm_pick;
+    end
+  end
+
+  // columns
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_valid <= 8'd0;
+      current_short <= 8'd0;
+      next_valid    <= 8'd0;
+      next_short    <= 8'd0;
+      pi_valid      <= 8'd0;
+      fetching      <= 8'd0;
+      for (int b = 0; b < 8; b++) begin
+        current_word[b] <= 64'd0;
+        offset[b]       <= 6'd0;
+        next_word[b]    <= 64'd0;
+        pi[b]           <= 8'd0;
+        fetch_group[b]  <= 8'd0;
+        fetch_strip[b]  <= 3'd0;
+      end
+    end else if (start) begin
+      current_valid <= 8'd0;
+      next_valid    <= 8'd0;
+      pi_valid      <= 8'd0;
+      fetching      <= active;
+      for (int b = 0; b < 8; b++) begin
+        offset[b]      <= start_bit[b];
+        fetch_group[b] <= start_group[b];
+        fetch_strip[b] <= start_strip[b];
+      end
+    end else begin
+      for (int b = 0; b < 8; b++) begin
+        if (perm_arrival[b]) begin
+          pi[b]       <= perm_data;
+          pi_valid[b] <= 1'b1;
+        end
+
+        // fetch pointer steps one word per arrival
+        if (word_arrival[b]) begin
+          next_word[b]  <= word_data;
+          next_valid[b] <= 1'b1;
+          next_short[b] <= (fetch_strip[b] == 3'd5);
+          if (fetch_strip[b] == 3'd5) begin
+            fetch_group[b] <= fetch_group[b] + 8'd1;
+            fetch_strip[b] <= 3'd0;
+            pi_valid[b]    <= 1'b0;
+            fetching[b]    <= (fetch_group[b] + 8'd1 != end_group[b]) || (end_strip[b] != 3'd0);
+          end else begin
+            fetch_strip[b] <= fetch_strip[b] + 3'd1;
+            fetching[b]    <= (fetch_group[b] != end_group[b]) || (fetch_strip[b] + 3'd1 != end_strip[b]);
+          end
+        end else if (load_current[b]) begin
+          next_valid[b] <= 1'b0;
+        end
+
+        if (load_current[b]) begin
+          current_word[b]  <= next_word[b];
+          current_short[b] <= next_short[b];
+          current_valid[b] <= 1'b1;
+        end else if (step && at_last[b]) begin
+          current_valid[b] <= 1'b0;
+        end
+
+        if (step && at_last[b]) begin
+          offset[b] <= 6'd0;
+        end else if (step) begin
+          offset[b] <= offset[b] + 6'd1;
+        end
+      end
+    end
+  end
+
+endmodule
