@@ -219,9 +219,10 @@ AXI4-Stream rules
 -----------------
 
 A beat is taken in every ``core_clk`` cycle in which ``bb_tvalid`` and
-``bb_tready`` are both high. ``bb_tready`` is low in reset, outside RUN, after
-the last beat of a frame while DRAIN is pending, and while the encoder cannot
-take data. The sender may not withdraw a valid beat.
+``bb_tready`` are both high. ``bb_tready`` is low in reset, outside RUN and DRAIN,
+after the last beat of a frame in DRAIN, and while the encoder cannot take
+data. In DRAIN the frame in progress is taken at one beat every second cycle
+until its ``bb_tlast``. The sender may not withdraw a valid beat.
 
 AXI4-Lite rules
 ---------------
@@ -229,8 +230,10 @@ AXI4-Lite rules
 The slave handles one access at a time. The write address and write data may
 arrive in any order or together. The response follows the access by at least
 one ``cfg_clk`` cycle and is held until taken. When a read and a write are
-both pending in the same cycle, the write is performed first and the read
-returns the value after the write. ``axil_awprot`` and ``axil_arprot`` are not
+both pending in the same cycle, or a read arrives while one half of a write
+(address or data) has been taken, the write is performed first and the read
+returns the value after the write. Writes to ``STATUS`` and ``FRAMES`` end
+with OKAY and change nothing. ``axil_awprot`` and ``axil_arprot`` are not
 present. Addresses not listed read as zero, and writes to them end with OKAY
 and no effect.
 

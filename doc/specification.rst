@@ -73,8 +73,9 @@ A frame whose ``bb_tlast`` arrives on another beat, or whose last-beat
 ``bb_tkeep`` differs from the expected pattern, is a length error. The error
 counter in ``STATUS`` is incremented. A short frame is completed with zero
 bits. Beats after the K_bch-th bit are dropped up to and including the beat
-with ``bb_tlast``. Data bytes that ``bb_tkeep`` marks as invalid are ignored
-and taken as zero.
+with ``bb_tlast``. Data bytes that ``bb_tkeep`` marks as invalid, on any beat, are
+ignored and taken as zero. Only the last beat's pattern is checked, and a bad
+frame counts once.
 
 BCH encoder
 -----------

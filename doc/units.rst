@@ -51,6 +51,13 @@ just after a clock edge of that domain, so recovery and removal are timed.
 Flip-flops that drive an SRAM pin use it as a synchronous clear instead
 (``always_ff @(posedge clk)`` with the reset tested first).
 
+The two sample domains do not follow ``RATE`` directly. A CORE register,
+``mux_select``, takes the value of ``RATE`` only when the previous switch has
+settled, that is when the selected gate is seen open in CORE and the other
+closed. Each sample domain synchronizes ``mux_select``. Without this register
+a ``RATE`` written back within one handshake lets each side see a stale low
+enable of the other, and both gates open.
+
 ``RATE`` is held in ``clk_rst`` in the CORE domain. It is written by
 ``rate_wr`` with ``rate_wdata`` (a CFG register, so the write lasts two CORE
 cycles) and cleared when ``rst_core_n`` and ``cell_rst_seen`` both show reset
@@ -90,6 +97,8 @@ Sequencer
      - 0
      - 0
 
+In START, ``cell_hold`` is released only after ``cell_ack`` has been seen
+low, so an acknowledge left over from before the hold cannot end START early.
 START ends when ``cell_ack`` is 1. The sequencer then pulses
 ``reader_restart`` for one cycle and enters RUN. When ``cell_rst_seen`` rises
 in RUN or DRAIN, the sequencer drops ``readers_run``, pulses
@@ -107,6 +116,11 @@ It hands on exactly K_bch bits per frame (padding short frames with zero
 bytes, dropping extra beats), counts length errors and frames, and starts a
 new frame only while ``input_enable`` is 1. ``idle`` is 1 when no frame is in
 progress and no beat is held.
+
+While ``input_enable`` is 0, ``bb_rx`` takes only every second beat until the
+frame's ``bb_tlast`` has been seen, because ``bb_tready`` is a register and
+cannot fall in the cycle of the last beat. In RUN the port takes one beat a
+cycle.
 
 ``bch_enc`` passes the information beats through unchanged and then sends the
 parity, 32 bits a beat from the highest-degree coefficient, with ``nbytes`` on
@@ -137,7 +151,9 @@ returns the strip's 64-bit word on ``word_data`` with a one-cycle
 ``word_valid`` pulse, at least one cycle before it samples that reader's next
 slot. In the cycle after ``word_valid`` the reader drops the request or
 presents the next one. ``word_data`` is shared by both readers and is valid
-only with a ``word_valid``. The permutation port (``perm_req``,
+only with a ``word_valid``. Each reader is served at most every second frame: the answer arrives four
+cycles after the request was sampled, and that reader's next slot is skipped
+while an answer is pending. The permutation port (``perm_req``,
 ``perm_group``, ``perm_data``, ``perm_valid``) works alike and returns
 pi(``perm_group``).
 
