@@ -1,0 +1,57 @@
+export BICM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = bicm
+export DESIGN_NICKNAME = bicm
+
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
+STDCELL_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
+# sources and constraints
+export VERILOG_FILES = $(sort $(wildcard $(BICM_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export BICM_CONSTRAINTS = $(BICM_ROOT)/constraints
+export SDC_FILE = $(BICM_CONSTRAINTS)/bicm_flow.sdc
+
+# macros, with their views at both corners
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+
+# synthesis, mapped at the slow corner where setup is judged
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8695.6
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(BICM_ROOT)/flow/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(BICM_ROOT)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL = $(BICM_ROOT)/flow/macros.tcl
+export MACRO_PLACE_HALO = 20 20
+export TAPCELL_TCL = $(BICM_ROOT)/flow/rows.tcl
+export PDN_TCL = $(BICM_ROOT)/flow/pdn.tcl
+export MAKE_TRACKS = $(BICM_ROOT)/flow/tracks.tcl
+export FASTROUTE_TCL = $(BICM_ROOT)/flow/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# clock tree, repair and reports
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.03
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 1
+

@@ -1,0 +1,89 @@
+include = "signoff/bicm.limits.toml"
+design = "design.json"
+
+# stage names the database judged; -D stage=3_3_place_gp reads the placed one
+[vars]
+stage = "6_final"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/bicm/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/bicm/base/$stage.odb"
+gds = "build/flow/results/ihp-sg13g2/bicm/base/6_final.gds"
+
+# modes
+[[mode]]
+name = "FUNC8"
+sdc = ["constraints/bicm_func8.sdc"]
+
+[[mode]]
+name = "FUNC6"
+sdc = ["constraints/bicm_func6.sdc"]
+
+[[mode]]
+name = "SHIFT"
+sdc = ["constraints/bicm_shift.sdc"]
+
+# kit SRAMs
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are stitched after placement; the scan outputs are tied low in the RTL"
+
+# resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "cell_rst_n"]
+modes = ["FUNC8", "FUNC6"]
+reason = "asynchronous reset ports, each sampled by a two-flop synchronizer in every domain that it clears; SHIFT bypasses them and times the ports against scan_clk"
+
+# cell FIFOs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo_a.wr_gray", "u_fifo_a.rd_gray", "u_fifo_b.wr_gray", "u_fifo_b.rd_gray",
+        "u_fifo_a.wr_bin[4]", "u_fifo_a.rd_bin[4]", "u_fifo_b.wr_bin[4]", "u_fifo_b.rd_bin[4]"]
+reason = "Gray-coded FIFO pointers, one bit change per push or pop; synthesis merges the top Gray bit with the equal top bit of the binary count"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo_a.entry", "u_fifo_b.entry"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+# NUC loading
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_regs.nuc_req_toggle", "u_intlv_a.nuc_ack_toggle"]
+reason = "NUC write request and acknowledge toggles; synthesis merges the equal acknowledge registers of both channels into u_intlv_a.nuc_ack_toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_regs.nuc_addr", "u_cfg_regs.nuc_data"]
+reason = "NUC point held from the request toggle until both acknowledges return"
+
+# CELL configuration
+[[crossing]]
+scheme = "static"
+from = ["u_cfg_regs.cell_mod", "u_cfg_regs.ti_rows"]
+reason = "CELL register, written only in STOPPED while the CELL datapath is held in reset"
+
+# rate mux
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clk_rst.mux_select", "u_clk_rst.enable8", "u_clk_rst.enable6"]
+reason = "settled rate select into each sample clock, and each gate enable into the other sample clock and CORE"
+
+# reset status
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clk_rst.dp_release", "u_clk_rst.ld_release", "u_restart_seq.cell_hold"]
+reason = "CELL reset releases reported to CORE, and the CORE hold request into CELL"
