@@ -1,5 +1,5 @@
 module bicm #(
-  parameter int LANES = 360
+  parameter int LANES = 120
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
