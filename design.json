@@ -24,19 +24,83 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.6956, "target_ns": 8.6956},
-    {"port": "smp8_clk", "period_ns": 13.5633, "target_ns": 13.5633},
-    {"port": "smp6_clk", "period_ns": 18.0844, "target_ns": 18.0844},
-    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "core_clk",
+      "period_ns": 8.6956,
+      "target_ns": 8.6956
+    },
+    {
+      "port": "smp8_clk",
+      "period_ns": 13.5633,
+      "target_ns": 13.5633
+    },
+    {
+      "port": "smp6_clk",
+      "period_ns": 18.0844,
+      "target_ns": 18.0844
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cell_rst_n", "active": "low", "sync": false}],
-  "bench": null,
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cell_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "bicm_tb",
+    "files": [
+      "tb/bicm_framer.sv",
+      "tb/bicm_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 25,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=codes",
+      "+test=tables",
+      "+test=resets +seed=1 +verilator+rand+reset+2",
+      "+test=resets +seed=2 +verilator+rand+reset+2",
+      "+test=rate_switch",
+      "+test=drift",
+      "+test=nuc_drain",
+      "+test=deep_interleaver"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/bicm_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_1024x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/bicm_flow.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/bicm_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
