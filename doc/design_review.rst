@@ -20,7 +20,7 @@ their ``+test=`` plusarg in ``tb/bicm_tb.sv``.
      - 64,800 at 7/15 is a Type A code (Q1 = 3, Q2 = 93). Accumulating all 96 rows, with no input for the three extra table groups, makes every part-2 bit wrong.
      - high
      - ``CODE.type_a``, ``q1`` and ``q2``; passes over the Q1 rows only; part-1 rows read back as extra input groups through the rotator; no pass over part 2.
-     - model test of the parity checks; bench ``codes``
+     - model test of the parity checks; bench ``tables`` (64,800 at 7/15)
    * - R2
      - 4-bit entry counts hold 15, but group degrees reach 32 (16,200 at 8/15).
      - medium
@@ -40,12 +40,12 @@ their ``+test=`` plusarg in ``tb/bicm_tb.sv``.
      - Parity rows were never cleared, so a reused slot or a power-up SRAM adds stale data.
      - medium
      - Every parity row of the slot is cleared in the write slot before the first entry.
-     - bench back-to-back codewords; gate simulation from random memory contents
+     - bench ``codes`` (back-to-back codewords into reused slots); gate simulation from random memory contents
    * - R6
      - A CELL reset forced the FIFO read pointer to zero while the CORE side refilled, so delivered labels were sent again; the interleaver held old labels.
      - high
      - Fixed restart order with both FIFO sides and CELL held; readers restart at a codeword; fill cells come from the revolution count, never the SRAM.
-     - bench ``rate_switch`` and ``reset_cell``; mode-switch netlist simulation
+     - bench ``rate_switch`` and ``resets``; mode-switch netlist simulation
    * - R7
      - Scan shift passed through the reset synchronizers and cleared chains.
      - medium
@@ -60,7 +60,7 @@ their ``+test=`` plusarg in ``tb/bicm_tb.sv``.
      - ``core_rst_n`` alone cleared the rate and moved the mux to SMP8 while the framers stayed on SMP6.
      - medium
      - ``RATE`` is cleared only when both resets are seen together; the mux opens only the selected gate.
-     - bench ``reset_cell`` and ``reset_core`` in FUNC6
+     - bench ``resets`` (each reset alone in FUNC6 mid-traffic)
    * - R10
      - A bit-ordered rotator in the row channel needs more tracks than Metal3 and Metal5 give.
      - high
@@ -75,7 +75,7 @@ their ``+test=`` plusarg in ``tb/bicm_tb.sv``.
      - Modulation, depth or NUC points changed while cells are in flight remap interleaved cells.
      - medium
      - CELL configuration changes only while STOPPED, and every start flushes the interleaver.
-     - bench ``tables`` (SLVERR outside STOPPED), ``workload`` (change through a stop)
+     - bench ``tables`` (SLVERR outside STOPPED), ``workload`` (rate change through a stop)
    * - R13
      - The locked cell count of 62,000 passes up to 93,000 synthesized cells.
      - none
@@ -110,7 +110,7 @@ their ``+test=`` plusarg in ``tb/bicm_tb.sv``.
      - After a CELL reset with drifted framers, the two readers restarted at different codewords, so both channels sent the same half of every codeword.
      - high
      - Both readers restart at the oldest codeword that neither had begun, channel A first; slots either had begun are freed.
-     - bench ``reset_cell`` with drifted framers
+     - bench ``resets`` with drifted framers
    * - S4
      - The framer ports are timed against ``cell_clk``, which the framers never receive.
      - high
@@ -125,4 +125,4 @@ their ``+test=`` plusarg in ``tb/bicm_tb.sv``.
      - A CELL reset during a NUC write left the CFG toggle behind, so the next write was skipped but reported complete.
      - medium
      - A NUC write waiting for the CELL side when it resets ends with SLVERR, and the CFG toggle is cleared.
-     - bench ``tables`` (NUC write racing a CELL reset)
+     - bench ``nuc_drain`` (NUC write racing a CELL reset)
