@@ -9,9 +9,10 @@ set_case_analysis 0 [get_ports test_mode]
 source $constraints/ports_func.tcl
 source $constraints/cdc.tcl
 
-# scan ports against the CORE clock, so that the flow sees every port constrained
-set scan_budget [expr {0.50 * 8.6956}]
-set_input_delay {*}$core_outside -max $scan_budget [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$core_outside -max $scan_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
+source $constraints/scan_ports_func.tcl
+
+# SHIFT gives scan_en 20 ns against scan_clk. Here it only needs its buffer
+# tree and hold repair, so it is given a quarter of the CORE period.
+set scan_enable_budget [expr {0.25 * 8.6956}]
+set_input_delay {*}$core_outside -max $scan_enable_budget [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]

@@ -3,4 +3,5 @@ set cell_rate 8
 source $constraints/clocks_func.tcl
 source $constraints/test_off.tcl
 source $constraints/ports_func.tcl
+source $constraints/scan_ports_func.tcl
 source $constraints/cdc.tcl

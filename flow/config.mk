@@ -47,11 +47,29 @@ export MAX_ROUTING_LAYER = TopMetal1
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(BICM_ROOT)/flow/place_connect.tcl
+
+# scan
+export POST_FLOORPLAN_TCL = $(BICM_ROOT)/flow/scan_replace.tcl
+export POST_GLOBAL_PLACE_TCL = $(BICM_ROOT)/flow/scan_stitch.tcl
 
 # clock tree, repair and reports
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 350
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export PRE_CTS_TCL = $(BICM_ROOT)/flow/cts.tcl
+export POST_CTS_TCL = $(BICM_ROOT)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export BICM_FLOW_SDC = $(BICM_CONSTRAINTS)/bicm_flow.sdc
 export HOLD_SLACK_MARGIN = 0.03
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
+
+# global and detailed route
+export PRE_GLOBAL_ROUTE_TCL = $(BICM_ROOT)/flow/global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# finishing, with plain fill because IHP decap cells break M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 

@@ -3,7 +3,8 @@
 #   core area = (standard cell area + 1.508 mm2 of SRAMs) / 0.47
 #   height = sqrt(core area / 1.5), width = 1.5 * height
 # The buffers that ABC inserted are left out of the cell area, because the
-# floorplan step removes them right after this hook. The margins keep the die
+# floorplan step removes them right after this hook, and each flop counts
+# with the area of the scan flop that replaces it. The margins keep the die
 # at 1.5:1 as well.
 
 set block [ord::get_db_block]
@@ -18,6 +19,13 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {![string match sg13g2_buf_* [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
+  }
+
+  # every flop becomes its larger scan twin right after this step
+  if {[regexp {^sg13g2_(dfrbpq?_[12])$} [$master getName] -> flop]} {
+    set twin [[ord::get_db] findMaster sg13g2_s$flop]
+    set twin_area [expr {double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu}]
+    set cell_area [expr {$cell_area + $twin_area - $area}]
   }
 }
 

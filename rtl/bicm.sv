@@ -166,6 +166,7 @@ module bicm #(
   logic [7:0] label_b;
   logic       full_b;
   logic       wr_empty_b;
+  logic       fifo_wr_rst_q;
   logic       fifo_wr_rst_n;
   logic       fifo_a_empty;
   logic [7:0] fifo_a_label;
@@ -475,11 +476,19 @@ module bicm #(
   // fifo write sides follow the sequencer's flush as well as the CORE reset
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      fifo_wr_rst_n <= 1'b0;
+      fifo_wr_rst_q <= 1'b0;
     end else begin
-      fifo_wr_rst_n <= ~fifo_wr_rst;
+      fifo_wr_rst_q <= ~fifo_wr_rst;
     end
   end
+
+  // the flush is an internal reset, so shift bypasses it
+  clk_mux u_fifo_wr_rst_mux (
+    .a0  (fifo_wr_rst_q),
+    .a1  (rst_core_n),
+    .sel (test_mode),
+    .y   (fifo_wr_rst_n)
+  );
 
   cell_fifo u_fifo_a (
     .wr_clk   (clk_core),

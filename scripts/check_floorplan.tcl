@@ -42,12 +42,34 @@ foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_PLACE_HALO} {
 }
 
 # utilization at floorplan
+#
+# Scan data pins wait on tie cells of their own until the chains are
+# stitched after global placement. Those ties are not part of the design's
+# starting utilization.
+proc scan_tie {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SCD"} {
+        return 0
+      }
+    }
+    return 1
+  }
+  return 0
+}
+
 set block [read_block $floorplan_odb]
 set core [$block getCoreArea]
 set core_area [expr {[microns $block [$core dx]] * [microns $block [$core dy]]}]
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match sg13g2_tie* [$master getName]] && [scan_tie $inst]} {
+    continue
+  }
   set used [expr {$used + [microns $block [$master getWidth]] * [microns $block [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $used / $core_area}]
@@ -248,6 +270,27 @@ foreach bterm [$block getBTerms] {
 }
 if {$top_shapes} {
   violation "$top_shapes supply or pin shapes on TopMetal2"
+}
+
+# every supply pin on a supply net
+set floating_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+        incr floating_supplies
+      }
+    }
+  }
+}
+if {$floating_supplies} {
+  violation "$floating_supplies supply pins of cells or macros are not on a supply net"
+}
+foreach supply {VDD VSS} {
+  if {[catch {check_power_grid -net $supply} message]} {
+    violation "power grid of $supply: $message"
+  }
 }
 
 # scan chains, once stitched: 8 chains, lengths within one

@@ -40,6 +40,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched after placement; the scan outputs are tied low in the RTL"
 
+# scan data ports in the functional modes, against core_clk
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["FUNC8", "FUNC6"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch holds the last bit of one clock root for half a cycle where a scan chain passes to the next root"
+
 # resets
 [[crossing]]
 scheme = "synchroniser"

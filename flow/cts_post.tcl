@@ -1,0 +1,326 @@
+source $::env(BICM_ROOT)/flow/clock_nets.tcl
+source $::env(BICM_ROOT)/flow/clock_arrival.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set slow slow
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# divider and SRAM clock pins back on the trees
+#
+# An SRAM joins the nearest leaf of its own tree that still has room under
+# the fanout limit of 8, so that it is clocked with its capture registers.
+proc bicm_leaf_nets {root_name} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf_leaf_*_$root_name [$inst getName]]} {
+      set net [bicm_output_net [$inst getName]]
+      if {[llength [bicm_loads $net]] < 8} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+
+proc bicm_distance {inst x y} {
+  lassign [$inst getLocation] inst_x inst_y
+  return [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+}
+
+foreach entry $::bicm_detached {
+  lassign $entry name pin_name net_name
+  set inst [bicm_inst $name]
+  set iterm [$inst findITerm $pin_name]
+  if {[string match *cfg_divider* $name]} {
+    $iterm connect [$block findNet $net_name]
+  } elseif {[[$inst getMaster] isBlock]} {
+    if {[string match *u_ti_a* $name]} {
+      set root cell_tree_north_out
+    } elseif {[string match *u_ti_b* $name]} {
+      set root cell_tree_south_out
+    } else {
+      set root $::bicm_core_tree
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best ""
+    foreach net [bicm_leaf_nets $root] {
+      set distance [bicm_distance [[bicm_driver $net] getInst] $pin_x $pin_y]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "bicm cts: no leaf of $root with room for $name"
+    }
+    $iterm connect $best
+    puts [format "bicm cts: %s/%s on %s, %.0f um from its driver" $name $pin_name [$best getName] [expr {$best_distance / double($dbu)}]]
+  }
+}
+
+# clock nets over the fanout limit
+#
+# The tree builder leaves a few branch nets with more than 8 loads. The
+# driver of each is cloned beside itself and takes the half of the loads
+# that lie on its far side, so that both halves keep the same depth.
+proc bicm_split_wide_nets {} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] && ![string match core_trunk_* [$inst getName]]} continue
+    set net [bicm_output_net [$inst getName]]
+    set loads [bicm_loads $net]
+    if {[llength $loads] <= 8} continue
+    set placed {}
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend placed [list [expr {$x + $y}] $iterm]
+    }
+    set placed [lsort -integer -index 0 $placed]
+    lassign [$inst getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    set clone_net [bicm_buffer [$inst getName]_split [[$inst getMaster] getName] [[$inst findITerm A] getNet] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    foreach entry [lrange $placed [expr {[llength $placed] / 2}] end] {
+      set iterm [lindex $entry 1]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    puts "bicm cts: [$net getName] of [llength $loads] loads split"
+    incr split
+  }
+  return $split
+}
+
+while {[bicm_split_wide_nets]} {}
+estimate_parasitics -placement
+
+# root delays
+#
+# A chain of delay cells between the root net and the tree's root buffer
+# brings the tree's mean register arrival at the slow corner to the target.
+# One stage of each kind is measured first, and the chain is then built from
+# the longest kind down.
+proc bicm_mean_arrival {clock {half ""}} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set core [[ord::get_db_block] getCoreArea]
+  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  set times {}
+  dict for {pin time} [bicm_register_pins $clock slow] {
+    if {$half ne ""} {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+      if {($half eq "north") != ($y > $middle)} continue
+    }
+    lappend times $time
+  }
+  bicm_mean $times
+}
+
+proc bicm_chain {prefix root_net tree_loads masters x y} {
+  set end_net $root_net
+  set stage 0
+  foreach master $masters {
+    set end_net [bicm_buffer ${prefix}_$stage $master $end_net $x $y]
+    incr stage
+  }
+  foreach iterm $tree_loads {
+    $iterm disconnect
+    $iterm connect $end_net
+  }
+  estimate_parasitics -placement
+}
+
+proc bicm_unchain {prefix root_net tree_loads count} {
+  foreach iterm $tree_loads {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set inst [bicm_inst ${prefix}_$stage]
+    set net [bicm_output_net ${prefix}_$stage]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  estimate_parasitics -placement
+}
+
+proc bicm_root_delay {prefix root_net clock target x y {half ""}} {
+  set tree_loads {}
+  foreach iterm [bicm_loads $root_net] {
+    if {![[[$iterm getInst] getMaster] isSequential]} {
+      lappend tree_loads $iterm
+    }
+  }
+  set arrival [bicm_mean_arrival $clock $half]
+  puts [format "bicm cts: %s %s mean arrival %.3f ns before its root delay" $clock $half [expr {$arrival * 1e9}]]
+  set kinds {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+  foreach master $kinds {
+    bicm_chain $prefix $root_net $tree_loads [list $master] $x $y
+    dict set stage_delay $master [expr {[bicm_mean_arrival $clock $half] - $arrival}]
+    bicm_unchain $prefix $root_net $tree_loads 1
+  }
+  set chain {}
+  set deficit [expr {$target - $arrival}]
+  foreach master $kinds {
+    set delay [dict get $stage_delay $master]
+    while {$deficit > 0.6 * $delay} {
+      lappend chain $master
+      set deficit [expr {$deficit - $delay}]
+    }
+  }
+  if {[llength $chain]} {
+    bicm_chain $prefix $root_net $tree_loads $chain $x $y
+  }
+  puts [format "bicm cts: %s %s mean arrival %.3f ns after %d delay stages (%s)" $clock $half \
+    [expr {[bicm_mean_arrival $clock $half] * 1e9}] [llength $chain] [join $chain { }]]
+}
+
+# The CORE mean is set 0.1 ns under the 2.4 ns of the plan, because the
+# late arrival with its 5% derate is what the insertion limit of 2.7 ns holds.
+set core_root [bicm_output_net u_clk_rst.u_core_mux.u_cell]
+lassign [[bicm_inst u_clk_rst.u_core_mux.u_cell] getLocation] x y
+bicm_root_delay core_root_delay $core_root core_clk 2.3e-9 [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+
+set cfg_root [bicm_output_net u_clk_rst.u_cfg_mux.u_cell]
+lassign [[bicm_inst u_clk_rst.u_cfg_mux.u_cell] getLocation] x y
+bicm_root_delay cfg_root_delay $cfg_root cfg_clk [bicm_mean_arrival core_clk] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+
+# the earlier CELL half is delayed to the later one
+set north [bicm_mean_arrival cell_clk north]
+set south [bicm_mean_arrival cell_clk south]
+set early [expr {$north < $south ? "north" : "south"}]
+lassign [[bicm_inst cell_branch_$early] getLocation] x y
+bicm_root_delay cell_${early}_delay [bicm_output_net cell_branch_$early] cell_clk [expr {max($north, $south)}] \
+  [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $early
+
+# framer clock ports
+#
+# fa_clk and fb_clk leave through their port buffers. Each buffer is tried on
+# the tree nets of its own half near the pin and kept where the port's
+# arrival comes nearest the mean arrival of that framer's port registers.
+proc bicm_framer_target {prefix} {
+  set block [ord::get_db_block]
+  set registers {}
+  foreach bterm [$block getBTerms] {
+    if {![string match ${prefix}_* [$bterm getName]] || [$bterm getName] eq "${prefix}_clk"} continue
+    set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+    set nets [list [$bterm getNet]]
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [expr {$output ? [list [bicm_driver $net]] : [bicm_loads $net]}] {
+          if {$iterm eq "NULL"} continue
+          set inst [$iterm getInst]
+          if {[[$inst getMaster] isSequential]} {
+            dict set registers [$inst getName] 1
+          } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lappend next [[$inst findITerm [expr {$output ? "A" : "X"}]] getNet]
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  set pins {}
+  foreach name [dict keys $registers] {
+    lappend pins [get_pins $name/CLK]
+  }
+  puts "bicm cts: [dict size $registers] $prefix port registers"
+  return [bicm_mean [dict values [bicm_arrivals $pins cell_clk slow]]]
+}
+
+proc bicm_hang_port {port root target} {
+  set block [ord::get_db_block]
+  set buffer [[bicm_driver [[$block findBTerm $port] getNet]] getInst]
+  set input [$buffer findITerm A]
+  set output_pin [get_pins [$buffer getName]/X]
+  lassign [$buffer getLocation] x y
+
+  # tree nets of this half within 600 um, by the arrival at their driver
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {([string match clkbuf_*_$root $name] || $name eq [string map {_out {}} $root])
+        && [bicm_distance $inst $x $y] < 600 * [$block getDbUnitsPerMicron]} {
+      set net [bicm_output_net $name]
+      if {[llength [bicm_loads $net]] < 8} {
+        set driven [lindex [dict values [bicm_arrivals [get_pins $name/X] cell_clk slow]] 0]
+        lappend candidates [list $driven $net]
+      }
+    }
+  }
+
+  # The buffer's own delay is measured once on the candidate nearest the
+  # target, and the best candidate is then chosen with it.
+  set candidates [lsort -real -index 0 $candidates]
+  set first [lindex [lsort -real -index 0 [lmap entry $candidates {list [expr {abs([lindex $entry 0] - $target)}] {*}$entry}]] 0]
+  lassign $first - driven net
+  $input connect $net
+  estimate_parasitics -placement
+  set own [expr {[lindex [dict values [bicm_arrivals $output_pin cell_clk slow]] 0] - $driven}]
+  set best [lindex [lsort -real -index 0 [lmap entry $candidates {list [expr {abs([lindex $entry 0] + $own - $target)}] {*}$entry}]] 0]
+  lassign $best - driven best_net
+  if {$best_net ne $net} {
+    $input disconnect
+    $input connect $best_net
+    estimate_parasitics -placement
+  }
+  set arrival [lindex [dict values [bicm_arrivals $output_pin cell_clk slow]] 0]
+  puts [format "bicm cts: %s on %s, %.3f ns against the framer registers' %.3f ns" \
+    $port [$best_net getName] [expr {$arrival * 1e9}] [expr {$target * 1e9}]]
+}
+
+bicm_hang_port fa_clk cell_tree_north_out [bicm_framer_target fa]
+bicm_hang_port fb_clk cell_tree_south_out [bicm_framer_target fb]
+estimate_parasitics -placement
+
+# scan trunk
+#
+# scan_clk enters on the west edge and reaches three of the five test muxes
+# at the east edge. Buffers every 500 um along the row channel carry it there.
+set core [$block getCoreArea]
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+set scan_net [[[bicm_inst u_clk_rst.u_core_mux.u_cell] findITerm A1] getNet]
+set east_loads {}
+foreach name {u_clk_rst.u_smp8_mux.u_cell u_clk_rst.u_smp6_mux.u_cell u_clk_rst.u_cell_mux.u_cell} {
+  lappend east_loads [[bicm_inst $name] findITerm A1]
+}
+set west_x [expr {[lindex [[[bicm_driver $scan_net] getInst] getLocation] 0] / double($dbu)}]
+set east_x [expr {[lindex [[bicm_inst u_clk_rst.u_cell_mux.u_cell] getLocation] 0] / double($dbu) - 30.0}]
+set stages [expr {int(ceil(($east_x - $west_x) / 500.0))}]
+set trunk_net $scan_net
+for {set stage 1} {$stage <= $stages} {incr stage} {
+  set x [expr {$west_x + $stage * ($east_x - $west_x) / $stages}]
+  set trunk_net [bicm_buffer scan_trunk_$stage sg13g2_buf_8 $trunk_net $x $core_middle]
+}
+foreach iterm $east_loads {
+  $iterm disconnect
+  $iterm connect $trunk_net
+}
+puts "bicm cts: scan trunk of $stages buffers"
+global_connect
+
+# port budgets from the built tree
+set ::clock_tree_built 1
+source $::env(BICM_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+foreach clock {core_clk cfg_clk cell_clk} {
+  puts [format "bicm cts: %s mean register arrival %.3f ns at the slow corner" $clock [expr {[bicm_mean_arrival $clock] * 1e9}]]
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_design_area

@@ -1,0 +1,252 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set chain_count 8
+
+# Follows a clock pin back through buffers, inverters and clock gates to the
+# test mux that drives its tree, or to a port.
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+      }
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_mux2_* $master]} {
+      return [$inst getName]
+    }
+    set next "NULL"
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && ([[$input getMTerm] getName] eq "CLK" || ![string match *gcp* $master])} {
+        set next $input
+        break
+      }
+    }
+    if {$next eq "NULL"} {
+      break
+    }
+    set net [$next getNet]
+  }
+  error "scan stitch: no clock root for [[$iterm getInst] getName]"
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc is_buffer {inst} {
+  string match sg13g2_buf_* [[$inst getMaster] getName]
+}
+
+# Removes a tie cell once its net has nothing left to hold.
+proc drop_tie {net} {
+  if {$net eq "NULL" || [$net getBTermCount] > 0 || [$net getITermCount] > 1} {
+    return
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+  }
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_[string tolower $pin]"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# scan flops by clock root
+set groups [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  set root [clock_root [$inst findITerm CLK]]
+  set q_net [[$inst findITerm Q] getNet]
+  set stage [expr {[regexp {\.stage\$} [$inst getName]] || ($q_net ne "NULL" && [regexp {\.stage$} [$q_net getName]])}]
+  dict lappend groups $root [list $inst {*}[centre $inst] $stage]
+}
+set flop_count 0
+dict for {root flops} $groups {
+  puts "scan stitch: root $root clocks [llength $flops] scan flops"
+  incr flop_count [llength $flops]
+}
+
+# Roots follow each other so that every lockup sits on a crossing that the
+# flow SDC constrains (smp8 to smp6 to core by max delay, core to its divided
+# cfg clock, cfg to cell by max delay). Each root is ordered as a serpentine
+# over bands of rows, starting at the end nearer the previous root.
+set root_order {smp8 smp6 core cfg cell}
+set ranked {}
+dict for {root flops} $groups {
+  set rank [lsearch -exact $root_order [lindex [regexp -inline {u_(\w+)_mux} $root] 1]]
+  if {$rank < 0} {
+    error "scan stitch: clock root $root is not a test mux"
+  }
+  lappend ranked [list $rank $root]
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set order {}
+set last_point {}
+foreach entry [lsort -integer -index 0 $ranked] {
+  set root [lindex $entry 1]
+  set flops [dict get $groups $root]
+  set band [expr {max(20.0 * $dbu, sqrt(2.0 * $core_area / [llength $flops]))}]
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    set row [expr {int(($y - [$core yMin]) / $band)}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $flop]
+  }
+  set path {}
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend path [lindex $item 2]
+  }
+  if {[llength $last_point]} {
+    lassign $last_point x0 y0
+    lassign [lrange [lindex $path 0] 1 2] x1 y1
+    lassign [lrange [lindex $path end] 1 2] x2 y2
+    if {hypot($x2 - $x0, $y2 - $y0) < hypot($x1 - $x0, $y1 - $y0)} {
+      set path [lreverse $path]
+    }
+  }
+  foreach flop $path {
+    lappend order [linsert $flop 1 $root]
+  }
+  set last_point [lrange [lindex $order end] 2 3]
+}
+
+# equal lengths, within one flop
+set base [expr {$flop_count / $chain_count}]
+set extra [expr {$flop_count % $chain_count}]
+set chains {}
+set start 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set length [expr {$base + ($chain < $extra)}]
+  lappend chains [lrange $order $start [expr {$start + $length - 1}]]
+  incr start $length
+}
+
+# A chain that ends on a synchronizer's first stage gives that stage a second
+# load, which the crossings check rejects. Swap it with the nearest earlier
+# flop of the same root.
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set flops [lindex $chains $chain]
+  set last [lindex $flops end]
+  if {![lindex $last 4]} {
+    continue
+  }
+  set found 0
+  for {set index [expr {[llength $flops] - 2}]} {$index >= 0} {incr index -1} {
+    set flop [lindex $flops $index]
+    if {[lindex $flop 1] eq [lindex $last 1] && ![lindex $flop 4]} {
+      lset flops $index $last
+      lset flops end $flop
+      set found 1
+      break
+    }
+  }
+  if {!$found} {
+    error "scan stitch: chain $chain can only end on a synchronizer stage"
+  }
+  lset chains $chain $flops
+}
+
+# stitch
+set tie_cell [$db findMaster sg13g2_tiehi]
+set latch_cell [$db findMaster sg13g2_dllrq_1]
+set chain_file [open $::env(RESULTS_DIR)/bicm_scan_chains.txt w]
+puts $chain_file "chain\tposition\tkind\tinstance\troot"
+set lockup_count 0
+set lengths {}
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set data [$port getNet]
+  if {$data eq "NULL"} {
+    set data [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $port connect $data
+  }
+  while {[$data getITermCount] == 1} {
+    set input [lindex [$data getITerms] 0]
+    if {![$input isInputSignal] || ![is_buffer [$input getInst]]} {
+      break
+    }
+    set data [output_net [$input getInst] X]
+  }
+
+  set previous {}
+  set position 0
+  foreach flop [lindex $chains $chain] {
+    lassign $flop inst root x y
+    set scan_data [$inst findITerm SCD]
+    set tie_net [$scan_data getNet]
+    $scan_data disconnect
+    drop_tie $tie_net
+
+    # lockup latch where the chain changes root, open while the launching clock is low
+    if {[llength $previous] && [lindex $previous 1] ne $root} {
+      lassign $previous launch launch_root
+      set name "scan_lockup_${chain}_$lockup_count"
+      set latch [odb::dbInst_create $block $latch_cell $name]
+      set tie [odb::dbInst_create $block $tie_cell ${name}_tie]
+      set tie_net [odb::dbNet_create $block ${name}_reset]
+      [$tie findITerm L_HI] connect $tie_net
+      [$latch findITerm RESET_B] connect $tie_net
+      [$latch findITerm D] connect $data
+      [$latch findITerm GATE_N] connect [[$launch findITerm CLK] getNet]
+      set data [output_net $latch Q]
+      set launch_x [[$launch getBBox] xMin]
+      set launch_y [[$launch getBBox] yMin]
+      $latch setLocation $launch_x $launch_y
+      $latch setPlacementStatus PLACED
+      $tie setLocation [expr {$launch_x + [$latch_cell getWidth]}] $launch_y
+      $tie setPlacementStatus PLACED
+      puts $chain_file "$chain\t$position\tlockup\t$name\t$launch_root"
+      incr position
+      incr lockup_count
+    }
+
+    $scan_data connect $data
+    puts $chain_file "$chain\t$position\tflop\t[$inst getName]\t$root"
+    incr position
+    set data [output_net $inst Q]
+    set previous [list $inst $root]
+  }
+
+  # The RTL ties the scan output low. Reconnect the pin nearest that tie,
+  # so the port buffers stay in place.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set load $port
+  set net [$port getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL" && [is_buffer [[$net getFirstOutput] getInst]]} {
+    set load [[[$net getFirstOutput] getInst] findITerm A]
+    set net [$load getNet]
+  }
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver eq "NULL" || ![string match sg13g2_tielo* [[[$driver getInst] getMaster] getName]]} {
+    error "scan stitch: scan_out\[$chain\] is not tied low"
+  }
+  $load disconnect
+  $load connect $data
+  drop_tie $net
+  lappend lengths [llength [lindex $chains $chain]]
+}
+close $chain_file
+puts "scan stitch: $chain_count chains of $lengths flops, $lockup_count lockup latches"
+
+# supplies of the new latches and ties
+global_connect

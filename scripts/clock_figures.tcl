@@ -1,0 +1,507 @@
+set root [file normalize [file join [file dirname [info script]] ..]]
+set results $root/build/flow/results/ihp-sg13g2/bicm/base
+set odb [expr {[info exists ::env(CLOCK_FIGURES_ODB)] ? $::env(CLOCK_FIGURES_ODB) : "$results/6_final.odb"}]
+set run [expr {[info exists ::env(CLOCK_FIGURES_RUN)] ? $::env(CLOCK_FIGURES_RUN) : [file rootname [file tail $odb]]}]
+set work [expr {[info exists ::env(CLOCK_FIGURES_WORK)] ? $::env(CLOCK_FIGURES_WORK) : "$root/build/flow/clock_figures"}]
+set modes {FUNC8 FUNC6 SHIFT}
+set corners {slow typ fast}
+
+# limits, in ns
+set insertion_limit 2.7
+set skew_limit 0.6
+set window {2.1 2.7}
+set match_limit 0.150
+set typical_slew_limit 0.150
+set fanout_limit 8
+
+# With no mode given, this session runs one session for each mode and corner,
+# since arrivals from several corners in one session mix the corners'
+# latencies. It then compares the CELL arrivals of FUNC8 and FUNC6 and
+# writes the summary.
+if {![info exists ::env(CLOCK_FIGURES_MODE)]} {
+  file mkdir $work
+  set failed 0
+  set rows {}
+  foreach corner $corners {
+    foreach mode $modes {
+      set log $work/[string tolower $mode]_$corner.log
+      set ::env(CLOCK_FIGURES_MODE) $mode
+      set ::env(CLOCK_FIGURES_CORNER) $corner
+      set status [catch {exec openroad -no_init -exit -threads 2 [info script] >& $log} message]
+      unset ::env(CLOCK_FIGURES_MODE)
+      set lines {}
+      set channel [open $log]
+      foreach line [split [read $channel] \n] {
+        if {[string match "figure *" $line]} {
+          puts $line
+          lappend rows [lrange $line 1 end]
+        }
+      }
+      close $channel
+      if {$status} {
+        puts "figure $mode $corner session - - - FAIL (see $log)"
+        lappend rows [list $mode $corner session - - - FAIL]
+        set failed 1
+      }
+    }
+
+    # cell_clk at each sink, FUNC8 against FUNC6
+    set arrivals {}
+    foreach mode {FUNC8 FUNC6} {
+      set file $work/cell_[string tolower $mode]_$corner.txt
+      if {![file exists $file]} {
+        dict set arrivals $mode {}
+        continue
+      }
+      set channel [open $file]
+      dict set arrivals $mode [read $channel]
+      close $channel
+    }
+    set worst ""
+    set worst_pin -
+    dict for {pin time8} [dict get $arrivals FUNC8] {
+      if {![dict exists [dict get $arrivals FUNC6] $pin]} continue
+      set difference [expr {abs($time8 - [dict get $arrivals FUNC6 $pin])}]
+      if {$worst eq "" || $difference > $worst} {
+        set worst $difference
+        set worst_pin $pin
+      }
+    }
+    set count [dict size [dict get $arrivals FUNC8]]
+    if {$worst eq "" || $count != [dict size [dict get $arrivals FUNC6]]} {
+      set row [list FUNC8/FUNC6 $corner cell_clk_match - $match_limit - FAIL]
+    } else {
+      set verdict [expr {$worst <= $match_limit ? "ok" : "FAIL"}]
+      set row [list FUNC8/FUNC6 $corner cell_clk_match [format %.3f $worst] $match_limit "$count sinks, worst $worst_pin" $verdict]
+    }
+    puts "figure $row"
+    lappend rows $row
+  }
+
+  set summary [expr {[info exists ::env(CLOCK_FIGURES_SUMMARY)] ? $::env(CLOCK_FIGURES_SUMMARY) : "$root/runs/clock_figures.txt"}]
+  set channel [open $summary w]
+  puts $channel "Clock figures of run $run ($odb)"
+  puts $channel ""
+  puts $channel [format "%-11s %-5s %-24s %9s %9s  %s" mode corner figure value limit verdict]
+  foreach row $rows {
+    lassign $row mode corner figure value limit where verdict
+    puts $channel [format "%-11s %-5s %-24s %9s %9s  %s" $mode $corner $figure $value $limit $verdict]
+    if {$verdict ne "ok"} {
+      set failed 1
+    }
+  }
+  close $channel
+  puts "clock figures: [expr {$failed ? "FAIL" : "pass"}], summary in $summary"
+  exit $failed
+}
+
+# one mode at one corner
+set mode $::env(CLOCK_FIGURES_MODE)
+set corner $::env(CLOCK_FIGURES_CORNER)
+set platform /opt/orfs/flow/platforms/ihp-sg13g2/lib
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set views {slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
+lassign [dict get $views $corner] cell_view sram_view
+read_liberty $platform/sg13g2_stdcell_$cell_view.lib
+foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist} {
+  read_liberty $sram_lib/${sram}_$sram_view.lib
+}
+read_db $odb
+
+set ::env(BICM_CONSTRAINTS) $root/constraints
+set ::clock_tree_built 1
+set sdc $root/constraints/bicm_[string tolower $mode].sdc
+read_sdc $sdc
+
+# parasitics
+#
+# Sign-off's extraction for this corner comes first, then the flow's own
+# SPEF of the final database. A database before routing can be judged on
+# the placement estimate only when asked for by CLOCK_FIGURES_ESTIMATE.
+set spef ""
+foreach candidate [list $root/build/signoff/bicm/parasitics/$corner.spef [file rootname $odb].spef] {
+  if {[file exists $candidate] && [file mtime $candidate] >= [file mtime $odb]} {
+    set spef $candidate
+    break
+  }
+}
+if {$spef ne ""} {
+  read_spef $spef
+  puts "parasitics $spef"
+} elseif {[info exists ::env(CLOCK_FIGURES_ESTIMATE)]} {
+  source /opt/orfs/flow/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -placement
+  puts "parasitics estimated from placement"
+} else {
+  error "no parasitics for $odb at $corner"
+}
+set_propagated_clock [all_clocks]
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min
+
+proc figure {name value limit where ok} {
+  global mode corner
+  set verdict [expr {$ok ? "ok" : "FAIL"}]
+  puts [list figure $mode $corner $name $value $limit $where $verdict]
+}
+
+# arrival of the rising edge at a pin, midway between early and late, and
+# the late arrival alone; {clock {middle late}}
+proc arrivals {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ \S+ \S+ (\S+) \^ } [$path tag] -> clock]} {
+        dict lappend times $clock [sta::time_sta_ui [$path arrival]]
+      }
+    }
+    $paths finish
+  }
+  set found {}
+  dict for {clock values} $times {
+    set early [tcl::mathfunc::min {*}$values]
+    set late [tcl::mathfunc::max {*}$values]
+    dict set found $clock [list [expr {($early + $late) / 2.0}] $late]
+  }
+  return $found
+}
+
+# clock network
+#
+# Walked in the database from the clock ports through buffers, delay cells,
+# gates, muxes and the OR to the sinks, which are register and SRAM clock
+# pins. A register whose output feeds a clock mux (the CFG divider) is a
+# source, not a sink, and the walk goes on behind it. The test muxes, whose
+# A1 input carries scan_clk, are the roots.
+proc outputs_of {inst} {
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend outputs $iterm
+    }
+  }
+  return $outputs
+}
+
+# A register that drives the A0 input of a test mux is a clock source.
+proc feeds_mux {inst} {
+  foreach output [outputs_of $inst] {
+    foreach load [[$output getNet] getITerms] {
+      if {[[$load getInst] getName] in $::test_muxes && [[$load getMTerm] getName] eq "A0"} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# test muxes: every mux whose A1 input is reached from scan_clk over buffers
+proc find_test_muxes {} {
+  set muxes {}
+  set nets [list [[[ord::get_db_block] findBTerm scan_clk] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_mux2_* $master] && [[$iterm getMTerm] getName] eq "A1"} {
+        lappend muxes [$inst getName]
+      } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $muxes
+}
+
+# cells that a clock passes, with the inputs that it passes through
+set clock_cells {sg13g2_buf_* A sg13g2_dlygate* A sg13g2_inv_* A sg13g2_mux2_* {A0 A1} sg13g2_lgcp_* CLK
+  sg13g2_slgcp_* CLK sg13g2_or2_* {A B}}
+
+# Returns {sinks tree_pins nets roots others}; the walk does not enter the
+# instances named in stops, and others are loads of a clock net that are
+# neither sinks nor clock cells.
+proc walk {nets stops} {
+  set sinks {}
+  set tree_pins {}
+  set seen {}
+  set roots {}
+  set others {}
+  set sources {}
+  while {[llength $nets] || [llength $sources]} {
+    if {![llength $nets]} {
+      # behind a divider only the clock mux that it feeds is followed
+      set load [lindex $sources 0]
+      set sources [lrange $sources 1 end]
+      set inst [$load getInst]
+      if {[$inst getName] in $stops} continue
+      dict set tree_pins [$inst getName]/[[$load getMTerm] getName] 1
+      dict set roots [$inst getName] 1
+      foreach output [outputs_of $inst] {
+        dict set tree_pins [$inst getName]/[[$output getMTerm] getName] 1
+        lappend nets [$output getNet]
+      }
+      continue
+    }
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      incr loads
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin_name [[$iterm getMTerm] getName]
+      if {[$inst getName] in $stops} continue
+      if {[$master isBlock]} {
+        dict set sinks [$inst getName]/$pin_name 1
+        continue
+      }
+      set passes 0
+      foreach {pattern pins} $::clock_cells {
+        if {[string match $pattern [$master getName]] && $pin_name in $pins} {
+          set passes 1
+        }
+      }
+      if {$passes} {
+        if {[$inst getName] in $::test_muxes} {
+          dict set roots [$inst getName] 1
+        }
+        dict set tree_pins [$inst getName]/$pin_name 1
+        foreach output [outputs_of $inst] {
+          dict set tree_pins [$inst getName]/[[$output getMTerm] getName] 1
+          lappend nets [$output getNet]
+        }
+      } elseif {[$master isSequential] && [feeds_mux $inst]} {
+        dict set tree_pins [$inst getName]/$pin_name 1
+        foreach output [outputs_of $inst] {
+          dict set tree_pins [$inst getName]/[[$output getMTerm] getName] 1
+          foreach load [[$output getNet] getITerms] {
+            if {[[$load getInst] getName] in $::test_muxes && [[$load getMTerm] getName] eq "A0"} {
+              lappend sources $load
+            }
+          }
+        }
+      } elseif {[$master isSequential]} {
+        dict set sinks [$inst getName]/$pin_name 1
+      } else {
+        dict set others [$inst getName]/$pin_name 1
+      }
+    }
+    dict set seen [$net getName] $loads
+  }
+  return [list [dict keys $sinks] [dict keys $tree_pins] $seen [dict keys $roots] [dict keys $others]]
+}
+
+set block [ord::get_db_block]
+set test_muxes [find_test_muxes]
+set port_nets {}
+foreach port {core_clk smp8_clk smp6_clk scan_clk} {
+  lappend port_nets [[$block findBTerm $port] getNet]
+}
+lassign [walk $port_nets {}] all_sinks tree_pins tree_nets roots others
+puts "clock network: [llength $all_sinks] sinks, [llength $tree_pins] tree pins, [dict size $tree_nets] nets, roots $roots"
+if {[llength $others]} {
+  puts "clock network: other loads [lrange $others 0 9]"
+}
+if {[llength $roots] != 5} {
+  error "expected five test muxes on scan_clk, found [llength $roots]"
+}
+
+# sinks of each root
+set root_sinks {}
+foreach mux $roots {
+  set output [lindex [outputs_of [$block findInst $mux]] 0]
+  dict set root_sinks $mux [lindex [walk [list [$output getNet]] $roots] 0]
+}
+
+# arrival of the rising edge at a pin for each clock, midway between early
+# and late, and the late arrival; {clock {middle late}} in ns
+proc arrivals {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ \S+ \S+ (\S+) \^ } [$path tag] -> clock]} {
+        dict lappend times $clock [sta::time_sta_ui [$path arrival]]
+      }
+    }
+    $paths finish
+  }
+  set found {}
+  dict for {clock values} $times {
+    set early [tcl::mathfunc::min {*}$values]
+    set late [tcl::mathfunc::max {*}$values]
+    dict set found $clock [list [expr {($early + $late) / 2.0}] $late]
+  }
+  return $found
+}
+
+proc figure {name value limit where ok} {
+  global mode corner
+  puts [list figure $mode $corner $name $value $limit $where [expr {$ok ? "ok" : "FAIL"}]]
+}
+
+# insertion per root, skew per domain
+#
+# In FUNC8 and FUNC6 a sink is timed from its clock's pin, and the CORE and
+# CFG roots form one domain. In SHIFT each test mux is a root of its own,
+# timed from its scan input, so that the trunk to the east muxes counts
+# once. A root that reaches no sink under a live clock is a failure.
+set short {u_clk_rst.u_core_mux.u_cell CORE u_clk_rst.u_cfg_mux.u_cell CFG u_clk_rst.u_smp8_mux.u_cell SMP8
+  u_clk_rst.u_smp6_mux.u_cell SMP6 u_clk_rst.u_cell_mux.u_cell CELL}
+set domain_times {}
+set cell_arrivals {}
+foreach mux $roots {
+  set label [expr {[dict exists $short $mux] ? [dict get $short $mux] : $mux}]
+  set start 0.0
+  if {$mode eq "SHIFT"} {
+    set start [lindex [dict get [arrivals [get_pins $mux/A1]] scan_clk] 0]
+    set domain $label
+  } else {
+    set domain [expr {$label in {CORE CFG} ? "CORE" : $label}]
+  }
+  set late_worst ""
+  set count 0
+  foreach name [dict get $root_sinks $mux] {
+    dict for {clock times} [arrivals [get_pins $name]] {
+      lassign $times middle late
+      set middle [expr {$middle - $start}]
+      set late [expr {$late - $start}]
+      dict lappend domain_times $domain [list $middle $name]
+      if {$late_worst eq "" || $late > $late_worst} {
+        set late_worst $late
+        set late_pin $name
+      }
+      if {$label eq "CELL" && $clock eq "cell_clk"} {
+        dict set cell_arrivals $name $middle
+      }
+      incr count
+    }
+  }
+  if {$late_worst eq ""} {
+    if {$mode ne "SHIFT" && $label in {SMP8 SMP6 CELL}} {
+      figure insertion_$label - $insertion_limit "no sink timed" 0
+    }
+    continue
+  }
+  figure insertion_$label [format %.3f $late_worst] $insertion_limit "$count sinks, latest $late_pin" [expr {$late_worst <= $insertion_limit}]
+}
+dict for {domain entries} $domain_times {
+  set sorted [lsort -real -index 0 $entries]
+  lassign [lindex $sorted 0] earliest early_pin
+  lassign [lindex $sorted end] latest late_pin
+  set skew [expr {$latest - $earliest}]
+  figure skew_$domain [format %.3f $skew] $skew_limit "[llength $entries] sinks, $early_pin to $late_pin" [expr {$skew <= $skew_limit}]
+}
+
+# baseband port registers at the slow corner
+#
+# The registers behind bb_* and cfg_phase are found by walking from each
+# port through its port buffers.
+proc port_registers {pattern} {
+  set registers {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match $pattern [$bterm getName]]} continue
+    set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+    set nets [list [$bterm getNet]]
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {$output ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
+          set inst [$iterm getInst]
+          if {[[$inst getMaster] isSequential]} {
+            dict set registers [$inst getName] 1
+          } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+            lappend next [[$inst findITerm [expr {$output ? "A" : "X"}]] getNet]
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return [dict keys $registers]
+}
+
+if {$corner eq "slow" && $mode ne "SHIFT"} {
+  set registers [concat [port_registers bb_*] [port_registers cfg_phase]]
+  set times {}
+  foreach register $registers {
+    set found [arrivals [get_pins $register/CLK]]
+    if {[dict exists $found core_clk]} {
+      lappend times [list [lindex [dict get $found core_clk] 0] $register]
+    }
+  }
+  if {![llength $times] || [llength $times] != [llength $registers]} {
+    figure baseband_window - [join $window -] "[llength $times] of [llength $registers] registers timed" 0
+  } else {
+    set sorted [lsort -real -index 0 $times]
+    lassign [lindex $sorted 0] earliest early_register
+    lassign [lindex $sorted end] latest late_register
+    set inside [expr {$earliest >= [lindex $window 0] && $latest <= [lindex $window 1]}]
+    figure baseband_window [format %.3f-%.3f $earliest $latest] [join $window -] \
+      "[llength $times] registers, $early_register to $late_register" $inside
+  }
+}
+
+# cell_clk arrivals for the comparison of FUNC8 and FUNC6
+if {$mode ne "SHIFT"} {
+  set channel [open $work/cell_[string tolower $mode]_$corner.txt w]
+  puts $channel $cell_arrivals
+  close $channel
+}
+
+# clock pin slew and clock net fanout
+#
+# The typical corner is held to 150 ps. At the other corners the limit is
+# the SDC's clock-path max transition, where one is set.
+set slew_limit ""
+if {$corner eq "typ"} {
+  set slew_limit $typical_slew_limit
+}
+foreach file [glob $root/constraints/*] {
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*set_max_transition\s+(?:-clock_path\s+([0-9.]+)|([0-9.]+)\s+-clock_path)} $line -> first second]} {
+      set value [expr {$first ne "" ? $first : $second}]
+      if {$slew_limit eq "" || $value < $slew_limit} {
+        set slew_limit $value
+      }
+    }
+  }
+  close $channel
+}
+set worst 0.0
+set worst_pin -
+foreach name [concat $tree_pins $all_sinks] {
+  set pin [get_pins $name]
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst} {
+    set worst $slew
+    set worst_pin $name
+  }
+}
+if {$slew_limit eq ""} {
+  figure clock_pin_slew [format %.3f $worst] - "[llength $tree_pins] tree pins and [llength $all_sinks] sinks, worst $worst_pin" 1
+} else {
+  figure clock_pin_slew [format %.3f $worst] $slew_limit "[llength $tree_pins] tree pins and [llength $all_sinks] sinks, worst $worst_pin" [expr {$worst <= $slew_limit}]
+}
+
+set widest 0
+set widest_net -
+dict for {net loads} $tree_nets {
+  if {$loads > $widest} {
+    set widest $loads
+    set widest_net $net
+  }
+}
+figure clock_net_fanout $widest $fanout_limit "[dict size $tree_nets] nets, widest $widest_net" [expr {$widest <= $fanout_limit}]
