@@ -1,8 +1,10 @@
 Interface
 =========
 
-This document specifies what is seen at the ports and registers of ``bicm``.
-Behaviour behind the ports is in doc/specification.rst.
+``bicm`` has a baseband AXI4-Stream input and an AXI4-Lite register slave on
+its west edge, the framer ports of channel A on the north edge and of channel
+B on the south edge, and the sample clocks on the east edge. Behaviour behind
+the ports is in doc/specification.rst.
 
 Ports
 -----
@@ -39,7 +41,7 @@ Ports
      - 1
      - west
      - static
-     - 1 in SHIFT: every clock root takes ``scan_clk``, resets bypassed
+     - 1 in SHIFT, where every clock root takes ``scan_clk`` and the resets are bypassed
    * - ``scan_en``
      - in
      - 1
@@ -117,7 +119,7 @@ Ports
      - 4
      - west
      - ``cfg_clk``
-     - write strobes; only 4'hF writes, any other value gives SLVERR
+     - write strobes. Only 4'hF writes, and any other value gives SLVERR.
    * - ``axil_wvalid``, ``axil_wready``
      - in, out
      - 1
@@ -253,27 +255,27 @@ Byte addresses, 32-bit registers. Fields not listed read as zero.
    * - 0x00
      - ``CTRL``
      - RW
-     - bit 0 ``enable``: 1 starts the block (STOPPED to START), 0 stops it (RUN to DRAIN)
+     - bit 0 ``enable``, where 1 starts the block (STOPPED to START) and 0 stops it (RUN to DRAIN)
      - 0
    * - 0x04
      - ``RATE``
      - RW, STOPPED only
-     - bit 0 ``rate``: 0 FUNC8 (``smp8_clk``), 1 FUNC6 (``smp6_clk``)
+     - bit 0 ``rate``, 0 for FUNC8 (``smp8_clk``) and 1 for FUNC6 (``smp6_clk``)
      - 0, only when both resets are asserted together
    * - 0x08
      - ``CODE``
      - RW, STOPPED only
-     - bits 7:0 ``k_groups`` (information groups k); bits 14:8 ``q1`` (accumulated rows, Q or Q1); bits 21:15 ``q2`` (part-2 rows, 0 for Type B); bit 24 ``long`` (1 for 64,800, 0 for 16,200); bit 25 ``type_a``
+     - bits 7:0 ``k_groups`` (information groups k), bits 14:8 ``q1`` (accumulated rows, Q or Q1), bits 21:15 ``q2`` (part-2 rows, 0 for Type B), bit 24 ``long`` (1 for 64,800, 0 for 16,200) and bit 25 ``type_a``
      - 0
    * - 0x0C
      - ``CELL``
      - RW, STOPPED only
-     - bits 1:0 ``mod`` (0 QPSK, 1 16-NUC, 2 64-NUC, 3 256-NUC); bits 14:8 ``ti_rows`` (1 to 120, 0 taken as 1)
+     - bits 1:0 ``mod`` (0 QPSK, 1 16-NUC, 2 64-NUC, 3 256-NUC) and bits 14:8 ``ti_rows`` (1 to 120, 0 taken as 1)
      - 0
    * - 0x10
      - ``STATUS``
      - RO
-     - bits 1:0 ``state`` (0 STOPPED, 1 START, 2 RUN, 3 DRAIN); bit 4 ``cell_running`` (the mux reports a gate open); bit 5 ``rate_active`` (the open gate, 0 SMP8, 1 SMP6); bits 31:16 ``length_errors`` (saturating count of baseband length errors, cleared by ``core_rst_n``)
+     - bits 1:0 ``state`` (0 STOPPED, 1 START, 2 RUN, 3 DRAIN), bit 4 ``cell_running`` (the mux reports a gate open), bit 5 ``rate_active`` (the open gate, 0 SMP8, 1 SMP6) and bits 31:16 ``length_errors`` (saturating count of baseband length errors, cleared by ``core_rst_n``)
      - 0
    * - 0x14
      - ``FRAMES``
@@ -288,7 +290,7 @@ Byte addresses, 32-bit registers. Fields not listed read as zero.
    * - 0x24
      - ``TABLE_DATA``
      - WO, STOPPED only
-     - bits 31:0 written to ``u_table`` at ``TABLE_ADDR``, which then increments (wrapping at 512); reads return 0
+     - bits 31:0, written to ``u_table`` at ``TABLE_ADDR``, which then increments (wrapping at 512). Reads return 0.
      - 
    * - 0x28
      - ``NUC_ADDR``
@@ -298,7 +300,7 @@ Byte addresses, 32-bit registers. Fields not listed read as zero.
    * - 0x2C
      - ``NUC_DATA``
      - WO, STOPPED only
-     - bits 11:0 I, bits 27:16 Q of the point at ``NUC_ADDR``, written to both channels; ``NUC_ADDR`` then increments (wrapping at 64); the response waits until both channels have written the point; reads return 0
+     - bits 11:0 I and bits 27:16 Q of the point at ``NUC_ADDR``, written to both channels. ``NUC_ADDR`` then increments (wrapping at 64). The response waits until both channels have written the point. Reads return 0.
      - 
 
 A write that ends with SLVERR changes no register and does not increment an
@@ -315,11 +317,11 @@ Address table layout
    * - Words
      - Contents
    * - 0 to 434
-     - entries, two a word: entry 2w in bits 15:0 and entry 2w + 1 in bits 31:16. An entry holds the row ``t`` in bits 15:9 and the shift ``s0`` in bits 8:0. The entries of table group 0 come first, then those of group 1 and so on, with no gaps (870 entries at most).
+     - Entries, two a word, with entry 2w in bits 15:0 and entry 2w + 1 in bits 31:16. An entry holds the row ``t`` in bits 15:9 and the shift ``s0`` in bits 8:0. The entries of table group 0 come first, then those of group 1 and so on, with no gaps (870 entries at most).
    * - 435 to 466
-     - entry counts, five a word: the count of table group 5w' + i in bits 6i + 5 to 6i (w' = word - 435, i = 0 to 4). Counts run from 0 to 63.
+     - Entry counts, five a word. The count of table group 5w' + i is in bits 6i + 5 to 6i (w' = word - 435, i = 0 to 4). Counts run from 0 to 63.
    * - 467 to 511
-     - permutation, four a word: pi(4w' + i) in bits 8i + 7 to 8i (w' = word - 467, i = 0 to 3)
+     - Permutation, four entries a word, with pi(4w' + i) in bits 8i + 7 to 8i (w' = word - 467, i = 0 to 3).
 
 Interleaver memory layout
 -------------------------
@@ -327,7 +329,7 @@ Interleaver memory layout
 Each ``u_ti`` SRAM has 1,024 words of 64 bits. Label number a of the time
 interleaver is in word a div 8, bits 8 (a mod 8) + 7 to 8 (a mod 8). Row r
 (r = 1 to D - 1) of the interleaver uses labels r (r - 1) / 2 to
-r (r - 1) / 2 + r - 1. Words 896 to 927 hold the NUC table: point 2w'' in bits
+r (r - 1) / 2 + r - 1. Words 896 to 927 hold the NUC table, with point 2w'' in bits
 23:0 and point 2w'' + 1 in bits 55:32 (w'' = word - 896), each as Q in the
 upper 12 bits and I in the lower 12 bits. Software reaches this memory only
 through ``NUC_DATA``.
@@ -345,7 +347,7 @@ Where requests meet
    * - AXI4-Lite read and write pending together
      - write first, then the read, which returns the new value
    * - Reader A and reader B on one store row
-     - each has its own slot in the store frame; order between them is free and neither affects the other's data
+     - Each has its own slot in the store frame. The order between them is free, and neither affects the other's data.
    * - Encoder write and a reader read on one row
      - a reader only reads a codeword after the encoder has finished it, so they never meet
    * - Two consecutive table entries naming one row
@@ -355,4 +357,4 @@ Where requests meet
    * - NUC write and a CELL reset
      - the write ends with SLVERR, the point may or may not have been written
    * - Framer request while the previous answer is pending
-     - not allowed; the block ignores the second request
+     - Not allowed. The block ignores the second request.

@@ -135,14 +135,14 @@ stored. Their entries name part-2 rows (rows Q1 to Q1 + Q2 - 1). Part-2
 rows get no accumulation. The table generator in ``tests/cases`` writes the
 extra groups' entries for this input order.
 
-The encoded codeword U consists of 180 (or 45) groups: the k information
-groups, then parity rows 0 to Q - 1 (Type A: Q1 + Q2 rows).
+The encoded codeword U consists of 180 (or 45) groups, which are the k
+information groups followed by parity rows 0 to Q - 1 (Type A: Q1 + Q2 rows).
 
 Group-wise and block interleaving
 ---------------------------------
 
 The permutation pi, loaded with the table, gives the output order of the
-groups: group j of the interleaved codeword V is group pi(j) of U
+groups. Group j of the interleaved codeword V is group pi(j) of U
 (A/322 section 6.2.2).
 
 The block interleaver has one column for each bit of a cell. With eta bits per
@@ -191,9 +191,9 @@ Constellation mapping
 The NUC table holds 64 first-quadrant points, each with a 12-bit I and a
 12-bit Q value (two's complement, normally positive). For a label y_0 ... y_(eta-1):
 
-* y_0 = 1 negates I and y_1 = 1 negates Q;
-* the point index p is the number y_2 ... y_(eta-1) (0 for QPSK);
-* the cell is I = (-1)^y_0 nuc[p].I, Q = (-1)^y_1 nuc[p].Q, in 12-bit two's
+* y_0 = 1 negates I and y_1 = 1 negates Q.
+* The point index p is the number y_2 ... y_(eta-1) (0 for QPSK).
+* The cell is I = (-1)^y_0 nuc[p].I, Q = (-1)^y_1 nuc[p].Q, in 12-bit two's
   complement.
 
 The same table is written to both channels. The mapping is applied when a
@@ -277,16 +277,16 @@ The block has four states, reported in ``STATUS``.
      - Behaviour
    * - STOPPED
      - after reset, or when DRAIN ends
-     - ``bb_tready`` low, readers stopped, both sides of both FIFOs and the CELL datapath held in reset, framer answers low. The NUC loader and the interleaver SRAM port run. Table, NUC, ``CODE``, ``CELL`` and ``RATE`` writes are accepted.
+     - ``bb_tready`` is low, the readers are stopped, both sides of both FIFOs and the CELL datapath are held in reset, and the framer answers are low. The NUC loader and the interleaver SRAM port run. Table, NUC, ``CODE``, ``CELL`` and ``RATE`` writes are accepted.
    * - START
      - ``CTRL.enable`` set while STOPPED
-     - the mux switches to the selected rate if needed; CELL is released once the mux reports the selected gate open; the CORE side waits for the CELL side's acknowledge
+     - The mux switches to the selected rate if needed. CELL is released once the mux reports the selected gate open, and the CORE side waits for the CELL side's acknowledge.
    * - RUN
      - START ends
-     - normal operation
+     - Normal operation.
    * - DRAIN
      - ``CTRL.enable`` cleared while RUN
-     - the input stops at the next frame boundary (``bb_tready`` low after the ``bb_tlast`` beat); the encoder finishes its codeword; the readers read out every stored codeword; DRAIN ends when the encoder is idle, the store is empty and both FIFOs are empty
+     - The input stops at the next frame boundary (``bb_tready`` low after the ``bb_tlast`` beat). The encoder finishes its codeword and the readers read out every stored codeword. DRAIN ends when the encoder is idle, the store is empty and both FIFOs are empty.
 
 Writes to the table, the NUC table, ``CODE``, ``CELL`` or ``RATE`` outside
 STOPPED end with SLVERR and change nothing. A code or table change therefore
@@ -313,10 +313,10 @@ mask and data steady through its setup and hold window while a reset arrives
      - Afterwards
    * - ``core_rst_n``
      - CORE and CFG logic (registers to their reset values, state STOPPED), both FIFOs, both readers, the CELL datapath and the NUC loader
-     - STOPPED; table and NUC SRAM contents kept; ``RATE`` kept
+     - STOPPED. The table and NUC SRAM contents and ``RATE`` are kept.
    * - ``cell_rst_n``
      - CELL logic (datapath, FIFO read sides, NUC loader), and, through the CORE synchronizer, the FIFO write sides and both readers
-     - the state and configuration are kept; in RUN the block restarts as below
+     - The state and configuration are kept. In RUN the block restarts as below.
 
 ``RATE`` is cleared to FUNC8 only while both resets are seen asserted together
 in the CORE domain. The mux flip-flops have no reset and keep the selected
@@ -328,7 +328,7 @@ A reset takes effect two cycles of the slowest clock that it clears after the
 port falls, and must be held low for at least 200 ns. This covers the
 synchronizers of ``smp6_clk`` (two cycles of 18.08 ns), the CORE-side flush
 of both FIFOs and the return of the CELL acknowledge, with margin. No port
-accepts a transfer while the logic behind it is in reset: ``bb_tready``,
+accepts a transfer while the logic behind it is in reset, so ``bb_tready``,
 ``axil_awready``, ``axil_wready``, ``axil_arready``, ``fa_ack`` and
 ``fb_ack`` are low. The first access after a reset is accepted in the cycle
 after the internal reset releases.

@@ -2,8 +2,8 @@ Units
 =====
 
 The RTL is one module per file in ``rtl/``. ``rtl/bicm.sv`` instantiates
-every unit and is the reference for their port lists. This document gives the
-protocol of each connection between units. All enables and requests are
+every unit and is the reference for their port lists. The protocol of each
+connection between units is given below. All enables and requests are
 active high, and all flip-flops of a domain take that domain's reset.
 
 Clocks and resets inside the block
@@ -26,16 +26,16 @@ Clocks and resets inside the block
      - rate mux output, then its test mux
    * - ``rst_core_n``
      - CORE, CFG
-     - ``core_rst_n`` sampled by two ``clk_core`` flip-flops; in ``test_mode`` the port itself
+     - ``core_rst_n`` sampled by two ``clk_core`` flip-flops, or the port itself in ``test_mode``
    * - ``cell_rst_seen``
      - CORE
-     - ``cell_rst_n`` sampled by two ``clk_core`` flip-flops, active high; 0 in ``test_mode``
+     - ``cell_rst_n`` sampled by two ``clk_core`` flip-flops, active high, and 0 in ``test_mode``
    * - ``rst_cell_ld_n``
      - CELL
-     - registered AND of ``cell_rst_n`` and ``core_rst_n``, each sampled by two ``clk_cell`` flip-flops; in ``test_mode`` the ``cell_rst_n`` port
+     - registered AND of ``cell_rst_n`` and ``core_rst_n``, each sampled by two ``clk_cell`` flip-flops, or the ``cell_rst_n`` port in ``test_mode``
    * - ``rst_cell_dp_n``
      - CELL
-     - as ``rst_cell_ld_n``, and also low while ``cell_hold`` (two ``clk_cell`` flip-flops) is high; in ``test_mode`` the ``cell_rst_n`` port
+     - as ``rst_cell_ld_n``, and also low while ``cell_hold`` (two ``clk_cell`` flip-flops) is high, or the ``cell_rst_n`` port in ``test_mode``
    * - ``cell_ack``
      - CORE
      - ``rst_cell_dp_n`` sampled by two ``clk_core`` flip-flops
@@ -44,7 +44,7 @@ Clocks and resets inside the block
      - inverse of ``rst_cell_ld_n`` sampled by two ``clk_core`` flip-flops
    * - ``mux_running``, ``rate_active``
      - CORE
-     - the rate mux's open gate, sampled by two ``clk_core`` flip-flops: running is 1 when the gate named by ``rate_sel`` is open, ``rate_active`` names the open gate
+     - the rate mux's open gate, sampled by two ``clk_core`` flip-flops. ``mux_running`` is 1 when the gate named by ``rate_sel`` is open, and ``rate_active`` names the open gate.
 
 Flip-flops use their domain reset as an asynchronous clear. It changes only
 just after a clock edge of that domain, so recovery and removal are timed.
@@ -131,7 +131,7 @@ the last parity beat (168 bits end with one byte) and ``last`` on it.
 information group of a codeword. K_ldpc is a multiple of 360, so a codeword
 ends exactly at a group boundary.
 
-All three use valid/ready handshakes: a transfer happens in a cycle in which
+All three use valid/ready handshakes, with a transfer in every cycle in which
 both are high.
 
 Encoder and store
@@ -141,23 +141,23 @@ Encoder and store
 drives the six store strips and the table SRAM through the raw SRAM ports of
 their wrappers, with the store frame of four CORE cycles (encoder read,
 reader A, reader B, encoder write). Table writes come from ``cfg_regs`` as a
-toggle (``tbl_wr_toggle``) with held address and data; each change of the
+toggle (``tbl_wr_toggle``) with held address and data, and each change of the
 toggle writes one word. The table also answers permutation reads for the
 readers in their own slots.
 
-Reader word port: the reader holds ``word_req`` with ``word_row`` and
+At the reader word port, the reader holds ``word_req`` with ``word_row`` and
 ``word_strip``. The controller samples the request in the reader's slot and
 returns the strip's 64-bit word on ``word_data`` with a one-cycle
 ``word_valid`` pulse, at least one cycle before it samples that reader's next
 slot. In the cycle after ``word_valid`` the reader drops the request or
 presents the next one. ``word_data`` is shared by both readers and is valid
-only with a ``word_valid``. Each reader is served at most every second frame: the answer arrives four
-cycles after the request was sampled, and that reader's next slot is skipped
-while an answer is pending. The permutation port (``perm_req``,
+only with a ``word_valid``. Each reader is served at most every second frame, because the answer arrives
+four cycles after the request was sampled and that reader's next slot is
+skipped while an answer is pending. The permutation port (``perm_req``,
 ``perm_group``, ``perm_data``, ``perm_valid``) works alike and returns
 pi(``perm_group``).
 
-Codeword handshake: ``cw_valid`` is 1 while a finished codeword is waiting
+In the codeword handshake, ``cw_valid`` is 1 while a finished codeword is waiting
 for this reader, in slot ``cw_slot``. The reader pulses ``cw_take`` when it
 begins that codeword and ``cw_done`` when it has read its last word. The
 controller frees a slot when both readers are done with it. On
@@ -210,6 +210,6 @@ Wrappers
    * - ``clk_gate``
      - one ``sg13g2_lgcp_1``
    * - ``clk_mux``
-     - one ``sg13g2_mux2_1``; used for the five test muxes and the reset bypasses
+     - one ``sg13g2_mux2_1``, used for the five test muxes and the reset bypasses
    * - ``clk_or``
      - one ``sg13g2_or2_1`` that joins the two gated sample clocks

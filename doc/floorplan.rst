@@ -1,0 +1,550 @@
+Floorplan and clocking
+======================
+
+``bicm`` is placed flat as a 1.5:1 rectangle with its long sides north and
+south. The data flows west to east. Baseband frames enter on the west edge,
+parity is built in a row channel at mid-height between two rows of store
+strips, and cells leave north to channel A and south to channel B. Macro
+placement, pins, the power grid and the clock structure are set by the Tcl
+hooks in ``flow/``, which find all objects by query. Figures marked as coming
+from run 7 were taken from the placement run at ``LANES`` = 120 and will move
+when the netlist changes.
+
+Outline
+-------
+
+``flow/floorplan.tcl`` sizes the core from the synthesized netlist before the
+floorplan step. The standard cell area leaves out the buffers that synthesis
+inserted, because the floorplan step removes them, and counts each flip-flop
+with the area of the scan flip-flop that replaces it. The core holds the cells
+and the nine SRAMs at 47% utilization.
+
+.. code-block:: text
+
+   core area = (cell area + SRAM area) / 0.47
+   height    = sqrt(core area / 1.5), rounded to whole rows of 3.78 um
+   width     = 1.5 x height, rounded to whole sites of 0.48 um
+
+The SRAM area is fixed by the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - 6
+     - 900,614
+   * - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 784.48 x 336.46
+     - 2
+     - 527,892
+   * - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - 1
+     - 79,721
+   * - total
+     -
+     - 9
+     - 1,508,227
+
+With the cell area of run 7 (684,920 um2) the core area comes to 4,666,270
+um2. The height is 467 rows (1,765.26 um) and the width 5,516 sites (2,647.68
+um). The die adds a margin of four rows (15.12 um) north and south and 22.56
+um east and west, which keeps the die at 1.5:1 and leaves room for the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Run 7
+   * - standard cell area
+     - 684,920 um2
+   * - core
+     - 2,647.68 x 1,765.26 um, from (22.56, 15.12)
+   * - die
+     - 2,692.80 x 1,795.50 um
+   * - utilization at floorplan (``make check-floorplan``)
+     - 47.16%
+   * - aspect ratio of core and die
+     - 1.4999 and 1.4997
+
+The outline is fixed at RTL freeze. Until then it follows the netlist, and the
+floorplan check holds utilization to 47% within one point and both aspect
+ratios to 1.5 within 1%.
+
+Macro placement
+---------------
+
+``flow/macros.tcl`` places all nine SRAMs at fixed coordinates derived from
+the core, snaps them to the site and row grid and marks them FIRM. The macro
+placer then finds nothing to place. The SRAMs have their signal pins on Metal2
+along their south edge in R0 orientation.
+
+The store is two rows of three strips at mid-height. The upper row
+(``u_store[0..2]``) is in R0 with its pins facing south, and the lower row
+(``u_store[3..5]``) is mirrored (MX) with its pins facing north, so that all
+six pin edges face the row channel between them. The 360-bit row loop runs
+from the strips' output pins through the capture registers and lanes and back
+to their input pins, and with the pins facing each other none of those wires
+crosses a strip. The channel is 220 um high (220.68 um after snapping), which
+gives about 525 horizontal tracks each on Metal3 and Metal5 across it. After
+the global router's capacity reductions below, about 700 remain for the buses
+that run along the channel: the ``LANES``-wide rotated group from
+``row_shift``, which thins eastward, and the shared 64-bit word bus to the
+readers.
+
+The strips stand 40 um apart. Their 20 um halos meet in the gap, which stops
+the placer filling it with logic whose short rails no TopMetal1 strap would
+reach. The store is placed 20 um from the east edge of the core. This leaves a
+band of 194 um west of it for the baseband logic and puts the east end of the
+channel between the two interleaver SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower left (um)
+     - Placement and reason
+   * - ``u_store[0..2]``
+     - R0
+     - x = 216.48, 1,041.12 and 1,865.28 at y = 1,005.48
+     - upper store row, pins south onto the channel
+   * - ``u_store[3..5]``
+     - MX
+     - same x at y = 593.46
+     - lower store row, pins north onto the channel
+   * - ``u_table``
+     - R0
+     - 216.48, 1,587.60
+     - north edge above the west mouth, pins south toward ``ldpc_ctrl``
+   * - ``u_ti_a``
+     - R0
+     - 1,865.28, 1,440.18
+     - north-east corner, pins south toward the channel A interleaver
+   * - ``u_ti_b``
+     - MX
+     - 1,865.28, 15.12
+     - south-east corner, pins north toward the channel B interleaver
+
+The coordinates are those of run 7. Each interleaver SRAM sits against its
+framer's edge. In run 7 the space between it and the store holds that
+channel's interleaver and FIFO read side, and the framer pins are on the same
+edge just west of the SRAM. About 243 um is left between each interleaver SRAM
+and the nearer store row. The table's pins face the upper store row across 390
+um.
+
+The SRAMs have a halo of 20 um. ``flow/rows.tcl`` cuts the rows inside each
+halo and covers the halo, clipped to the core, with a hard placement blockage,
+because global placement ignores cut rows.
+
+The standard cells are placed by the timing-driven and routability-driven
+global placer at a target density of 0.60, with no regions or fences, so only
+the fixed macros and pins draw each unit toward its place in the data flow. In
+run 7 the baseband port registers and ``cfg_regs`` were placed in the band
+west of the store, ``bch_enc`` south-west of the store, the capture registers
+along the channel, the lanes in the east half of the channel, and each FIFO
+read side and interleaver beside its SRAM. ``row_shift`` was placed south of
+the east half of the channel (median x about 1,600 um) rather than at the west
+mouth, and both readers north of the store's west half rather than at the east
+end of the channel.
+
+Pins
+----
+
+``flow/pins.tcl`` places the signal pins by interface. West and east pins are
+on Metal3 at a pitch of 3.36 um (eight tracks) and north and south pins are on
+Metal2 at 3.84 um. Four empty places separate the groups of an edge. A port
+that no group names stops the flow. The script writes the pin order with edge,
+position, layer and coordinates to ``bicm_pin_order.txt`` in the flow results
+for the hand-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Groups, in order
+     - Placement
+   * - west
+     - ``axil_*``, ``cfg_phase``, ``core_clk`` and ``core_rst_n``, ``bb_*``, then ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - north to south, 159 pins centred on the channel mid-height (y = 605.43 to 1,190.07 um in run 7)
+   * - east
+     - ``smp8_clk`` and ``smp6_clk`` side by side, then ``cell_rst_n``
+     - from the channel mid-height downward, beside the rate mux
+   * - north
+     - ``fa_clk``, ``fa_req``, ``fa_ack``, ``fa_i``, ``fa_q``
+     - west to east, 27 pins ending 30 um west of ``u_ti_a``
+   * - south
+     - ``fb_clk``, ``fb_req``, ``fb_ack``, ``fb_i``, ``fb_q``
+     - west to east, 27 pins ending 30 um west of ``u_ti_b``
+
+Bus bits are placed in order from bit 0. The clock pins ``core_clk`` and
+``scan_clk`` enter near mid-height, so that the CORE trunk and the scan trunk
+start at the mouth of the channel.
+
+Power grid
+----------
+
+``flow/pdn.tcl`` builds one grid for VDD and VSS. The SRAM supplies ``VDD!``
+and ``VDDARRAY!`` are joined to VDD and ``VSS!`` to VSS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width (um)
+     - Pitch (um)
+     - Connected to
+   * - Metal1
+     - rails along the rows
+     - 0.44
+     - 3.78
+     - TopMetal1, through stacked vias
+   * - Metal5
+     - straps east to west, midway between two rails
+     - 2.0
+     - 75.6
+     - TopMetal1
+   * - TopMetal1
+     - straps north to south over the full die height, the block's supply pins
+     - 4.0
+     - 75.6
+     - Metal1 and Metal5
+   * - Metal5 over each SRAM
+     - stripes across the macro
+     - 2.0
+     - 25.2
+     - the SRAM's Metal4 supply pins and TopMetal1
+
+The pitch is per net, so VDD and VSS straps alternate every 37.8 um. A Metal5
+strap is kept midway between rails because one over a rail would block that
+rail's via stack to TopMetal1. Straps stay narrower than 5 um, clear of the
+wide-metal spacing rules. TopMetal2 carries nothing, because it belongs to the
+chip. Run 7 has 35 TopMetal1 straps of each net.
+
+The static drop limit is 3% per rail, which is 36 mV at the typical supply of
+1.20 V. A cell draws its current from a Metal1 rail, which is tapped by a via
+stack wherever a TopMetal1 strap of its net crosses it, every 75.6 um. The
+stack has ten cuts on each of Via1 to Via4 and four on TopVia1, about 0.9 ohm
+with the kit's cut resistances, and the 0.44 um rail has 0.31 ohm/um. For a
+cell current density J per unit of row area, with a row height h of 3.78 um
+and a tap spacing s of 75.6 um, the worst drop from the strap to a cell is
+
+.. code-block:: text
+
+   V = J h s (0.9 ohm + 0.31 ohm/um x s / 8) = J x 1,086 ohm um2
+
+which is about 1.1 mV per A/mm2. The rails and stacks therefore stay near 1 mV
+for logic of up to about 1 W/mm2. The TopMetal1 straps are the larger term
+when the chip feeds them only at their ends. A strap of 4 um at 0.021 ohm/sq
+has 9.4 ohm over the die height, and with 35 straps sharing the current its
+midpoint drops 34 mV per ampere of block current, so the straps alone hold the
+budget up to about 1 A. The Metal5 straps tie the TopMetal1 straps together
+and carry only the difference between them. The pitch of 20 rows keeps each
+Metal5 strap at the same place between rails, and the widths leave most of
+TopMetal1 (89%) and Metal5 (95% in the core, 84% over the SRAMs) to signals.
+These figures are estimates. The drop itself is judged by sign-off on the
+final layout at the workload power.
+
+Clocks
+------
+
+Each clock root is a test mux (``clk_mux``) that selects ``scan_clk`` when
+``test_mode`` is 1. There are five.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Root
+     - Functional input
+     - Placement
+     - Drives
+   * - ``u_clk_rst.u_core_mux``
+     - ``core_clk`` port
+     - beside the west pin, by the placer
+     - CORE trunk, its root delay and tree, and the CFG divider
+   * - ``u_clk_rst.u_cfg_mux``
+     - CFG divider register
+     - near the west edge, by the placer
+     - CFG tree
+   * - ``u_clk_rst.u_smp8_mux``
+     - ``smp8_clk`` port
+     - east edge, one row above mid-height, by script
+     - SMP8 gate and the SMP8 flip-flops of the rate mux
+   * - ``u_clk_rst.u_smp6_mux``
+     - ``smp6_clk`` port
+     - east edge, one row below mid-height, by script
+     - SMP6 gate and the SMP6 flip-flops of the rate mux
+   * - ``u_clk_rst.u_cell_mux``
+     - rate mux output (``u_cell_or``)
+     - east edge, mid-height, by script
+     - CELL north and south branches
+
+``flow/cts.tcl`` builds the trunks and branches before the tree builder runs,
+and ``flow/cts_post.tcl`` adds the root delays, hangs the SRAM clock pins and
+the framer clock ports, and builds the scan trunk. The tree builder works with
+clusters of 8 sinks, buffers 350 um apart and ``sg13g2_buf_4``, ``_8`` and
+``_16``, and builds only the CORE, CFG and the two CELL nets that the scripts
+name. A clock net that the tree builder leaves with more than 8 loads is split
+by cloning its driver beside itself. Clock wires longer than 400 um are
+buffered again, because they broke the clock pin slew limit at the typical
+corner.
+
+CORE and CFG
+~~~~~~~~~~~~
+
+The CORE test mux is upsized to ``sg13g2_mux2_2`` and drives a trunk of
+``sg13g2_buf_16`` buffers, at most 600 um apart, from the west pin to the
+centre of the CORE registers, where the tree starts. The store and table SRAM
+clock pins are taken off the net before the tree is built and are then put on
+the nearest CORE leaf that has room, so that each SRAM is clocked with its
+capture registers.
+
+A chain of delay cells (``sg13g2_dlygate4sd3_1``, ``sg13g2_dlygate4sd1_1``,
+``sg13g2_buf_2``) between the test mux and the trunk brings the mean register
+arrival of CORE to 2.3 ns at the slow corner. The target is 0.1 ns under the
+middle of the 2.1 to 2.7 ns window because the insertion limit is held by the
+late arrival. With the 5% late derate a mean of 2.3 ns puts the latest sinks
+near 2.7 ns, while 2.4 ns would put them near 2.8 ns.
+
+The CFG divider is clocked from the CORE root net ahead of this delay. The
+divider register then drives the CFG test mux, whose output carries the
+generated clock ``cfg_clk`` and a tree of its own. A delay chain at the CFG
+root sets the mean CFG arrival 0.1 ns under the mean CORE arrival, because the
+CFG tree spreads wider than its mean suggests and both domains must fit one
+0.6 ns skew window. CORE and CFG are measured from the ``core_clk`` pin and
+form one skew group. A CORE register beside the divider drives ``cfg_phase``,
+which is high in the CORE cycle ending with a rising CFG edge.
+
+CELL and the rate mux
+~~~~~~~~~~~~~~~~~~~~~
+
+The rate mux is placed by script at the east edge, at mid-height beside the
+sample clock pins. Each sample clock's test mux (upsized to
+``sg13g2_mux2_2``), its clock gate 10 um to the west and its flip-flops are
+laid out as mirror images about the OR gate, SMP8 one row above mid-height and
+SMP6 one row below. The two paths to the OR gate are therefore built alike,
+and FUNC8 and FUNC6 differ only ahead of the rate mux. Each sample clock's mux
+drives its flip-flops directly, with no tree.
+
+The OR gate and the CELL test mux lie on the mid-height row. The test mux is
+upsized and drives two ``sg13g2_buf_16`` branch buffers, one for each half of
+the die, and each branch buffer drives a second ``sg13g2_buf_16`` that the
+tree builder moves to the middle of that half's sinks. Sinks above the core's
+mid-height go north and the rest south. The branch whose mean arrival is
+earlier gets a delay chain that brings it to the later one. ``u_ti_a`` is hung
+on a north leaf and ``u_ti_b`` on a south leaf.
+
+Framer clocks
+~~~~~~~~~~~~~
+
+``fa_clk`` and ``fb_clk`` carry the CELL clock out through port buffers. Each
+buffer is taken off the net before the tree is built. Afterwards it is tried
+on the tree nets of its own half within 600 um of its pin, and it is kept
+where the port's arrival at the slow corner comes nearest the mean arrival of
+that framer's port registers. A framer clocked from the pin therefore sees the
+same edge as the block's port registers. Both ports are also generated clocks
+of the rate mux output, so that the chip can time its framer against them.
+
+Scan clock
+~~~~~~~~~~
+
+``scan_clk`` enters on the west edge and reaches the CORE and CFG test muxes
+there directly. The port buffer is upsized to ``sg13g2_buf_8``, and a trunk of
+``sg13g2_buf_8`` buffers, at most 400 um apart, runs along the channel at
+mid-height to 30 um short of the CELL test mux and feeds the three east test
+muxes. In SHIFT each test mux is a separate root, skew is held within each
+root, and chains pass between roots through lockup latches.
+
+Clock tree targets
+~~~~~~~~~~~~~~~~~~
+
+The targets are measured by ``make clock-figures`` on the routed design at
+every corner and mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Scope
+   * - insertion per root, late arrival
+     - 2.7 ns
+     - every corner and mode
+   * - skew per domain, all sinks including SRAM clock pins
+     - 0.6 ns
+     - every corner and mode, CORE and CFG as one domain
+   * - baseband port registers
+     - 2.1 to 2.7 ns
+     - slow corner
+   * - ``cell_clk`` at each sink, FUNC8 against FUNC6
+     - 150 ps
+     - every corner
+   * - clock pin slew
+     - 150 ps
+     - typical corner
+   * - loads on a clock net
+     - 8
+     - each clock net
+
+Timing budgets
+--------------
+
+Each port is constrained against the mean register arrival of its clock in the
+layout, so the budget outside the block assumes that the chip's flip-flop at
+the other end sees the same insertion. The percentage is the part of the
+period left outside. The inside part also carries the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Period (ns)
+     - Outside
+     - Outside (ns)
+     - Inside less uncertainty (ns)
+   * - baseband (``bb_*``) and ``cfg_phase``
+     - ``core_clk``
+     - 8.6956
+     - 65%
+     - 5.652
+     - 2.782
+   * - register interface (``axil_*``)
+     - ``cfg_clk``
+     - 17.3913
+     - 50%
+     - 8.696
+     - 8.174
+   * - framers A and B, FUNC8
+     - ``cell_clk``
+     - 13.5633
+     - 45%
+     - 6.103
+     - 7.053
+   * - framers A and B, FUNC6
+     - ``cell_clk``
+     - 18.0844
+     - 45%
+     - 8.138
+     - 9.403
+   * - ``scan_in`` and ``scan_out``, FUNC8 and FUNC6
+     - ``core_clk``
+     - 8.6956
+     - 50%
+     - 4.348
+     - 4.087
+   * - all ports, SHIFT
+     - ``scan_clk``
+     - 40
+     - 50%
+     - 20.0
+     - 18.8
+
+The baseband port is the tight one. The input formatter sits across the chip
+and the route carries no repeater flip-flops, so 65% is given outside and 35%
+(3.04 ns) is left inside, which includes clock-to-output, the input setup and
+the port register's offset within its 2.1 to 2.7 ns window. For this reason
+each baseband port goes straight to or from a register placed near its pin.
+The reset ports are asynchronous. In FUNC8 and FUNC6 their path to the
+synchronizers is held to one CORE period and hold is not checked. Each port is
+driven by ``sg13g2_buf_4`` and loaded with 20 fF.
+
+The crossings between asynchronous clocks are bounded by a maximum delay that
+ignores clock latency, with hold not checked. The bound is one CORE period
+(8.6956 ns) for the crossings to and from CORE or CFG, and one SMP8 period
+(13.5633 ns) between the two sample clocks. Both are at most the period of the
+faster clock of the pair, so the bits of a Gray pointer, or a toggle and its
+held data, arrive within one capture cycle of each other.
+
+The SRAM outputs are the tightest internal paths. At the slow corner the read
+takes most of the period, so each SRAM output is captured by a register at the
+macro's pins with no logic in between.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Clock
+     - Period (ns)
+     - Read, slow corner (ns)
+     - Read with 5% derate (ns)
+     - Left after uncertainty (ns)
+   * - store, 512x64
+     - CORE
+     - 8.6956
+     - 6.42 to 6.73
+     - 7.07
+     - 1.37
+   * - table, 512x32
+     - CORE
+     - 8.6956
+     - 6.38 to 6.69
+     - 7.02
+     - 1.41
+   * - interleaver, 1024x64
+     - CELL, FUNC8
+     - 13.5633
+     - 7.27 to 7.58
+     - 7.96
+     - 5.20
+
+The 1.37 ns left after a store read covers the wire to the capture register,
+its setup and the skew between the SRAM clock pin and that register, which is
+why the SRAM is hung on the capture registers' leaf. The SRAM inputs need up
+to about 1.4 ns of hold at the slow corner and 0.6 ns at the fast corner. The
+hold repair after the clock tree meets this with delay cells at the macro
+pins.
+
+All modes are timed with a setup uncertainty of 3% of each period (0.261 ns
+for CORE, 0.522 ns for CFG, 0.407 ns for SMP8, 0.543 ns for SMP6 and 1.2 ns
+for SCAN) and a hold uncertainty of 50 ps. On-chip variation is covered by a
+derate of 5% on cell and net delays (0.95 early, 1.05 late). Setup is judged
+at the slow corner (1.08 V, 125 C) and hold at the slow and fast corners.
+
+Scan
+----
+
+``flow/scan_replace.tcl`` swaps each flip-flop for its scan twin
+(``sg13g2_sdfrbp_1`` and the other sizes and variants) right after the
+floorplan step, with ``scan_en`` on the scan enable pins. The swap is done
+ahead of the power grid because OpenROAD's scan replacement crashes on this
+kit once the grid exists. ``flow/scan_stitch.tcl`` stitches the chains after
+global placement.
+
+The scan flip-flops are grouped by the test mux that clocks them and the
+groups are taken in the order SMP8, SMP6, CORE, CFG, CELL. Within a group the
+flip-flops are ordered as a serpentine over bands of rows, starting at the end
+nearer the previous group. The order is cut into eight chains whose lengths
+differ by at most one flip-flop, from ``scan_in[7:0]`` to ``scan_out[7:0]``.
+Wherever a chain passes from one root to the next, a lockup latch
+(``sg13g2_dllrq_1``, transparent while the launching clock is low) is placed
+beside the launching flip-flop. The order of the roots puts each lockup on a
+crossing that the constraints already bound. A chain never ends on the first
+stage of a synchronizer, which would give that stage a second load, so such a
+flip-flop is swapped with the nearest earlier one of its root. The chain order
+is written to ``bicm_scan_chains.txt`` in the flow results.
+
+The only clock gates are the two in the rate mux, and they lie ahead of the
+CELL test mux, so no scan flip-flop is clocked through a gate in SHIFT. In
+``test_mode`` the port resets bypass their synchronizers and the internal
+resets are held inactive, so shifting never clears a chain.
+
+Routing layers
+--------------
+
+Signals are routed on Metal2 to TopMetal1. Metal1 carries only the rails and
+the cell pins, and TopMetal2 is left to the chip with no tracks, straps or
+pins. Metal1 to Metal5 use the cell grid of 0.48 um across and 0.42 um up, so
+that pins line up with tracks, and TopMetal1 has a pitch of 2.28 um.
+
+The SRAMs block Metal1 to Metal4. Over the store, Metal5 and TopMetal1 carry
+signals where the macro grids leave them free. For global routing Metal2 keeps
+35% of its tracks, Metal3 50% and Metal4 to TopMetal1 85%, because Metal2 and
+Metal3 carry most of the short wiring and crowd the detailed router. The
+placement-stage estimate uses 70% on all layers.

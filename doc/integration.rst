@@ -1,0 +1,280 @@
+Integration notes
+=================
+
+``bicm`` is delivered as a hard block in IHP SG13G2 with nine SRAMs inside. It
+is a rectangle of 1.5:1 with its long sides north and south, 2,692.80 x
+1,795.50 um in the placement run at ``LANES`` = 120 (run 7). The outline is
+fixed at RTL freeze. Signal pins are on Metal2 (north and south edges) and
+Metal3 (west and east edges). The supply pins are TopMetal1 straps across the
+whole block. The block uses no TopMetal2. Port functions are specified in
+doc/interface.rst, and the floorplan and clock structure in doc/floorplan.rst.
+
+Hand-off views
+--------------
+
+The views are build products in ``build/flow/results/ihp-sg13g2/bicm/base/``
+and are never committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Make target
+   * - layout
+     - ``6_final.gds``
+     - ``make gds``
+   * - netlist, without physical-only cells
+     - ``6_final.v``
+     - ``make final``
+   * - parasitics
+     - ``6_final.spef``
+     - ``make final``
+   * - pin order (edge, order, port, layer, x, y)
+     - ``bicm_pin_order.txt``
+     - ``make floorplan``
+   * - scan chain order
+     - ``bicm_scan_chains.txt``
+     - ``make place``
+   * - abstract (LEF)
+     - 
+     - still to come
+   * - timing models (Liberty), FUNC8, FUNC6 and SHIFT at the slow and fast corners
+     - 
+     - still to come
+   * - constraints per mode
+     - ``constraints/bicm_func8.sdc``, ``bicm_func6.sdc``, ``bicm_shift.sdc``
+     - in the repository
+
+The mode SDCs take each port budget relative to the layout's mean clock
+arrival through the SDC helper of the sign-off command, so they cannot be read
+outside this repository. A copy of each with the arrivals written in as
+numbers is still to come. ``6_final.sdc`` is the flow's own constraint set
+(FUNC8 with ``scan_en`` free) and is not a mode view.
+
+Supplies
+--------
+
+The block has one supply pair, VDD and VSS, at 1.20 V nominal. It is timed at
+the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C, with the
+SRAMs' models at -55 C). The SRAM array supply is joined to VDD inside the
+block.
+
+The supply pins are the TopMetal1 straps, 4 um wide and running the full
+height of the die. There are 35 of each net, VDD and VSS alternating every
+37.8 um. In run 7 the first VSS strap starts at x = 34.16 um, the first VDD
+strap at x = 71.96 um and the last VDD strap at x = 2,642.36 um. The chip
+connects its TopMetal2 grid to these straps with TopVia2.
+
+The static drop limit of 3% per rail is judged for the block alone, with each
+strap fed over its whole length. The chip's drop down to the straps adds to
+the block's, so the chip must budget its grid with the block's share in mind
+and feed each strap at more than its two ends. A strap fed only at its ends
+drops about 34 mV at its midpoint per ampere of block current.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pitch (um)
+     - Pins
+   * - west
+     - Metal3
+     - 3.36
+     - 159: ``axil_*``, ``cfg_phase``, ``core_clk``, ``core_rst_n``, ``bb_*``, ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - east
+     - Metal3
+     - 3.36
+     - 3: ``smp8_clk``, ``smp6_clk``, ``cell_rst_n``
+   * - north
+     - Metal2
+     - 3.84
+     - 27: ``fa_clk``, ``fa_req``, ``fa_ack``, ``fa_i``, ``fa_q``
+   * - south
+     - Metal2
+     - 3.84
+     - 27: ``fb_clk``, ``fb_req``, ``fb_ack``, ``fb_i``, ``fb_q``
+
+Each pin is a 1.0 x 0.2 um shape on the die edge. The west pins are centred on
+the block's mid-height. The framer pins end 30 um west of the interleaver SRAM
+at the east end of their edge. The exact places are in the pin order file.
+
+Clocks
+------
+
+The chip provides four clocks. ``cfg_clk`` is made inside the block by
+dividing CORE by 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Frequency
+     - Period (ns)
+     - Source
+     - Used in
+   * - ``core_clk``
+     - 115 MHz
+     - 8.6956
+     - system PLL
+     - FUNC8, FUNC6
+   * - ``smp8_clk``
+     - 73.728 MHz
+     - 13.5633
+     - sample synthesizer
+     - FUNC8, FUNC6
+   * - ``smp6_clk``
+     - 55.296 MHz
+     - 18.0844
+     - sample synthesizer
+     - FUNC8, FUNC6
+   * - ``scan_clk``
+     - 25 MHz
+     - 40
+     - tester
+     - SHIFT
+
+CORE, SMP8 and SMP6 are asynchronous to one another, and the block needs no
+phase relation between them. The block is timed with a setup uncertainty of 3%
+of each period and a hold uncertainty of 50 ps, and the jitter of each source
+must fit within that.
+
+Both sample clocks must run from a ``RATE`` write until ``STATUS`` reports the
+new rate in ``rate_active``. Each gate of the rate mux closes on its own
+clock, and the other gate opens only after that has been seen, so a stopped
+sample clock leaves CELL stopped. The sample clock that ``RATE`` selects must
+also run in STOPPED while the NUC table is loaded, because the NUC loader
+works in the CELL domain.
+
+Each port budget is taken from the mean register arrival of its clock inside
+the block. The chip's register at the other end of an interface must therefore
+see the same insertion, measured from a common point of its clock. For
+``core_clk`` that is the block's CORE insertion, which the clock tree places
+in the 2.1 to 2.7 ns window at the slow corner. The Liberty models will carry
+this insertion so that the chip's clock tree can be balanced against it.
+
+Register clock phase
+--------------------
+
+The AXI4-Lite port is timed against ``cfg_clk``, which the chip does not
+receive. The block drives ``cfg_phase`` instead, a CORE register that is high
+in the CORE cycle ending with a rising ``cfg_clk`` edge. The chip's register
+master runs on ``core_clk`` and uses ``cfg_phase`` as its clock enable, so
+that it launches and samples on the CORE edges that are also CFG edges. Each
+``axil_*`` path then has one CORE period (8.70 ns, 50% of the CFG period)
+outside the block. ``cfg_phase`` itself has the baseband budget. While
+``core_rst_n`` holds the block in reset, the divider is stopped and
+``cfg_phase`` is high, so it marks the first CFG edge after release.
+
+Framer clocks
+-------------
+
+``fa_clk`` (north) and ``fb_clk`` (south) carry the CELL clock out beside each
+framer port. They are taken after the rate mux and the CELL test mux, so they
+carry ``smp8_clk`` in FUNC8, ``smp6_clk`` in FUNC6 and ``scan_clk`` in SHIFT.
+Each is hung on the CELL tree where its arrival at the slow corner comes
+nearest the mean arrival of that framer's port registers, and each is a
+generated clock in the mode SDCs.
+
+Each framer must be clocked from its pin. The 45% framer budget is measured
+against that edge. Insertion delay that the framer adds behind the pin moves
+its capture later, which eases setup on the block's outputs and costs hold by
+the same amount, so the chip must fix hold on its side of the interface. The
+clock stops for some cycles during a rate switch and then restarts at the
+other rate. It never carries a pulse shorter than the shorter half period of
+the two sample clocks (6.78 ns), and the framer answers stay low until CELL
+leaves reset.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Edge
+     - Active
+     - Minimum low time
+   * - ``core_rst_n``
+     - west
+     - low
+     - 200 ns
+   * - ``cell_rst_n``
+     - east
+     - low
+     - 200 ns
+
+Both resets may be asserted and released at any time, asynchronously to the
+clocks. Each is sampled by two flip-flops in every domain that it clears, for
+assertion and release alike, so the clocks of those domains must run while a
+reset is low. What each reset clears is given in doc/specification.rst. The
+rate selection returns to FUNC8 only when both resets are seen asserted
+together, so the chip must assert both together at power-up. Inside the block
+each reset reaches its synchronizers within one CORE period. The chip's route
+to the port needs no relation to any clock in FUNC8 and FUNC6, and has the
+SHIFT budget below in SHIFT.
+
+Test mode
+---------
+
+In functional operation ``test_mode`` and ``scan_en`` must be held at 0.
+``scan_in[7:0]`` must be driven, and is timed against ``core_clk`` at 50% in
+FUNC8 and FUNC6 because it still reaches the first flip-flop of each chain.
+
+For scan, ``test_mode`` is held at 1 and ``scan_clk`` runs at 25 MHz. All five
+clock roots then carry ``scan_clk``. Eight chains run from ``scan_in[k]`` to
+``scan_out[k]``, with lengths that differ by at most one flip-flop, and a
+lockup latch wherever a chain passes from one clock root to another.
+``scan_en`` is 1 for shift and 0 for capture, and SHIFT leaves it free, so
+shift and capture at 25 MHz are both timed. Each port that reaches a flip-flop
+has 50% of the ``scan_clk`` period (20 ns) outside the block in SHIFT. In
+``test_mode`` the reset ports bypass their synchronizers and act directly, so
+both must be held high during shift to avoid clearing the chains.
+
+The SRAMs have no test access at the block's ports. Their BIST inputs are tied
+inactive inside the wrappers.
+
+What the chip must keep
+-----------------------
+
+TopMetal2 belongs to the chip. The block routes signals on Metal2 to TopMetal1
+and has straps on Metal1, Metal5 and TopMetal1, so the chip routes over the
+block only on TopMetal2.
+
+The port budgets assume the chip's side of each interface as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Chip's part of the period
+     - FUNC8 (ns)
+     - FUNC6 (ns)
+   * - baseband (``bb_*``) and ``cfg_phase``
+     - 65% of CORE
+     - 5.652
+     - 5.652
+   * - register interface (``axil_*``)
+     - 50% of CFG
+     - 8.696
+     - 8.696
+   * - framer A and framer B
+     - 45% of CELL
+     - 6.103
+     - 8.138
+   * - ``scan_in`` and ``scan_out``
+     - 50% of CORE
+     - 4.348
+     - 4.348
+
+In SHIFT the chip's part is 20 ns on all ports. The chip's part covers its own
+register's clock-to-output or setup, its route and any buffers, and includes
+no repeater flip-flops. The minimum delay outside is 0 on all ports, so hold
+at the chip's registers is the chip's to meet. Each input is assumed to be
+driven at least as strongly as by ``sg13g2_buf_4``, and each output to see at
+most 20 fF. A weaker driver or a heavier load needs the block to be timed
+again with those values.
