@@ -30,6 +30,12 @@ final:
 gds: final
 	$(ORFS) gds
 
+eco:
+	mkdir -p $(FLOW_WORK)/results/ihp-sg13g2/bicm/eco $(FLOW_WORK)/logs/ihp-sg13g2/bicm/eco \
+	  $(FLOW_WORK)/reports/ihp-sg13g2/bicm/eco $(FLOW_WORK)/objects/ihp-sg13g2/bicm/eco
+	openroad -no_init -exit -threads 8 flow/eco.tcl 2>&1 | tee $(FLOW_WORK)/logs/ihp-sg13g2/bicm/eco/6_0_eco.log
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
 clock-figures:
 	openroad -no_init -exit -threads 2 scripts/clock_figures.tcl
 
@@ -69,3 +75,46 @@ early: placed
 
 ci:
 	python3 scripts/ci_steps.py
+
+# own simulations
+# NETLIST (.v or .odb) replaces the RTL of fourstate-sim and the synthesized netlist of modeswitch-sim
+NETLIST ?=
+SIM_WORK ?= $(CURDIR)/build/verify
+
+.PHONY: fourstate-sim modeswitch-sim
+
+fourstate-sim:
+	scripts/fourstate_sim.sh $(SIM_WORK)/fourstate $(NETLIST)
+
+modeswitch-sim:
+	scripts/modeswitch_sim.sh $(or $(NETLIST),$(CURDIR)/build/flow/results/ihp-sg13g2/bicm/base/1_2_yosys.v) $(SIM_WORK)/modeswitch
+
+# hand-off views: LEF, netlist, and a timing view and resolved SDC for each mode
+VIEWS = $(CURDIR)/build/views
+VIEW_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+
+.PHONY: views signoff own-checks
+
+views: final
+	mkdir -p $(VIEWS)
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/bicm_pin_order.txt $(VIEWS)/
+	cp $(VIEW_SPEF) $(VIEWS)/bicm.spef
+	for mode in FUNC8 FUNC6 SHIFT; do \
+	  for corner in slow typ fast; do \
+	    FLOW_RESULTS=$(FLOW_RESULTS) VIEWS=$(VIEWS) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SPEF=$(VIEW_SPEF) \
+	      openroad -no_init -exit -threads 2 scripts/write_views.tcl > $(VIEWS)/$$mode.$$corner.log 2>&1 || exit 1; \
+	  done; \
+	done
+
+# the project's own checks on the final layout
+own-checks:
+	$(MAKE) check-floorplan PLACED_ODB_STAGE=6_final
+	$(MAKE) clock-figures
+	$(MAKE) scan-sim SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
+	$(MAKE) fourstate-sim
+	$(MAKE) modeswitch-sim NETLIST=$(FLOW_RESULTS)/6_final.v
+
+# everything from a clean checkout to GDS, sign-off and the own checks
+signoff: gds views
+	signoff run $(SIGNOFF_CONFIG) -j 8
+	$(MAKE) own-checks

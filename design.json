@@ -78,7 +78,8 @@
       "+test=rate_switch",
       "+test=drift",
       "+test=nuc_drain",
-      "+test=deep_interleaver"
+      "+test=deep_interleaver",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

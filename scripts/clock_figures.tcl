@@ -314,6 +314,28 @@ if {[llength $roots] != 5} {
   error "expected five test muxes on scan_clk, found [llength $roots]"
 }
 
+# every register and SRAM clock pin must be reached from a clock port
+set expected {}
+foreach pin [all_registers -clock_pins] {
+  dict set expected [get_full_name $pin] 1
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst findITerm A_CLK] ne "NULL"} {
+    dict set expected [get_full_name [get_pins [$inst getName]/A_CLK]] 1
+  }
+}
+set reached {}
+foreach name [concat $all_sinks $tree_pins] {
+  dict set reached [get_full_name [get_pins $name]] 1
+}
+set missing {}
+foreach name [dict keys $expected] {
+  if {![dict exists $reached $name]} {
+    lappend missing $name
+  }
+}
+figure unreached_sinks [llength $missing] 0 "[dict size $expected] clock pins, first [lrange $missing 0 2]" [expr {![llength $missing]}]
+
 # sinks of each root
 set root_sinks {}
 foreach mux $roots {

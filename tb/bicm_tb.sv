@@ -280,8 +280,10 @@ module bicm_tb;
   real fa_period = 0.0;
   int fa_edges = 0;
   int fb_edges = 0;
+  real shortest_seen = 1.0e9;
 
   always @(fa_clk) begin
+    if (pulse_watch && fa_edges > 0 && $realtime - fa_edge < shortest_seen) shortest_seen = $realtime - fa_edge;
     if (pulse_watch && fa_edges > 0 && $realtime - fa_edge < min_pulse)
       fail($sformatf("fa_clk %s pulse of %0.3f ns, shortest allowed %0.2f ns", fa_clk ? "low" : "high",
                      $realtime - fa_edge, min_pulse));
@@ -294,6 +296,7 @@ module bicm_tb;
   end
 
   always @(fb_clk) begin
+    if (pulse_watch && fb_edges > 0 && $realtime - fb_edge < shortest_seen) shortest_seen = $realtime - fb_edge;
     if (pulse_watch && fb_edges > 0 && $realtime - fb_edge < min_pulse)
       fail($sformatf("fb_clk %s pulse of %0.3f ns, shortest allowed %0.2f ns", fb_clk ? "low" : "high",
                      $realtime - fb_edge, min_pulse));
@@ -306,8 +309,20 @@ module bicm_tb;
     min_pulse = shortest;
     fa_edges = 0;
     fb_edges = 0;
+    shortest_seen = 1.0e9;
     pulse_watch = 1'b1;
   endtask
+
+  // in test mode the framer clocks are scan_clk itself
+  bit follow_scan = 1'b0;
+
+  always @(scan_clk) begin
+    if (follow_scan) begin
+      #1;
+      if (fa_clk !== scan_clk || fb_clk !== scan_clk)
+        fail($sformatf("fa_clk %b and fb_clk %b do not follow scan_clk %b", fa_clk, fb_clk, scan_clk));
+    end
+  end
 
   task automatic check_cell_period(input real period);
     repeat (4) @(posedge fa_clk);
@@ -335,6 +350,11 @@ module bicm_tb;
     if (tready_closed && bb_tready) fail("bb_tready after the last frame of DRAIN");
   end
 
+  // In test mode every root carries scan_clk, so the stream and the
+  // AXI4-Lite master follow scan_clk instead of core_clk.
+  logic port_clk;
+  assign port_clk = test_mode ? scan_clk : core_clk;
+
   // baseband stream
   int beat_next = 0;
   int beat_end = 0;
@@ -346,7 +366,7 @@ module bicm_tb;
   int beats_taken = 0;
   int frames_taken = 0;
 
-  always @(negedge core_clk) begin
+  always @(negedge port_clk) begin
     if (took) begin
       beats_taken++;
       if (bb_tlast) begin
@@ -388,14 +408,34 @@ module bicm_tb;
   endtask
 
   // The AXI4-Lite master drives in the first CORE cycle of a CFG cycle and
-  // samples in the second, which ends with the rising cfg_clk edge.
+  // samples in the second, which ends with the rising cfg_clk edge. In test
+  // mode clk_cfg is scan_clk itself, so every scan_clk cycle is a CFG cycle.
   int cfg_timeout = 4000;
   int ready_delay = 0;
   real last_aw_time = 0.0;
   real last_w_time = 0.0;
 
   task automatic cfg_drive_point();
-    @(negedge core_clk iff !cfg_phase);
+    if (test_mode) begin
+      @(posedge scan_clk);
+      #1;
+    end else begin
+      @(negedge core_clk iff !cfg_phase);
+    end
+  endtask
+
+  task automatic cfg_sample_point();
+    if (test_mode) @(negedge scan_clk);
+    else @(negedge core_clk iff cfg_phase);
+  endtask
+
+  task automatic cfg_update_point();
+    if (test_mode) begin
+      @(posedge scan_clk);
+      #1;
+    end else begin
+      @(negedge core_clk);
+    end
   endtask
 
   task automatic axil_access(input bit do_write, input logic [7:0] waddr, input logic [31:0] wdata,
@@ -436,7 +476,7 @@ module bicm_tb;
     axil_arvalid = do_read;
 
     while (!(b_done && r_done)) begin
-      @(negedge core_clk iff cfg_phase);
+      cfg_sample_point();
       aw_fire = axil_awvalid && axil_awready;
       w_fire = axil_wvalid && axil_wready;
       ar_fire = axil_arvalid && axil_arready;
@@ -452,7 +492,7 @@ module bicm_tb;
       if (aw_fire) last_aw_time = $realtime;
       if (w_fire) last_w_time = $realtime;
 
-      @(negedge core_clk);
+      cfg_update_point();
       if (aw_fire) begin
         aw_done = 1'b1;
         axil_awvalid = 1'b0;
@@ -682,6 +722,7 @@ module bicm_tb;
       "drift": test_drift();
       "nuc_drain": test_nuc_drain();
       "deep_interleaver": test_deep_interleaver();
+      "test_mode": test_test_mode();
       default: fail($sformatf("no test named %s", test_name));
     endcase
   endtask
@@ -1125,6 +1166,21 @@ module bicm_tb;
     stream_off();
     check_frames_register(0);
     if (restart_count != 3) fail("a CELL reset restart was not checked");
+
+    // the next start after that DRAIN enters RUN and sends codeword 0 again
+    block_stopped = 1'b0;
+    cfg_write(Ctrl, 32'h1);
+    wait_state(Run, 20.0);
+    framers_follow(0);
+    framers_hold_check(1'b1);
+    framers_run(2, 2);
+    stream_from(0);
+    stop_after_frame = 1'b1;
+    wait_cells(channel_cells(0, 1) - HeldCells, channel_cells(1, 1) - HeldCells, 500.0,
+               "codeword 0 after the DRAIN with a CELL reset");
+    stop_block(1, 200.0);
+    stream_off();
+    check_frames_register(0);
   endtask
 
   // FUNC8 to FUNC6 and back, with new modulation, depth and NUC on every start
@@ -1147,6 +1203,7 @@ module bicm_tb;
     switch_phase("switch_func6", Smp6Period);
     switch_phase("switch_back", Smp8Period);
     if (fa_edges < 1000 || fb_edges < 1000) fail("the cell clocks hardly ran");
+    note($sformatf("shortest fa_clk or fb_clk pulse %0.3f ns over %0d and %0d edges", shortest_seen, fa_edges, fb_edges));
   endtask
 
   // the leading channel stops exactly two codeword halves ahead at the store's limit
@@ -1308,10 +1365,113 @@ module bicm_tb;
   endtask
 
   // 120 rows, with 7,140 fill cells per channel before data from every row
+  bit gap_wobble = 1'b0;
+
   task automatic test_deep_interleaver();
     watchdog_us = 3000.0;
     power_on(250.0);
+
+    // Every cell path through the interleaver has the same cycle parity, so
+    // steady framers revisit a row after an even number of cycles. Framer
+    // gaps that change now and then make that count odd at times.
+    gap_wobble = 1'b1;
+    fork
+      while (gap_wobble) begin
+        repeat (20 + random_below(100)) @(posedge fa_clk);
+        if (gap_wobble) begin
+          u_framer_a.gap = 2 + random_below(8);
+          u_framer_b.gap = 2 + random_below(8);
+        end
+      end
+    join_none
     run_case("ti_deep", 2, 2, 1500.0);
+    gap_wobble = 1'b0;
+  endtask
+
+  // test mode with scan_en low, every clock root on scan_clk
+  task automatic test_test_mode();
+    logic [31:0] status;
+    logic [1:0] resp;
+    real fall;
+    real took_ns;
+    int reads;
+    watchdog_us = 3000.0;
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    power_on(ResetLength);
+    follow_scan = 1'b1;
+    check_cell_period(ScanPeriod);
+
+    // NUC writes are answered from the CELL loader on scan_clk
+    load_case("reset_func6", 1'b1);
+    configure(0, setup_lines - 3);
+    cfg_drive_point();
+    took_ns = $realtime;
+    cfg_write_resp(NucData, setup_mem[setup_lines - 2][31:0], resp);
+    took_ns = $realtime - took_ns;
+    if (resp != Okay) fail($sformatf("NUC write in test mode answered %0d", resp));
+    cfg_write(NucData, setup_mem[setup_lines - 1][31:0]);
+    cfg_expect(NucAddr, 32'h3F, 32'h0, "NUC_ADDR after 64 points in test mode");
+    note($sformatf("a NUC write takes %0.1f ns in test mode", took_ns));
+
+    // one codeword against the model
+    start_block(2, 2, 0);
+    u_framer_a.cap = channel_cells(0, 1);
+    u_framer_b.cap = channel_cells(1, 1);
+    stream_from(0);
+    stop_after_frame = 1'b1;
+    wait_cells(channel_cells(0, 1), channel_cells(1, 1), 1000.0, "codeword 0 in test mode");
+    repeat (20) @(posedge scan_clk);
+    framers_drop();
+    cfg_expect(Status, 32'h13, 32'h12, "STATUS after codeword 0 in test mode");
+
+    // The CELL port reset reaches the answer stage without a scan_clk edge,
+    // and the sequencer never sees it, so STATUS stays in RUN.
+    @(posedge scan_clk);
+    wait_ns(10.0);
+    if ({fa_q, fa_i} == 24'h0 || {fb_q, fb_i} == 24'h0) fail("no cell is held to show the CELL port reset");
+    fall = $realtime;
+    cell_rst_n = 1'b0;
+    wait_ns(2.0);
+    if ({fa_q, fa_i, fb_q, fb_i} != 48'h0) fail("the CELL port reset did not clear the answers before a scan_clk edge");
+    reads = 0;
+    fork
+      begin
+        wait_ns(ResetLength - 2.0);
+        cell_rst_n = 1'b1;
+      end
+      while ($realtime < fall + 4.0 * ResetLength) begin
+        cfg_read(Status, status);
+        reads++;
+        if (state_of(status) != Run || !status[4])
+          fail($sformatf("STATUS %08h after a CELL reset pulse in test mode, expected RUN", status));
+      end
+    join
+    note($sformatf("STATUS read %0d times in RUN across a CELL reset pulse", reads));
+
+    // the CORE port reset clears and releases the register port on its own
+    @(posedge scan_clk);
+    wait_ns(10.0);
+    if (!(axil_awready && axil_wready && axil_arready)) fail("the register port is not idle before the CORE reset");
+    core_rst_n = 1'b0;
+    wait_ns(2.0);
+    if (axil_awready || axil_wready || axil_arready || axil_bvalid || axil_rvalid || bb_tready)
+      fail("the CORE port reset did not clear the ports before a scan_clk edge");
+    block_stopped = 1'b1;
+    stream_off();
+    wait_ns(ResetLength);
+    @(posedge scan_clk);
+    wait_ns(10.0);
+    core_rst_n = 1'b1;
+    @(posedge scan_clk);
+    wait_ns(2.0);
+    if (!(axil_awready && axil_wready && axil_arready))
+      fail("the register port is not ready at the first scan_clk edge after the CORE reset");
+    cfg_expect(Status, 32'h3, Stopped, "STATUS after a CORE reset in test mode");
+    cfg_expect(Ctrl, 32'hFFFF_FFFF, 32'h0, "CTRL after a CORE reset in test mode");
+    cfg_expect(Rate, 32'h1, 32'h1, "RATE after a CORE reset in test mode");
+    check_cell_period(ScanPeriod);
+    follow_scan = 1'b0;
   endtask
 
 endmodule
