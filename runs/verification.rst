@@ -1,0 +1,81 @@
+Verification runs
+=================
+
+Bench and coverage
+------------------
+
+The ten bench runs of design.json pass on the RTL at ``LANES`` = 120
+(``signoff run --only lock,design,bench,coverage``, 10 runs, 23 to 29 s of
+simulation depending on machine load). The workload run prints:
+
+.. code-block:: text
+
+   figures: bench_starved_requests=0 bench_cell_interval_cycles=8 bench_request_latency_cycles=2
+
+The worst latency of 2 is the second cell of a phase, right after the first
+request found no cell. In steady state a request is answered in the next
+cycle. Coverage over all runs is 99.34% of lines and 98.21% of branches.
+
+Mutants
+-------
+
+The first draw caught 25 of 30 mutants over all modules (26 needed) and 18
+of 20 in control logic. The survivors showed three gaps in the bench: no
+run used test mode, no CELL reset met DRAIN and was followed by a new
+start, and the framer gaps were constant, so one interleaver row counter bit
+was always revisited after an even number of cycles. The runs
+``test_mode``, ``resets`` and ``deep_interleaver`` were extended for these,
+and the RTL was not changed for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control logic
+   * - before
+     - 25 of 30
+     - 18 of 20
+   * - after
+     - 28 of 30
+     - 18 of 20
+
+Four mutants survive. Each was read against the RTL and the kit's SRAM
+model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no output changes
+   * - interleaver SRAM enable stuck at 1
+     - the SRAM acts only when its enable meets a write or read enable, and both are 0 whenever the enable would be 0, so only power changes
+   * - reader B start strip, one bit stuck at 0
+     - it is column 6 in the 16,200-bit 16-NUC mode, which uses columns 0 to 3 only, so the column is never fetched
+   * - ``!load_go`` stuck at 1 in the interleaver's FIFO pop
+     - a NUC load happens only in STOPPED, where the datapath is held in reset or the FIFO is empty
+   * - ``~reader_restart`` stuck at 1 in the reader B word grant
+     - the grant then answers a request that the restart has already dropped, and the reader ignores an answer it did not ask for
+
+Own simulations
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Netlist
+     - Result
+   * - four-state reset simulation (Icarus)
+     - RTL elaborated by Yosys; synthesized netlist
+     - pass, no control output unknown after release; fails as it should on a copy with one reset removed
+   * - mode-switch simulation (Verilator, zero delay)
+     - synthesized netlist (before the FIFO flush bypass)
+     - pass, shortest CELL pulse 6.782 ns over 105,751 edges on each framer clock, cells match the model across FUNC8 to FUNC6 to FUNC8; fails with a 0.485 ns pulse on a copy whose SMP6 gate enable skips its synchronizer
+   * - scan shift simulation
+     - placed netlist with scan, before the FIFO flush bypass
+     - failed with 3,868 mismatches in chains 1 to 4, because the FIFO write-side flush cleared flops during shift; after the bypass the copied netlist passes with 7,609 flops and 0 mismatches, and a copy with two links swapped fails
+
+The scan output is not judged by the four-state simulation. In the
+functional modes it is driven by a data flop at a chain end, which can hold
+an SRAM word that has not been read yet.
