@@ -65,7 +65,7 @@ cases:
 	python3 tests/cases/generate.py
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 placed: place
 	$(ORFS) $(PLACED_DB)

@@ -297,26 +297,50 @@ foreach supply {VDD VSS} {
 #
 # A chain runs from scan_in through the scan data pins (SCD on sg13g2 scan
 # flops), buffers and lockup latches to scan_out. Returns the chain's flop count and the port where it ends.
-proc chain_load {net} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] in {SCD SI} || [regexp {^sg13g2_(buf|inv|dlygate|dllrq)} [[$inst getMaster] getName]]} {
-      return $iterm
-    }
-  }
-  return ""
+proc buffer_cell {inst} {
+  regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]
 }
 
-proc chain_end {net} {
-  foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} {
-      return [$bterm getName]
+# Next stage of a chain from a net: a scan data pin, a lockup latch or a
+# scan_out port, reached directly or through buffers that repair inserted.
+proc next_stage {net} {
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    if {$current in $seen} {
+      continue
+    }
+    lappend seen $current
+    foreach bterm [$current getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        return [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] in {SCD SI}} {
+        return [list flop $inst]
+      }
+      if {[string match sg13g2_dllrq* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
+        return [list lockup $inst]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [buffer_cell $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
     }
   }
-  return ""
+  return {}
 }
 
 proc trace_chain {block port} {
@@ -325,27 +349,24 @@ proc trace_chain {block port} {
   set visited {}
   while {$net ne "NULL" && $net ni $visited} {
     lappend visited $net
-    set end [chain_end $net]
-    if {$end ne ""} {
-      return [list $length $end]
-    }
-    set load [chain_load $net]
-    if {$load eq ""} {
+    set stage [next_stage $net]
+    if {![llength $stage]} {
       break
     }
-    if {[[$load getMTerm] getName] in {SCD SI}} {
+    lassign $stage kind item
+    if {$kind eq "port"} {
+      return [list $length $item]
+    }
+    if {$kind eq "flop"} {
       incr length
     }
-    set next "NULL"
-    foreach output [[$load getInst] getITerms] {
-      set candidate [$output getNet]
-      if {[$output isOutputSignal] && $candidate ne "NULL" &&
-          ([chain_end $candidate] ne "" || [chain_load $candidate] ne "")} {
-        set next $candidate
+    set net "NULL"
+    foreach output [$item getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [next_stage [$output getNet]]]} {
+        set net [$output getNet]
         break
       }
     }
-    set net $next
   }
   return [list $length ""]
 }

@@ -5,7 +5,7 @@ import time
 
 STEPS = [
     ("model tests", ["make", "model-test"]),
-    ("sign-off of lock, design, bench and mutants", ["make", "bench"]),
+    ("sign-off of lock, design, bench, coverage and mutants", ["make", "bench"]),
     ("flow through detailed placement", ["make", "placed"]),
     ("early sign-off of the placed database", ["make", "early"]),
     ("floorplan check of the placed database", ["make", "check-floorplan", "PLACED_ODB_STAGE=3_5_place_dp"]),
