@@ -8,7 +8,8 @@ read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist} {
   read_liberty $sram_lib/${sram}_slow_1p08V_125C.lib
 }
-read_db $results/3_3_place_gp.odb
+set stage [expr {[info exists ::env(PLACE_STAGE)] ? $::env(PLACE_STAGE) : "3_5_place_dp"}]
+read_db $results/$stage.odb
 set ::env(BICM_CONSTRAINTS) $root/constraints
 read_sdc $root/constraints/bicm_flow.sdc
 source $platform/setRC.tcl

@@ -28,9 +28,18 @@ module cell_reader #(
   // cells per codeword, indexed by {code_long, cell_mod}
   localparam int unsigned CELLS [8] = '{8100, 4050, 2700, 2025, 32400, 16200, 10800, 8100};
 
+  // The code and modulation come from the CFG registers at the west edge and
+  // change only while the block is stopped. A local copy keeps that wire out
+  // of the column logic's paths.
   logic [2:0] code_mode;
 
-  assign code_mode = {code_long, cell_mod};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_mode <= 3'd0;
+    end else begin
+      code_mode <= {code_long, cell_mod};
+    end
+  end
 
   // column start and end positions
   logic [7:0] start_group [8];
@@ -65,13 +74,17 @@ module cell_reader #(
     assign end_strip[b]   = end_strip_of[code_mode];
   end
 
-  always_comb begin
-    case (cell_mod)
-      2'd0:    active = 8'h03;
-      2'd1:    active = 8'h0f;
-      2'd2:    active = 8'h3f;
-      default: active = 8'hff;
-    endcase
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 8'h03;
+    end else begin
+      case (code_mode[1:0])
+        2'd0:    active <= 8'h03;
+        2'd1:    active <= 8'h0f;
+        2'd2:    active <= 8'h3f;
+        default: active <= 8'hff;
+      endcase
+    end
   end
 
   // codeword state
@@ -154,7 +167,7 @@ module cell_reader #(
 
   // label, y0 in the most significant used bit
   always_comb begin
-    case (cell_mod)
+    case (code_mode[1:0])
       2'd0:    formed = {6'd0, column_bit[0], column_bit[1]};
       2'd1:    formed = {4'd0, column_bit[0], column_bit[1], column_bit[2], column_bit[3]};
       2'd2:    formed = {2'd0, column_bit[0], column_bit[1], column_bit[2], column_bit[3],
