@@ -118,3 +118,6 @@ own-checks:
 signoff: gds views
 	signoff run $(SIGNOFF_CONFIG) -j 8
 	$(MAKE) own-checks
+
+layout-picture:
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_RESULTS)/6_final.gds runs/layout.png $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
