@@ -70,6 +70,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(BICM_ROOT)/flow/global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
+# Detailed routing stalls over the lower store row at about 850 markers,
+# with each iteration taking ten minutes near the end, so it is stopped after
+# six and antenna repair after it is skipped (antennas were repaired at
+# global route). The remaining markers are listed open.
+export DETAILED_ROUTE_END_ITERATION = 6
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # finishing, with plain fill because IHP decap cells break M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 

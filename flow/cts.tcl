@@ -61,7 +61,8 @@ foreach net [list $core_net $cell_net] {
 #
 # Buffers every 600 um carry core_clk from the west pin to the middle of its
 # registers, where the tree builder starts. Its own trunk from the edge was
-# twice as deep. The test mux is upsized to drive the trunk.
+# twice as deep. The first buffer sits beside the upsized test mux, which
+# could not drive 600 um within the clock slew limit.
 set sink_x 0.0
 set sink_y 0.0
 set core_loads [bicm_loads $core_net]
@@ -76,11 +77,11 @@ lassign [[bicm_inst u_clk_rst.u_core_mux.u_cell] getLocation] mux_x mux_y
 set mux_x [expr {$mux_x / double($dbu)}]
 set mux_y [expr {$mux_y / double($dbu)}]
 [bicm_inst u_clk_rst.u_core_mux.u_cell] swapMaster [[ord::get_db] findMaster sg13g2_mux2_2]
-set stages [expr {max(1, int(ceil((abs($sink_x - $mux_x) + abs($sink_y - $mux_y)) / 600.0)))}]
-set trunk_net $core_net
-for {set stage 1} {$stage <= $stages} {incr stage} {
-  set x [expr {$mux_x + $stage * ($sink_x - $mux_x) / $stages}]
-  set y [expr {$mux_y + $stage * ($sink_y - $mux_y) / $stages}]
+set stages [expr {1 + max(1, int(ceil((abs($sink_x - $mux_x) + abs($sink_y - $mux_y)) / 600.0)))}]
+set trunk_net [bicm_buffer core_trunk_1 sg13g2_buf_16 $core_net [expr {$mux_x + 20.0}] $mux_y]
+for {set stage 2} {$stage <= $stages} {incr stage} {
+  set x [expr {$mux_x + ($stage - 1) * ($sink_x - $mux_x) / ($stages - 1)}]
+  set y [expr {$mux_y + ($stage - 1) * ($sink_y - $mux_y) / ($stages - 1)}]
   set trunk_net [bicm_buffer core_trunk_$stage sg13g2_buf_16 $trunk_net $x $y]
 }
 foreach iterm $core_loads {
@@ -104,6 +105,36 @@ foreach {half side} {north 1 south -1} {
   set branch_net [bicm_buffer cell_branch_$half sg13g2_buf_16 $cell_net $branch_x $y]
   set tree_net($half) [bicm_buffer cell_tree_$half sg13g2_buf_16 $branch_net $branch_x $y]
 }
+
+# CELL registers stray west
+#
+# The NUC handshake registers and the CELL reset synchronizers are CELL
+# registers, but the placer pulls them west beside cfg_regs and the reset
+# pins, 2 mm from the rest of the CELL domain, and the tree would then span
+# the die. A CELL register more than 1 mm west of its domain's mean is moved
+# east to that mean. Their inputs are crossings bounded by set_max_delay,
+# which leaves ample room for the move. The moved registers are set 12 um
+# apart, because the tree builder dropped one of two sinks that it found at
+# the same location.
+set sink_x 0.0
+set cell_loads [bicm_loads $cell_net]
+foreach iterm $cell_loads {
+  set sink_x [expr {$sink_x + [lindex [[$iterm getInst] getLocation] 0]}]
+}
+set sink_x [expr {$sink_x / [llength $cell_loads] / $dbu}]
+set ::bicm_moved {}
+foreach iterm $cell_loads {
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  if {[[$inst getMaster] isSequential] && $x / double($dbu) < $sink_x - 1000.0} {
+    set x [expr {$sink_x + 12.0 * [llength $::bicm_moved]}]
+    set y [expr {$y / double($dbu)}]
+    bicm_move [$inst getName] $x $y
+    lappend ::bicm_moved [$inst getName]
+    puts "bicm cts: [$inst getName] moved to [format {%.0f %.0f} $x $y]"
+  }
+}
+
 set north_count 0
 set south_count 0
 foreach iterm [bicm_loads $cell_net] {
@@ -130,4 +161,4 @@ set ::bicm_tree_nets [list $::bicm_core_tree [[bicm_output_net u_clk_rst.u_cfg_m
   [$tree_net(north) getName] [$tree_net(south) getName]]
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-  -buf_list $::env(CTS_BUF_LIST) -root_buf sg13g2_buf_16 -clk_nets $::bicm_tree_nets]
+  -buf_list $::env(CTS_BUF_LIST) -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_8 -clk_nets $::bicm_tree_nets]

@@ -3,7 +3,6 @@ source $::env(BICM_ROOT)/flow/clock_arrival.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set slow slow
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -61,17 +60,32 @@ foreach entry $::bicm_detached {
   }
 }
 
+# every register must still have its clock after the tree builder
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential]} continue
+  foreach pin_name {CLK GATE GATE_N} {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+      error "bicm cts: [$inst getName]/$pin_name lost its clock"
+    }
+  }
+}
+
 # clock nets over the fanout limit
 #
 # The tree builder leaves a few branch nets with more than 8 loads. The
 # driver of each is cloned beside itself and takes the half of the loads
-# that lie on its far side, so that both halves keep the same depth.
+# that lie on its far side, so that both halves keep the same depth. Long
+# wires that the builder left between its own buffers are buffered again
+# at 700 um, because they broke the clock slew limit at the typical corner.
 proc bicm_split_wide_nets {} {
   set block [ord::get_db_block]
   set split 0
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]] && ![string match core_trunk_* [$inst getName]]} continue
-    set net [bicm_output_net [$inst getName]]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [bicm_driver $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    set inst [$driver getInst]
     set loads [bicm_loads $net]
     if {[llength $loads] <= 8} continue
     set placed {}
@@ -96,6 +110,8 @@ proc bicm_split_wide_nets {} {
 }
 
 while {[bicm_split_wide_nets]} {}
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 700
 estimate_parasitics -placement
 
 # root delays
@@ -180,13 +196,15 @@ proc bicm_root_delay {prefix root_net clock target x y {half ""}} {
 
 # The CORE mean is set 0.1 ns under the 2.4 ns of the plan, because the
 # late arrival with its 5% derate is what the insertion limit of 2.7 ns holds.
+# The CFG tree spreads wider than its mean suggests, so its mean is set
+# 0.1 ns under the CORE mean to keep both inside one 0.6 ns window.
 set core_root [bicm_output_net u_clk_rst.u_core_mux.u_cell]
 lassign [[bicm_inst u_clk_rst.u_core_mux.u_cell] getLocation] x y
 bicm_root_delay core_root_delay $core_root core_clk 2.3e-9 [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
 
 set cfg_root [bicm_output_net u_clk_rst.u_cfg_mux.u_cell]
 lassign [[bicm_inst u_clk_rst.u_cfg_mux.u_cell] getLocation] x y
-bicm_root_delay cfg_root_delay $cfg_root cfg_clk [bicm_mean_arrival core_clk] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+bicm_root_delay cfg_root_delay $cfg_root cfg_clk [expr {[bicm_mean_arrival core_clk] - 0.1e-9}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
 
 # the earlier CELL half is delayed to the later one
 set north [bicm_mean_arrival cell_clk north]
@@ -255,7 +273,6 @@ proc bicm_hang_port {port root target} {
 
   # The buffer's own delay is measured once on the candidate nearest the
   # target, and the best candidate is then chosen with it.
-  set candidates [lsort -real -index 0 $candidates]
   set first [lindex [lsort -real -index 0 [lmap entry $candidates {list [expr {abs([lindex $entry 0] - $target)}] {*}$entry}]] 0]
   lassign $first - driven net
   $input connect $net
@@ -280,7 +297,8 @@ estimate_parasitics -placement
 # scan trunk
 #
 # scan_clk enters on the west edge and reaches three of the five test muxes
-# at the east edge. Buffers every 500 um along the row channel carry it there.
+# at the east edge. Buffers every 400 um along the row channel carry it
+# there, and the port buffer is upsized to drive the first stretch.
 set core [$block getCoreArea]
 set core_middle [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
 set scan_net [[[bicm_inst u_clk_rst.u_core_mux.u_cell] findITerm A1] getNet]
@@ -288,9 +306,10 @@ set east_loads {}
 foreach name {u_clk_rst.u_smp8_mux.u_cell u_clk_rst.u_smp6_mux.u_cell u_clk_rst.u_cell_mux.u_cell} {
   lappend east_loads [[bicm_inst $name] findITerm A1]
 }
+[[bicm_driver $scan_net] getInst] swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
 set west_x [expr {[lindex [[[bicm_driver $scan_net] getInst] getLocation] 0] / double($dbu)}]
 set east_x [expr {[lindex [[bicm_inst u_clk_rst.u_cell_mux.u_cell] getLocation] 0] / double($dbu) - 30.0}]
-set stages [expr {int(ceil(($east_x - $west_x) / 500.0))}]
+set stages [expr {int(ceil(($east_x - $west_x) / 400.0))}]
 set trunk_net $scan_net
 for {set stage 1} {$stage <= $stages} {incr stage} {
   set x [expr {$west_x + $stage * ($east_x - $west_x) / $stages}]

@@ -2,6 +2,27 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Metal2 and Metal3 carry most of the short wiring and crowd the detailed
 # router, so they keep more of their tracks free than the layers above.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+# Metal3 and the layers above keep less back than on other blocks, because
+# the row channel's horizontal wiring east of the first strip gap overflowed
+# at 0.5 and 0.15, and again at 0.3 and 0.15.
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.1
+
+# Metal4 over the SRAMs
+#
+# The SRAMs' Metal4 supply pins and obstructions leave narrow gaps, and
+# detailed routing through them across the lower store row stalled at about
+# 1,600 shorts and spacing markers. Metal4 is blocked over every SRAM, 1 um
+# inside its edge, so that wires cross the strips on TopMetal1 or pass
+# between them.
+set block [ord::get_db_block]
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+set inset [expr {[$block getDbUnitsPerMicron]}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $metal4 [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+      [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]
+  }
+}

@@ -27,18 +27,20 @@ if {![info exists ::env(CLOCK_FIGURES_MODE)]} {
       set log $work/[string tolower $mode]_$corner.log
       set ::env(CLOCK_FIGURES_MODE) $mode
       set ::env(CLOCK_FIGURES_CORNER) $corner
-      set status [catch {exec openroad -no_init -exit -threads 2 [info script] >& $log} message]
+      catch {exec openroad -no_init -exit -threads 2 [info script] >& $log}
       unset ::env(CLOCK_FIGURES_MODE)
-      set lines {}
+      set complete 0
       set channel [open $log]
       foreach line [split [read $channel] \n] {
         if {[string match "figure *" $line]} {
           puts $line
           lappend rows [lrange $line 1 end]
+        } elseif {$line eq "figures complete"} {
+          set complete 1
         }
       }
       close $channel
-      if {$status} {
+      if {!$complete} {
         puts "figure $mode $corner session - - - FAIL (see $log)"
         lappend rows [list $mode $corner session - - - FAIL]
         set failed 1
@@ -96,6 +98,7 @@ if {![info exists ::env(CLOCK_FIGURES_MODE)]} {
 }
 
 # one mode at one corner
+file mkdir $work
 set mode $::env(CLOCK_FIGURES_MODE)
 set corner $::env(CLOCK_FIGURES_CORNER)
 set platform /opt/orfs/flow/platforms/ihp-sg13g2/lib
@@ -367,9 +370,13 @@ proc arrivals {pin} {
   return $found
 }
 
+set failed 0
 proc figure {name value limit where ok} {
-  global mode corner
+  global mode corner failed
   puts [list figure $mode $corner $name $value $limit $where [expr {$ok ? "ok" : "FAIL"}]]
+  if {!$ok} {
+    set failed 1
+  }
 }
 
 # insertion per root, skew per domain
@@ -527,3 +534,6 @@ dict for {net loads} $tree_nets {
   }
 }
 figure clock_net_fanout $widest $fanout_limit "[dict size $tree_nets] nets, widest $widest_net" [expr {$widest <= $fanout_limit}]
+
+puts "figures complete"
+exit $failed

@@ -1,6 +1,9 @@
 include = "signoff/bicm.limits.toml"
 design = "design.json"
 
+# the block is large for the checkers, so their time-outs are tripled
+patience = 3
+
 # stage names the database judged; -D stage=3_3_place_gp reads the placed one
 [vars]
 stage = "6_final"
@@ -53,6 +56,25 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch holds the last bit of one clock root for half a cycle where a scan chain passes to the next root"
 
+# register interface constants
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]", "axil_rresp[1]"]
+reason = "the slave answers only OKAY (0) or SLVERR (2) on writes and always OKAY on reads"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "registers are 32-bit words, so the byte offset within a word is ignored"
+
+# scan outputs in the functional modes
+[[crossing]]
+scheme = "other"
+from = ["u_intlv_a.*", "u_intlv_b.*"]
+to = ["scan_out"]
+modes = ["FUNC8", "FUNC6"]
+reason = "a chain that ends in the CELL domain drives scan_out, which the functional modes time against core_clk; the port carries data only in SHIFT"
+
 # resets
 [[crossing]]
 scheme = "synchroniser"
@@ -75,8 +97,8 @@ reason = "FIFO words, read only behind the synchronized write pointer"
 # NUC loading
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_regs.nuc_req_toggle", "u_intlv_a.nuc_ack_toggle"]
-reason = "NUC write request and acknowledge toggles; synthesis merges the equal acknowledge registers of both channels into u_intlv_a.nuc_ack_toggle"
+from = ["u_cfg_regs.nuc_req_toggle", "u_intlv_b.nuc_ack_toggle"]
+reason = "NUC write request and acknowledge toggles; synthesis merges the two channels' equal acknowledge registers into one, which it names after u_intlv_b"
 
 [[crossing]]
 scheme = "qualified"
