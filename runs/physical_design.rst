@@ -225,8 +225,8 @@ With Metal4 blocked over every SRAM (run 22) the count at iteration 10 was
 run was stopped at 815. The remaining markers are shorts to VSS and spacing
 on TopMetal1 and Metal5 over the same strips. Run 24 therefore capped
 detailed routing at 6 iterations (``DETAILED_ROUTE_END_ITERATION=6`` and
-``SKIP_ANTENNA_REPAIR_POST_DRT=1`` on the make command line, with antennas
-repaired at global route) to reach a GDS. It ended with 869 markers: 458
+``SKIP_ANTENNA_REPAIR_POST_DRT=1``, now in ``flow/config.mk`` so that the
+committed flow repeats the run, with antennas repaired at global route) to reach a GDS. It ended with 869 markers: 458
 shorts, 379 metal spacing, 26 cut shorts, 4 cut spacing and 2 NS metal.
 
 Final figures
@@ -342,8 +342,7 @@ Open items
 - Detailed routing leaves 869 markers over the store strips. The lower
   store row has too little vertical routing over it for the nets that cross
   it, so the next step is in the floorplan (wider strip gaps or fewer
-  crossing nets) rather than in the router. DRC and LVS by the sign-off
-  decks were not run.
+  crossing nets) rather than in the router.
 - FUNC8 and FUNC6 miss setup by 0.752 ns at slow and hold by 0.041 ns at
   fast on the extracted database. The ECO stage (``make eco``,
   ``flow/eco.tcl``) is written but was not run, because a timing ECO on a
@@ -355,4 +354,6 @@ Open items
 - SHIFT times the forwarded clocks and the CORE to CELL pointer
   synchronizers in a way that fails, which is for the SHIFT constraints to
   settle.
-- Sign-off (``signoff run``) was not run on this database.
+- Sign-off ran on this database afterwards, one group a run
+  (build/signoff-timing, -layout, -logic, -function, -decks); its misses are
+  in runs/signoff.rst and signoff/pending.
