@@ -16,9 +16,9 @@ parasitics.
    * - Group
      - Passed
      - Failed (listed in signoff/pending)
-   * - function
-     - lock, design, bench (16 items), coverage, gate simulation (20 items: both netlists, three random starts and all ones)
-     - none
+   * - function and project
+     - lock, design, bench (16 items), coverage, gate simulation (20 items: both netlists, three random starts and all ones), mutants, goals
+     - record (no runs/signoff.csv yet)
    * - logic
      - size, equivalence, structure (after listing the AXI4-Lite constant response bits and the ignored byte-offset address bits)
      - crossings: one scan chain passes from the first stage of the SMP6 rate synchronizer into a lockup latch
@@ -29,8 +29,8 @@ parasitics.
      - placement, macros, grid, power (56.7 mW), IR drop (0.10%)
      - routing (835 markers, 179 shorts), antenna (80 nets)
    * - decks
-     - not finished when the session's time ran out
-     - drc and lvs are listed open
+     - LVS: 11 of 12 items
+     - LVS shorts (10, one VDD to VSS at a placement buffer); DRC had not finished when the session ended
 
 The worst setup path at slow in FUNC8:
 
@@ -53,6 +53,6 @@ from one scan clock, and the CFG divider, a port register in SHIFT, sits
 2.04 ns from the mean of the port registers. These are constraint and tree
 decisions for SHIFT that were not settled in this run.
 
-Not run: ``rtl`` (netlist against the RTL by random cycles) and the decks
+Not finished: ``rtl`` (netlist against the RTL by random cycles) and DRC
 did not finish before the session ended, and the ``record`` figures were not
 written (``--record`` was not used).

@@ -18,7 +18,7 @@ The design is **not signed off**. Run 24 of the flow took the frozen RTL
 (LANES = 120, 41,773 logic cells, 7,615 scan flops in eight chains) to a
 routed, filled GDS, and `signoff run` was run on it in FUNC8, FUNC6 and SHIFT
 at the slow, typical and fast corners, group by group. Function (bench,
-coverage, mutants, gate simulation from random starts), equivalence, size,
+coverage, mutants, gate simulation from random starts), goals, equivalence, size,
 placement, macros, grid, power, IR drop, parasitics, corners, constraints and
 exceptions pass. Setup and hold, clock slew and port skew in SHIFT,
 electrical limits, routing, antennas and one scan-chain crossing miss, and
@@ -58,8 +58,9 @@ a review or a failing test.
 | CELL pulse in the mode switch | at least 6.78 ns | 6.782 ns (synthesized netlist) | met |
 | power on the workload | | 56.7 mW | |
 
-DRC and LVS of the GDS were started and had not finished when this was
-written; they are listed open.
+LVS of the GDS finds 10 shorts (one VDD to VSS at a placement buffer) and
+passes its other 11 items. DRC had not finished when this was written. Both
+are listed open.
 
 ## Building and testing
 
