@@ -123,6 +123,18 @@ foreach entry [lsort -integer -index 0 $ranked] {
       set path [lreverse $path]
     }
   }
+  # The lockup latch after a root's last flop is a second data load, so that
+  # flop must not be a synchronizer's first stage either.
+  if {[lindex $path end 3]} {
+    for {set index [expr {[llength $path] - 2}]} {$index >= 0} {incr index -1} {
+      if {![lindex $path $index 3]} {
+        set last [lindex $path end]
+        lset path end [lindex $path $index]
+        lset path $index $last
+        break
+      }
+    }
+  }
   foreach flop $path {
     lappend order [linsert $flop 1 $root]
   }
