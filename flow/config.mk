@@ -44,6 +44,7 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
 # placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(BICM_ROOT)/flow/place_plan.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -61,21 +62,19 @@ export PRE_CTS_TCL = $(BICM_ROOT)/flow/cts.tcl
 export POST_CTS_TCL = $(BICM_ROOT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BICM_FLOW_SDC = $(BICM_CONSTRAINTS)/bicm_flow.sdc
-export HOLD_SLACK_MARGIN = 0.03
+export HOLD_SLACK_MARGIN = 0.06
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 
 # global and detailed route
 export PRE_GLOBAL_ROUTE_TCL = $(BICM_ROOT)/flow/global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
-# Detailed routing stalls over the lower store row at about 850 markers,
-# with each iteration taking ten minutes near the end, so it is stopped after
-# six and antenna repair after it is skipped (antennas were repaired at
-# global route). The remaining markers are listed open.
-export DETAILED_ROUTE_END_ITERATION = 6
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Detailed routing is capped at 15 iterations, because over the store rows
+# each late iteration took about ten minutes while the marker count stalled.
+# One round of antenna repair follows it.
+export DETAILED_ROUTE_END_ITERATION = 15
 
 # finishing, with plain fill because IHP decap cells break M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -77,7 +77,12 @@ set horizontal_pitch [expr {8 * 0.42}]
 set vertical_pitch [expr {8 * 0.48}]
 set middle_y [expr {$die_y1 / 2}]
 
-# west edge, north to south, centred on the west mouth of the row channel
+# west edge, north to south, with the baseband port centred on the west
+# mouth of the row channel
+#
+# The baseband logic lies on the straight line from these pins to the lanes
+# in the channel. With the port below the channel's height, global placement
+# put that logic south of the lower store row, and its nets crossed the strips.
 set west [with_gaps {
   {axil_awaddr axil_awvalid axil_awready axil_wdata axil_wstrb axil_wvalid axil_wready
    axil_bresp axil_bvalid axil_bready axil_araddr axil_arvalid axil_arready
@@ -87,7 +92,9 @@ set west [with_gaps {
   {bb_tdata bb_tkeep bb_tvalid bb_tlast bb_tready}
   {scan_clk test_mode scan_en scan_in scan_out}
 }]
-set west_start [expr {$middle_y + ([llength $west] - 1) * $horizontal_pitch / 2}]
+set bb_first [lsearch -exact $west {bb_tdata[0]}]
+set bb_last [lsearch -exact $west bb_tready]
+set west_start [expr {$middle_y + ($bb_first + $bb_last) * $horizontal_pitch / 2}]
 place_edge west $west $west_start -1 $horizontal_pitch
 
 # east edge, the sample clocks side by side at mid-height and the CELL reset below
