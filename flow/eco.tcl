@@ -1,10 +1,11 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
-set flow_results $root/build/flow/results/ihp-sg13g2/bicm
-set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$flow_results/base/6_final.odb"}]
-set output [expr {[info exists ::env(ECO_RESULTS)] ? $::env(ECO_RESULTS) : "$flow_results/eco"}]
-set platform /opt/orfs/flow/platforms/ihp-sg13g2
+set flow_results $::env(FLOW_RESULTS)
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$flow_results/6_final.odb"}]
+set output $::env(ECO_RESULTS)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set srams {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
+file mkdir $output
 
 # both corners, as in the flow
 define_corners slow fast
@@ -15,48 +16,292 @@ foreach sram $srams {
   read_liberty -corner fast $sram_lib/${sram}_fast_1p32V_m55C.lib
 }
 read_db $input
+source $platform/setRC.tcl
+source $root/flow/clock_nets.tcl
+source $root/flow/clock_arrival.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
+# Extracted parasitics of the routed database, then the port budgets. The
+# extraction reaches both corners only through a SPEF file.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $output/eco_before.spef
+read_spef $output/eco_before.spef
 set ::env(BICM_CONSTRAINTS) $root/constraints
 set ::clock_tree_built 1
 read_sdc $root/constraints/bicm_flow.sdc
-source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
-# extracted parasitics of the routed database
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 puts "bicm eco: before"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
-# pin sets of every net, to find the nets that the repair touches
+# pins of every net with their cells' places, to find the nets that the
+# repair touches or whose cells move
 proc net_pins {} {
   set pins {}
   foreach net [[ord::get_db_block] getNets] {
     set names {}
     foreach iterm [$net getITerms] {
-      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set inst [$iterm getInst]
+      lappend names [list [$inst getName]/[[$iterm getMTerm] getName] {*}[$inst getLocation] [$inst getOrient]]
     }
     dict set pins [$net getName] [lsort $names]
   }
   return $pins
 }
 
+# Legalizes with every cell that the ECO has not added or resized locked, so
+# that only those cells move and the routing of the rest stands.
+proc bicm_legalize {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $::bicm_masters $name] && [dict get $::bicm_masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 remove_fillers
 global_route -start_incremental
 set before [net_pins]
+set ::bicm_masters {}
+foreach inst [$block getInsts] {
+  dict set ::bicm_masters [$inst getName] [[$inst getMaster] getName]
+}
 
-repair_timing -setup -hold -hold_margin 0.03 -repair_tns 100 -match_cell_footprint -verbose
-detailed_placement
+# CORE and CFG window
+#
+# The extracted CORE and CFG arrivals spread wider than the placement
+# estimate that the tree was built on. A leaf buffer whose sinks come in
+# after 2.45 ns is moved up one level of the tree, onto the net that drives
+# its parent, where that net has room under the fanout limit of 8, and once
+# more if it is still late. A leaf
+# whose earliest sink comes in before the window then gets buffers ahead of
+# it, up to the later of 2.3 ns and the latest sink less 0.55 ns, so that
+# the spread stays within 0.6 ns. Buffers rather than delay cells keep the
+# clock edges sharp.
+# Sinks are register and SRAM clock pins. Clock gates and the CFG divider
+# drive clocks of their own and are left out.
+proc bicm_group_pins {} {
+  set sinks {}
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match *gcp* [get_property $cell ref_name]] || [string match *cfg_divider* [get_full_name $cell]]} continue
+    lappend sinks $pin
+  }
+  set pins {}
+  foreach clock {core_clk cfg_clk} {
+    dict for {pin time} [bicm_arrivals $sinks $clock slow] {
+      dict set pins $pin $time
+    }
+  }
+  return $pins
+}
+
+proc bicm_group_arrival {pin} {
+  foreach clock {core_clk cfg_clk} {
+    set found [dict values [bicm_arrivals $pin $clock slow]]
+    if {[llength $found]} {
+      return [lindex $found 0]
+    }
+  }
+  error "bicm eco: [get_full_name $pin] has no CORE or CFG arrival"
+}
+
+# {leaf buffer {earliest latest}} over the sinks that each buffer drives
+proc bicm_leaves {arrivals} {
+  set leaves {}
+  dict for {pin time} $arrivals {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set driver [bicm_driver [[$inst findITerm [get_property $pin lib_pin_name]] getNet]]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    set name [[$driver getInst] getName]
+    if {[dict exists $leaves $name]} {
+      lassign [dict get $leaves $name] early late
+      dict set leaves $name [list [expr {min($early, $time)}] [expr {max($late, $time)}]]
+    } else {
+      dict set leaves $name [list $time $time]
+    }
+  }
+  return $leaves
+}
+
+proc bicm_report_window {label} {
+  set pins [bicm_group_pins]
+  set times [dict values $pins]
+  puts [format "bicm eco: CORE and CFG sinks %s from %.3f to %.3f ns" $label \
+    [expr {[tcl::mathfunc::min {*}$times] * 1e9}] [expr {[tcl::mathfunc::max {*}$times] * 1e9}]]
+  set sorted [lsort -real -stride 2 -index 1 $pins]
+  foreach {pin time} [concat [lrange $sorted 0 3] [lrange $sorted end-3 end]] {
+    puts [format "bicm eco:   %.3f ns at %s" [expr {$time * 1e9}] [get_full_name $pin]]
+  }
+}
+
+bicm_report_window before
+set raised 0
+foreach pass {1 2} {
+  dict for {name times} [bicm_leaves [bicm_group_pins]] {
+    if {[lindex $times 1] <= 2.45e-9} continue
+    set input [[bicm_inst $name] findITerm A]
+    set parent [bicm_driver [$input getNet]]
+    if {$parent eq "NULL" || [[$parent getInst] findITerm A] eq "NULL"} continue
+    set grandparent_net [[[$parent getInst] findITerm A] getNet]
+    if {[$grandparent_net getSigType] ne "CLOCK" || [llength [bicm_loads $grandparent_net]] >= 8} continue
+    $input disconnect
+    $input connect $grandparent_net
+    incr raised
+    set parent_net [[[$parent getInst] findITerm X] getNet]
+    if {![llength [bicm_loads $parent_net]]} {
+      odb::dbInst_destroy [$parent getInst]
+      odb::dbNet_destroy $parent_net
+    }
+  }
+}
+puts "bicm eco: $raised moves of late leaves up one level"
+bicm_report_window "after the move"
+
+set arrivals [bicm_group_pins]
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+set window_start [expr {max(2.3e-9, $latest - 0.55e-9)}]
+set leaves [bicm_leaves $arrivals]
+puts [format "bicm eco: window from %.3f ns" [expr {$window_start * 1e9}]]
+
+# delay of one buffer ahead of the earliest leaf
+set probe [lindex [lsort -real -stride 2 -index {1 0} $leaves] 0]
+set probe_pin [get_pins $probe/X]
+set probe_time [bicm_group_arrival $probe_pin]
+set leaf [bicm_inst $probe]
+set input [$leaf findITerm A]
+set net [$input getNet]
+lassign [$leaf getLocation] x y
+set delayed [bicm_buffer bicm_probe sg13g2_buf_4 $net [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+$input disconnect
+$input connect $delayed
+set stage_delay [expr {[bicm_group_arrival $probe_pin] - $probe_time}]
+$input disconnect
+$input connect $net
+odb::dbInst_destroy [bicm_inst bicm_probe]
+odb::dbNet_destroy $delayed
+puts [format "bicm eco: one buffer adds %.3f ns" [expr {$stage_delay * 1e9}]]
+
+# Buffers next to each other add less than the probe, so a second pass
+# tops up the leaves that are still early. No leaf is pushed past the
+# latest sink.
+proc bicm_pad_leaves {leaves window_start latest stage_delay pass} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set delayed_leaves 0
+  set delay_cells 0
+  dict for {name times} $leaves {
+    lassign $times early late
+    set stages [expr {min(int(round(($window_start - $early) / $stage_delay)), int(floor(($latest - $late) / $stage_delay)))}]
+    if {$stages <= 0} continue
+    set leaf [bicm_inst $name]
+    set input [$leaf findITerm A]
+    set net [$input getNet]
+    lassign [$leaf getLocation] x y
+    set inserted {}
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set net [bicm_buffer ${name}_window_${pass}_$stage sg13g2_buf_4 $net [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      lappend inserted ${name}_window_${pass}_$stage
+    }
+    if {![dict exists $::bicm_padded $name]} {
+      dict set ::bicm_padded $name [list [[$input getNet] getName]]
+    }
+    dict set ::bicm_padded $name [concat [dict get $::bicm_padded $name] $inserted]
+    $input disconnect
+    $input connect $net
+    incr delayed_leaves
+    incr delay_cells $stages
+  }
+  puts "bicm eco: pass $pass, $delay_cells buffers ahead of $delayed_leaves leaves"
+}
+
+set ::bicm_padded {}
+bicm_pad_leaves $leaves $window_start $latest $stage_delay 1
+bicm_legalize
+bicm_pad_leaves [bicm_leaves [bicm_group_pins]] $window_start $latest $stage_delay 2
+bicm_legalize
+
+# A leaf that the buffers pushed past the latest sink gets its own input back.
+set restored 0
+dict for {name times} [bicm_leaves [bicm_group_pins]] {
+  if {[lindex $times 1] <= $latest + 0.03e-9 || ![dict exists $::bicm_padded $name]} continue
+  set buffers [lassign [dict get $::bicm_padded $name] net_name]
+  set input [[bicm_inst $name] findITerm A]
+  $input disconnect
+  $input connect [$block findNet $net_name]
+  foreach buffer [lreverse $buffers] {
+    set output [bicm_output_net $buffer]
+    odb::dbInst_destroy [bicm_inst $buffer]
+    odb::dbNet_destroy $output
+  }
+  incr restored
+}
+puts "bicm eco: $restored leaves restored"
+bicm_report_window after
+
+# clock edges
+#
+# The clock pin slew limit of 150 ps is judged at the typical corner, where
+# edges are about a third faster than at the slow one. A buffer of the tree
+# whose loads see more than 200 ps at the slow corner is upsized one step.
+set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set upsized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [bicm_driver $net]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+  if {$size < 0 || $size == [llength $sizes] - 1} continue
+  set worst 0.0
+  if {[catch {get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"} loads]} {
+    error "bicm eco: clock net [$net getName] is not found by name"
+  }
+  foreach pin $loads {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$worst > 0.2} {
+    $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
+    incr upsized
+  }
+}
+puts "bicm eco: $upsized clock buffers upsized"
+bicm_report_window "with the upsized buffers"
+
+# slew, capacitance and timing
+repair_design
+repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100 -match_cell_footprint -verbose
+bicm_legalize
 check_placement -verbose
 
 # Wires of every net whose pins changed or moved are removed, so that the
-# detailed router routes them afresh instead of keeping stale segments.
+# detailed router routes them afresh instead of keeping stale segments. So
+# are the wires of every net on an SRAM pin or a port, because the detailed
+# router reads their pin access back as non-orthogonal wires (DRT-1010) and
+# stops.
 set touched 0
 dict for {name pins} [net_pins] {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    set net [[ord::get_db_block] findNet $name]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set on_macro [expr {[$net getBTermCount] > 0}]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set on_macro 1
+      break
+    }
+  }
+  if {$on_macro && [$net getSigType] in {SIGNAL CLOCK} || ![dict exists $before $name] || [dict get $before $name] ne $pins} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
@@ -66,16 +311,19 @@ dict for {name pins} [net_pins] {
 puts "bicm eco: $touched nets rerouted"
 global_route -end_incremental
 
-file mkdir $output
-detailed_route -output_drc $output/eco_route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 -verbose 1
-repair_antennas
-detailed_route -output_drc $output/eco_route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 -verbose 1
+set route_args [list -output_drc $output/eco_route_drc.rpt -droute_end_iter 15 -verbose 1]
+detailed_route {*}$route_args
+if {[repair_antennas]} {
+  detailed_route {*}$route_args
+}
 check_antennas
 
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 global_connect
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $output/eco_after.spef
+read_spef $output/eco_after.spef
 puts "bicm eco: after"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -83,4 +331,3 @@ report_tns -digits 3
 
 write_db $output/6_1_fill.odb
 write_sdc -no_timestamp $output/6_1_fill.sdc
-file copy -force $output/6_1_fill.sdc $output/6_final.sdc

@@ -4,14 +4,18 @@ design = "design.json"
 # the block is large for the checkers, so their time-outs are tripled
 patience = 3
 
-# stage names the database judged; -D stage=3_3_place_gp reads the placed one
+# results is the folder of the judged database, the ECO stage's by default
+# (-D results=build/flow/results/ihp-sg13g2/bicm/base reads the flow's own),
+# and stage its name (-D stage=3_3_place_gp with the flow's folder reads the
+# placed one)
 [vars]
 stage = "6_final"
+results = "build/flow/results/ihp-sg13g2/bicm/eco"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/bicm/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/bicm/base/$stage.odb"
-gds = "build/flow/results/ihp-sg13g2/bicm/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/$stage.odb"
+gds = "$results/6_final.gds"
 
 # modes
 [[mode]]
