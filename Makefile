@@ -41,18 +41,18 @@ final: route
 gds: final
 	$(ORFS) gds
 
-# ECO on the routed database: CORE and CFG window, slew and timing repair,
-# incremental routing, then the flow's final report and GDS
+# ECO on the routed database: CORE and CFG window, clock edges, slew and
+# timing repair on the extracted parasitics, then the flow's route and
+# finishing stages once more on the changed database
 ECO_DIRS = $(foreach kind,results logs reports objects,$(FLOW_WORK)/$(kind)/ihp-sg13g2/bicm/eco)
 
 eco: gds
 	mkdir -p $(ECO_DIRS)
 	FLOW_RESULTS=$(FLOW_RESULTS) ECO_RESULTS=$(FINAL_RESULTS) FLOW_HOME=$(FLOW_HOME) \
-	  openroad -no_init -exit -threads 8 flow/eco.tcl > $(FLOW_WORK)/logs/ihp-sg13g2/bicm/eco/6_0_eco.log 2>&1 \
-	  || (tail -n 20 $(FLOW_WORK)/logs/ihp-sg13g2/bicm/eco/6_0_eco.log; exit 1)
-	cp $(FINAL_RESULTS)/6_1_fill.sdc $(FINAL_RESULTS)/6_final.sdc
+	  openroad -no_init -exit -threads 8 flow/eco.tcl > $(FLOW_WORK)/logs/ihp-sg13g2/bicm/eco/4_2_eco.log 2>&1 \
+	  || (tail -n 20 $(FLOW_WORK)/logs/ihp-sg13g2/bicm/eco/4_2_eco.log; exit 1)
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/bicm_pin_order.txt $(FLOW_RESULTS)/bicm_scan_chains.txt $(FINAL_RESULTS)/
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=eco do-route do-finish do-gds
 
 clock-figures:
 	CLOCK_FIGURES_ODB=$(FINAL_RESULTS)/6_final.odb openroad -no_init -exit -threads 2 scripts/clock_figures.tcl

@@ -38,21 +38,6 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
-# pins of every net with their cells' places, to find the nets that the
-# repair touches or whose cells move
-proc net_pins {} {
-  set pins {}
-  foreach net [[ord::get_db_block] getNets] {
-    set names {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend names [list [$inst getName]/[[$iterm getMTerm] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
-
 # Legalizes with every cell that the ECO has not added or resized locked, so
 # that only those cells move and the routing of the rest stands.
 proc bicm_legalize {} {
@@ -72,8 +57,6 @@ proc bicm_legalize {} {
 }
 
 remove_fillers
-global_route -start_incremental
-set before [net_pins]
 set ::bicm_masters {}
 foreach inst [$block getInsts] {
   dict set ::bicm_masters [$inst getName] [[$inst getMaster] getName]
@@ -284,50 +267,23 @@ repair_design
 repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100 -match_cell_footprint -verbose
 bicm_legalize
 check_placement -verbose
-
-# Wires of every net whose pins changed or moved are removed, so that the
-# detailed router routes them afresh instead of keeping stale segments. So
-# are the wires of every net on an SRAM pin or a port, because the detailed
-# router reads their pin access back as non-orthogonal wires (DRT-1010) and
-# stops.
-set touched 0
-dict for {name pins} [net_pins] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  set on_macro [expr {[$net getBTermCount] > 0}]
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set on_macro 1
-      break
-    }
-  }
-  if {$on_macro && [$net getSigType] in {SIGNAL CLOCK} || ![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr touched
-  }
-}
-puts "bicm eco: $touched nets rerouted"
-global_route -end_incremental
-
-set route_args [list -output_drc $output/eco_route_drc.rpt -droute_end_iter 15 -verbose 1]
-detailed_route {*}$route_args
-if {[repair_antennas]} {
-  detailed_route {*}$route_args
-}
-check_antennas
-
-filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
-global_connect
-
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $output/eco_after.spef
-read_spef $output/eco_after.spef
-puts "bicm eco: after"
+puts "bicm eco: after repair, on the old routing"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
-write_db $output/6_1_fill.odb
-write_sdc -no_timestamp $output/6_1_fill.sdc
+# The changed database is routed again from the start by the flow's route
+# stages. Routing only the changed nets around the old wires left the
+# detailed router with over 700,000 markers in run 30.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "bicm eco: wires of $cleared nets cleared for routing"
+global_connect
+
+write_db $output/4_cts.odb
+write_sdc -no_timestamp $output/4_cts.sdc

@@ -16,11 +16,19 @@ set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.1
 # 1,600 shorts and spacing markers. Metal4 is blocked over every SRAM, 1 um
 # inside its edge, so that wires cross the strips on TopMetal1 or pass
 # between them.
+#
+# The ECO stage routes a database again that already has them.
 set block [ord::get_db_block]
 set metal4 [[ord::get_db_tech] findLayer Metal4]
 set inset [expr {[$block getDbUnitsPerMicron]}]
+set blocked 0
+foreach obstruction [$block getObstructions] {
+  if {[[$obstruction getBBox] getTechLayer] eq $metal4} {
+    set blocked 1
+  }
+}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {!$blocked && [[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
     odb::dbObstruction_create $block $metal4 [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
       [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]
