@@ -130,12 +130,15 @@ views: eco
 	done
 
 # the project's own checks on the final layout
+# Every check runs, and the target fails at the end if one of them failed.
 own-checks:
-	$(MAKE) check-floorplan PLACED_ODB=$(FINAL_RESULTS)/6_final.odb
-	$(MAKE) clock-figures
-	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_RESULTS)/6_final.v
-	$(MAKE) fourstate-sim
-	$(MAKE) modeswitch-sim NETLIST=$(FINAL_RESULTS)/6_final.v
+	status=0; \
+	$(MAKE) check-floorplan PLACED_ODB=$(FINAL_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) clock-figures || status=1; \
+	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
+	$(MAKE) fourstate-sim || status=1; \
+	$(MAKE) modeswitch-sim NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
+	exit $$status
 
 # everything from a clean checkout to GDS, sign-off and the own checks
 signoff: eco views

@@ -100,7 +100,7 @@ readers.
 The strips stand 40 um apart. Their 20 um halos meet in the gap, which stops
 the placer filling it with logic whose short rails no TopMetal1 strap would
 reach. The store is placed 20 um from the east edge of the core. This leaves a
-band of 194 um west of it for the baseband logic and puts the east end of the
+band of 256 um west of it for the baseband logic and puts the east end of the
 channel between the two interleaver SRAMs.
 
 .. list-table::
@@ -112,46 +112,56 @@ channel between the two interleaver SRAMs.
      - Placement and reason
    * - ``u_store[0..2]``
      - R0
-     - x = 216.48, 1,041.12 and 1,865.28 at y = 1,005.48
+     - x = 278.88, 1,103.52 and 1,928.16 at y = 1,028.16
      - upper store row, pins south onto the channel
    * - ``u_store[3..5]``
      - MX
-     - same x at y = 593.46
+     - same x at y = 616.14
      - lower store row, pins north onto the channel
    * - ``u_table``
      - R0
-     - 216.48, 1,587.60
+     - 278.88, 1,629.18
      - north edge above the west mouth, pins south toward ``ldpc_ctrl``
    * - ``u_ti_a``
      - R0
-     - 1,865.28, 1,440.18
+     - 1,928.16, 1,481.76
      - north-east corner, pins south toward the channel A interleaver
    * - ``u_ti_b``
      - MX
-     - 1,865.28, 15.12
+     - 1,928.16, 15.12
      - south-east corner, pins north toward the channel B interleaver
 
-The coordinates are those of run 7. Each interleaver SRAM sits against its
-framer's edge. In run 7 the space between it and the store holds that
-channel's interleaver and FIFO read side, and the framer pins are on the same
-edge just west of the SRAM. About 243 um is left between each interleaver SRAM
-and the nearer store row. The table's pins face the upper store row across 390
-um.
+The coordinates are those of the frozen outline (run 31). Each interleaver
+SRAM sits against its framer's edge. The space between it and the store
+holds that channel's interleaver and FIFO read side, and the framer pins are
+on the same edge just west of the SRAM. About 263 um is left between each
+interleaver SRAM and the nearer store row. The table's pins face the upper
+store row across 410 um.
 
 The SRAMs have a halo of 20 um. ``flow/rows.tcl`` cuts the rows inside each
 halo and covers the halo, clipped to the core, with a hard placement blockage,
 because global placement ignores cut rows.
 
 The standard cells are placed by the timing-driven and routability-driven
-global placer at a target density of 0.60, with no regions or fences, so only
-the fixed macros and pins draw each unit toward its place in the data flow. In
-run 7 the baseband port registers and ``cfg_regs`` were placed in the band
-west of the store, ``bch_enc`` south-west of the store, the capture registers
-along the channel, the lanes in the east half of the channel, and each FIFO
-read side and interleaver beside its SRAM. ``row_shift`` was placed south of
-the east half of the channel (median x about 1,600 um) rather than at the west
-mouth, and both readers north of the store's west half rather than at the east
-end of the channel.
+global placer at a target density of 0.60. Global placement does not see that
+the strips block wires, and in run 24 it put the group formatter, the source
+register and the row shifter south of the lower store row, on the straight
+line from the baseband pins to the lanes. 628 nets then had cells on both
+sides of the lower row, and detailed routing ended with 869 markers where they
+crossed it on TopMetal1. Two changes hold that logic in the west band and the
+row channel (runs 25 to 27, ``runs/physical_design.rst``):
+
+- the baseband port is centred on the channel's mid-height on the west edge
+  (``flow/pins.tcl``), and
+- ``flow/place_plan.tcl`` blocks the rows in a band 120 um deep along the
+  south side of the lower store row, from the west end of the store to its
+  east end.
+
+``make strip-crossings`` counts the nets with cells on both sides of each
+store row in the placed database (``scripts/strip_crossings.tcl``). It gave
+423 for the lower row and 289 for the upper row in run 27, against 628 and 278
+in run 24. The readers stay north of the store's west half rather than at the
+east end of the channel.
 
 Pins
 ----
@@ -171,7 +181,7 @@ for the hand-off.
      - Placement
    * - west
      - ``axil_*``, ``cfg_phase``, ``core_clk`` and ``core_rst_n``, ``bb_*``, then ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - north to south, 159 pins centred on the channel mid-height (y = 605.43 to 1,190.07 um in run 7)
+     - north to south, with the ``bb_*`` group centred on the channel mid-height (y = 854.70 to 982.38 um)
    * - east
      - ``smp8_clk`` and ``smp6_clk`` side by side, then ``cell_rst_n``
      - from the channel mid-height downward, beside the rate mux
@@ -183,8 +193,8 @@ for the hand-off.
      - west to east, 27 pins ending 30 um west of ``u_ti_b``
 
 Bus bits are placed in order from bit 0. The clock pins ``core_clk`` and
-``scan_clk`` enter near mid-height, so that the CORE trunk and the scan trunk
-start at the mouth of the channel.
+``scan_clk`` enter just north and south of the baseband port, so that the
+CORE trunk and the scan trunk start near the mouth of the channel.
 
 Power grid
 ----------
@@ -360,6 +370,23 @@ there directly. The port buffer is upsized to ``sg13g2_buf_8``, and a trunk of
 mid-height to 30 um short of the CELL test mux and feeds the three east test
 muxes. In SHIFT each test mux is a separate root, skew is held within each
 root, and chains pass between roots through lockup latches.
+
+CORE and CFG window on the routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built on the placement estimate, and on the extracted layout the
+CORE and CFG sinks spread over about 0.85 ns (run 24: 1.81 to 2.65 ns at the
+slow corner, midway between early and late). The ECO stage (``flow/eco.tcl``)
+therefore sets the window on the routed database with its extracted
+parasitics. A leaf buffer whose latest sink comes in after 2.45 ns is moved
+up one level, onto the net that drives its parent, where that net has fewer
+than 8 loads, and once more if it is still late. Every leaf whose earliest
+sink lies before the later of 2.3 ns and the latest sink less 0.55 ns then
+gets ``sg13g2_buf_4`` buffers ahead of it, in two passes, because buffers
+side by side add less than one alone. A leaf that the buffers would push past
+the latest sink keeps its own input. Buffers rather than delay cells keep the
+clock edges sharp. A tree buffer whose loads see more than 200 ps at the slow
+corner is upsized one step.
 
 Clock tree targets
 ~~~~~~~~~~~~~~~~~~
@@ -541,10 +568,17 @@ Routing layers
 Signals are routed on Metal2 to TopMetal1. Metal1 carries only the rails and
 the cell pins, and TopMetal2 is left to the chip with no tracks, straps or
 pins. Metal1 to Metal5 use the cell grid of 0.48 um across and 0.42 um up, so
-that pins line up with tracks, and TopMetal1 has a pitch of 2.28 um.
+that pins line up with tracks. TopMetal1 tracks are 3.28 um apart, its width
+plus its spacing (1.64 um each). At the technology LEF's pitch of 2.28 um,
+wires on neighbouring tracks broke TM1.b, and global routing counted 44% more
+TopMetal1 capacity than detailed routing could use, which left the router's
+markers over the store strips (run 30 in ``runs/physical_design.rst``).
 
-The SRAMs block Metal1 to Metal4. Over the store, Metal5 and TopMetal1 carry
-signals where the macro grids leave them free. For global routing Metal2 keeps
-35% of its tracks, Metal3 50% and Metal4 to TopMetal1 85%, because Metal2 and
-Metal3 carry most of the short wiring and crowd the detailed router. The
+The SRAMs block Metal1 to Metal3, and ``flow/global_route.tcl`` blocks
+Metal4 over them as well, 1 um inside their edges, because their Metal4
+supply pins and obstructions leave only narrow gaps. Over the store, Metal5
+and TopMetal1 carry signals where the macro grids leave them free. For global
+routing Metal2 keeps 55% of its tracks, Metal3 80% and Metal4 to TopMetal1
+90%, because Metal2 and Metal3 carry most of the short wiring and crowd the
+detailed router. The
 placement-stage estimate uses 70% on all layers.

@@ -67,8 +67,9 @@ foreach inst [$block getInsts] {
 # The extracted CORE and CFG arrivals spread wider than the placement
 # estimate that the tree was built on. A leaf buffer whose sinks come in
 # after 2.45 ns is moved up one level of the tree, onto the net that drives
-# its parent, where that net has room under the fanout limit of 8, and once
-# more if it is still late. A leaf
+# its parent, where that net has room under the fanout limit of 8 and its
+# driver lies within 300 um, and once more if it is still late. Without the
+# bound, run 32 left leaf inputs over 1 mm from their new driver. A leaf
 # whose earliest sink comes in before the window then gets buffers ahead of
 # it, up to the later of 2.3 ns and the latest sink less 0.55 ns, so that
 # the spread stays within 0.6 ns. Buffers rather than delay cells keep the
@@ -140,6 +141,11 @@ foreach pass {1 2} {
     if {$parent eq "NULL" || [[$parent getInst] findITerm A] eq "NULL"} continue
     set grandparent_net [[[$parent getInst] findITerm A] getNet]
     if {[$grandparent_net getSigType] ne "CLOCK" || [llength [bicm_loads $grandparent_net]] >= 8} continue
+    set grandparent [bicm_driver $grandparent_net]
+    if {$grandparent eq "NULL"} continue
+    lassign [[bicm_inst $name] getLocation] leaf_x leaf_y
+    lassign [[$grandparent getInst] getLocation] driver_x driver_y
+    if {abs($driver_x - $leaf_x) + abs($driver_y - $leaf_y) > 300 * $dbu} continue
     $input disconnect
     $input connect $grandparent_net
     incr raised
@@ -224,9 +230,9 @@ dict for {name times} [bicm_leaves [bicm_group_pins]] {
   $input disconnect
   $input connect [$block findNet $net_name]
   foreach buffer [lreverse $buffers] {
-    set output [bicm_output_net $buffer]
+    set buffer_net [bicm_output_net $buffer]
     odb::dbInst_destroy [bicm_inst $buffer]
-    odb::dbNet_destroy $output
+    odb::dbNet_destroy $buffer_net
   }
   incr restored
 }

@@ -89,6 +89,46 @@ Runs
      - 0 at 0.45, 0.2, 0.1
      - 869
      - 2,447,425 (50%)
+   * - 25 to 29
+     - detailed placement, datapath placement trials
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 27
+     - detailed route, stopped in iteration 14
+     - +0.053 at global route
+     - 0
+     - +0.060
+     - 0 at 0.45, 0.2, 0.1
+     - 185
+     - \-
+   * - 30
+     - detailed route, run 27's tree with TopMetal1 tracks at 3.28 um
+     - \-
+     - \-
+     - \-
+     - 0 at 0.45, 0.2, 0.1
+     - 0
+     - \-
+   * - 31
+     - GDS, committed flow
+     - -4.737 (FUNC8, slow, extracted)
+     - -65.4
+     - +0.019 (extracted)
+     - 0 at 0.45, 0.2, 0.1
+     - 0
+     - 2,445,709 (50%) after the tree
+   * - 32
+     - GDS, ECO on run 31 and routed again
+     - -3.160 (FUNC8, slow, sign-off)
+     - -1,132
+     - +0.049 (FUNC8, fast); -0.148 in SHIFT
+     - 0 at 0.45, 0.2, 0.1
+     - 0 (router)
+     - 2,482,837 (51%)
 
 Run 24 took 4 min 46 s in global placement, 3 min 56 s for the tree and
 its repair, 3 min 54 s for global routing with repair and antenna repair,
@@ -336,8 +376,8 @@ FUNC8 session at the typical corner reported
 
 and exited with status 1.
 
-Open items
-----------
+Open items of run 24
+--------------------
 
 - Detailed routing leaves 869 markers over the store strips. The lower
   store row has too little vertical routing over it for the nets that cross
@@ -357,3 +397,283 @@ Open items
 - Sign-off ran on this database afterwards, one group a run
   (build/signoff-timing, -layout, -logic, -function, -decks); its misses are
   in runs/signoff.rst and signoff/pending.
+
+Placement along the data flow (runs 25 to 29)
+---------------------------------------------
+
+Run 24's markers lay over the lower store row, between x = 800 and 1,600
+um. Of the 135 nets named in them, nearly all joined cells just south of
+the row (y = 500 to 590 um) to cells in the channel:
+
+::
+
+   _41427_ 2: _85758_/B1@883,842 _85757_/X@887,589
+   net30454 2: u_ldpc_ctrl.u_row_shift.g_level[5].bits_in[115]$_DFF_PN0_/D@1620,574 place30456/X@1584,839
+
+The channel itself was only 25 to 50% full. Global placement had put the
+group formatter, the source register and the row shifter south of the lower
+row, on the straight line from the baseband pins (then below the channel's
+height) to the lanes, because it does not see that the strips block wires.
+Each idea was judged at detailed placement by the nets with cells on both
+sides of a store row (``make strip-crossings``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change from run 24
+     - Lower row
+     - Upper row
+     - Kept
+   * - 24
+     - \-
+     - 628
+     - 278
+     - \-
+   * - 25
+     - rows blocked 120 um deep along the outer side of both store rows
+     - 615
+     - 438
+     - no
+   * - 26
+     - baseband port centred on the channel
+     - 685
+     - 286
+     - no
+   * - 27
+     - baseband port centred and rows blocked south of the lower row only
+     - 423
+     - 289
+     - yes
+   * - 28
+     - run 27 with the formatter, BCH, source and row shifter registers held
+       in the west band and the channel mouth during global placement
+     - 844
+     - 763
+     - no
+   * - 29
+     - run 27 with the row shifter registers held in the channel beside the
+       lanes
+     - 408
+     - 490
+     - no
+
+In run 25 the blocked bands only pushed the datapath further out, and in
+run 28 the held registers displaced the lanes and a reader out of the
+channel. Run 27 put the group formatter and the source register in the west
+band and the channel mouth, with most of the row shifter still south of the
+lower row. Its
+placement was taken on to GDS.
+
+TopMetal1 tracks (run 30)
+-------------------------
+
+In run 27 detailed routing fell from 26,145 markers to 232 in 13
+iterations, at four to six minutes each, and all that remained lay over the
+middle strip of the upper store row (x = 1,200 to 1,600 um), most of them
+Metal5 and Metal4 shorts and TopMetal1 spacing:
+
+::
+
+   124 Short Metal5, 86 Metal Spacing TopMetal1, 70 Short Metal4, 36 Short TopMetal1
+
+The kit's DRC deck on run 24's GDS found the same kind (326 of TM1.b, 34 of
+M5.b, 22 of TV1.a) and nothing in the front end or the wells. The technology
+LEF gives TopMetal1 a pitch of 2.28 um with a width and a spacing of 1.64 um,
+so neighbouring tracks cannot both carry wires, while global routing counted
+every track. ``flow/tracks.tcl`` now sets the TopMetal1 tracks 3.28 um apart.
+Run 30 is run 27's tree routed again with those tracks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 27
+     - Run 30
+   * - TopMetal1 use at global route
+     - 8.05% (14,129 of 175,514)
+     - 0.87% (854 of 98,552)
+   * - markers after iteration 3
+     - 636
+     - 131
+   * - markers at the end of detailed routing
+     - 232 after iteration 13, stopped
+     - 0 after iteration 7
+   * - after one round of antenna repair
+     - \-
+     - 0 markers, 8 antenna nets
+
+The committed flow (run 31)
+---------------------------
+
+Run 31 is the committed flow from the floorplan on, with the TopMetal1
+tracks set in ``flow/tracks.tcl``. Global placement's routability passes run
+the global router, so the new TopMetal1 capacity changed the placement as
+well: 100 nets cross the lower store row and 261 the upper one (run 27: 423
+and 289), the row shifter lies in the channel (y = 839 to 926 um), and the
+source register and group formatter in the west band and the channel mouth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+     - Run 31
+   * - tree (placement estimate)
+     - WNS, hold
+     - -0.288 ns, +0.061 ns
+   * - SHIFT hold repair
+     - endpoints, worst before, after
+     - 180, -0.516 ns, +0.049 ns
+   * - global route
+     - overflow, WNS and hold after repair
+     - 0, +0.052 ns, +0.060 ns
+   * - detailed route (22 min 14 s)
+     - markers by iteration
+     - 28,850, 9,629, 386, 17, 2, 2, 0
+   * - antenna repair
+     - diodes, nets left
+     - 120, 2
+   * - extracted, FUNC8 slow
+     - WNS, TNS
+     - -4.737 ns, -65.4 ns
+   * - extracted, CORE and CFG sinks
+     - earliest to latest
+     - 1.967 to 3.159 ns
+
+The global-route estimate missed the routed layout by 4.8 ns. The worst path
+runs from ``u_ldpc_ctrl.phase[1]`` to ``u_ldpc_ctrl.word_data[35]`` through
+two weak drivers on long routed nets:
+
+::
+
+     3    0.328    2.070    1.475    5.712 ^ place33494/X (sg13g2_buf_1)
+     3    0.392    7.565    5.654   13.570 ^ _82136_/Y (sg13g2_a221oi_1)
+
+With TopMetal1 almost unused (0.50% at global route), long nets and the
+CORE trunk run on Metal2 to Metal5, and the trunk buffer ``core_trunk_3``
+now lands at 1.444 ns against about 1.0 ns in run 24, which moves the whole
+CORE tree later.
+
+ECO trial on run 30
+-------------------
+
+The first ECO (``flow/eco.tcl``) kept the routing and let the detailed
+router route only the nets whose pins had changed or whose cells had moved,
+as in an incremental ECO. On run 30 it stopped twice on wires that it read
+back from the database as non-orthogonal, first at SRAM pins and then at
+ports,
+
+::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2540.64, 807.35) end=(2541.12, 832.44), layer Metal2 on net net10140
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(0.96, 1106.7) end=(1.44, 1107.12), layer Metal3 on net axil_rdata[14]
+
+and with those nets cleared as well it began at 718,823 markers (372,939
+Metal3 shorts) and was still at 708,280 after two iterations, so it was
+stopped. The ECO now clears all signal wiring after its repairs, and the
+flow's own route, finishing and GDS stages run on its database as the
+``eco`` variant. Full detailed routing of this design converges in about 20
+minutes (runs 30 and 31).
+
+On run 24's database the clock steps of the ECO took the CORE and CFG sinks
+from 1.806 to 2.649 ns to 2.231 to 2.491 ns (14 late leaves moved up, 1,893
+buffers ahead of early leaves, 96 leaves given their own input back).
+
+ECO on run 31 (run 32)
+----------------------
+
+``make eco`` ran on run 31's routed database with its extracted
+parasitics, and the flow's route, finishing and GDS stages then ran again on
+the result (``build/flow/results/ihp-sg13g2/bicm/eco``). The ECO log reads:
+
+::
+
+   bicm eco: CORE and CFG sinks before from 1.967 to 3.159 ns
+   bicm eco: 463 moves of late leaves up one level
+   bicm eco: window from 2.481 ns
+   bicm eco: pass 1, 312 buffers ahead of 228 leaves
+   bicm eco: CORE and CFG sinks after from 2.419 to 3.031 ns
+   bicm eco: after repair, on the old routing
+   worst slack max -1.605
+
+Detailed routing of the changed database went from 29,910 markers to 0 in
+eight iterations. Sign-off then timed it as follows (``runs/signoff.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 31 (flow extraction)
+     - Run 32 (sign-off)
+   * - setup, FUNC8 slow
+     - -4.737 ns
+     - -3.160 ns, 1,012 endpoints
+   * - setup, FUNC6 slow
+     - \-
+     - -2.679 ns, 180 endpoints
+   * - hold, FUNC8 fast
+     - +0.019 ns
+     - +0.049 ns
+   * - hold, SHIFT fast
+     - \-
+     - -0.148 ns, 5 endpoints
+   * - CORE insertion, slow (late)
+     - \-
+     - 2.972 ns
+   * - CFG insertion, slow (late)
+     - \-
+     - 3.485 ns
+   * - CORE and CFG skew, slow
+     - 1.192 ns
+     - 1.312 ns
+   * - clock-pin slew, typical
+     - \-
+     - 1.005 ns
+
+The setup misses are long nets on weak drivers. For four of them the wire
+capacitance in the flow's global-route estimate and in the extraction of run
+31 compare as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net (driver)
+     - Global-route estimate (pF)
+     - Extracted (pF)
+   * - ``_38805_`` (``_82136_/Y``)
+     - 0.227
+     - 0.387
+   * - ``net33492`` (``place33494/X``)
+     - 0.163
+     - 0.319
+   * - ``core_trunk_2_out``
+     - 0.045
+     - 0.095
+   * - ``net38448`` (``wire38454/X``, CORE trunk)
+     - 0.228
+     - 0.452
+
+The extraction reads 1.7 to 2.1 times the estimate, so every repair before
+routing, and the tree, worked against loads about half the real ones. The
+ECO repaired against the extraction, but the database was routed again
+after it, and its own moves made things worse in places. Moving a late leaf
+up one level has no bound on the distance to the new driver, and it left
+leaves such as ``clkbuf_leaf_780_core_trunk_3_out`` (y = 268 um) on a
+driver at y = 1,391 um, which is the 1.005 ns clock-pin slew and part of the
+CORE spread. The CFG tree came in at 3.485 ns after the second route.
+
+Open items
+----------
+
+- Set the flow's wire capacitance from the extraction (about twice the
+  platform's figures on this layout), so that placement, the tree and the
+  global-route repair see the routed loads.
+- Bound the ECO's leaf moves by distance, and measure the window again after
+  the second route, or route only the changed nets once the detailed router
+  accepts the old wiring.
+- One net breaks the antenna ratio (217.5 against 200), and three scan ports
+  reach logic with no buffer because the stitch runs after port buffering.
+- SHIFT: the forwarded clock outputs cannot meet the lock's 50% output
+  budget, the CFG divider is the one port register far from the mean, and
+  five FIFO pointer paths miss hold by up to 0.148 ns at fast.

@@ -1,14 +1,16 @@
-Sign-off of run 24
+Sign-off of run 32
 ==================
 
-``signoff run signoff/bicm.toml`` was run on run 24's ``6_final`` database
-and GDS in five parts at once (``--only function,project``, ``logic``,
-``timing``, ``layout`` and ``decks``, each with its own ``--out`` and three
-cores), because a whole run on this block takes longer than the time left
-for it. Each part's verdict is SIGNOFF PARTIAL or FAIL, so nothing here is
-signed off. Modes FUNC8, FUNC6 and SHIFT were timed at
-slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C with extracted
-parasitics.
+``signoff run signoff/bicm.toml`` was run on run 32, the ECO database in
+``build/flow/results/ihp-sg13g2/bicm/eco``, in five groups at once
+(``--only decks``, ``timing``, ``layout``, ``logic`` and
+``function,project``, each with its own ``--out``, three cores and
+``--record``). Each group's verdict is SIGNOFF PARTIAL, OPEN or FAIL, so
+nothing here is signed off. FUNC8, FUNC6 and SHIFT were timed at
+slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C with sign-off's own
+extraction. The groups ran with the pending list of run 24, so rows that no
+longer matched a failure were reported as failures to remove; the list was
+then rewritten from these results.
 
 .. list-table::
    :header-rows: 1
@@ -17,42 +19,45 @@ parasitics.
      - Passed
      - Failed (listed in signoff/pending)
    * - function and project
-     - lock, design, bench (16 items), coverage, gate simulation (20 items: both netlists, three random starts and all ones), mutants, goals
-     - record (no runs/signoff.csv yet)
+     - lock, design, bench (16 items), coverage, gate simulation (20 items: both netlists, three random starts and all ones), mutants (28 of 30 and 18 of 20 caught), goals, record (figures written)
+     - \-
    * - logic
-     - size, equivalence, structure (after listing the AXI4-Lite constant response bits and the ignored byte-offset address bits)
-     - crossings: one scan chain passes from the first stage of the SMP6 rate synchronizer into a lockup latch
+     - size, equivalence, the netlist against the RTL, structure, crossings
+     - \-
    * - timing
-     - parasitics, corners, sdc, constrained, exceptions
-     - slack, clocks, electrical
+     - parasitics, corners, sdc, constrained, exceptions, clock slew
+     - setup at slow, SHIFT forwarded clock outputs and 5 SHIFT hold paths, SHIFT port skew, slew and capacitance, 3 unbuffered scan ports
    * - layout
-     - placement, macros, grid, power (56.7 mW), IR drop (0.10%)
-     - routing (835 markers, 179 shorts), antenna (80 nets)
+     - placement, macros, grid, routing (0 opens, 0 shorts, 0 violations), power (59.9 mW), IR drop (0.10%)
+     - antenna (1 net)
    * - decks
-     - LVS: 11 of 12 items
-     - LVS shorts (10, one VDD to VSS at a placement buffer); DRC had not finished when the session ended
+     - LVS (12 of 12 items)
+     - DRC had not finished when this record was written
 
-The worst setup path at slow in FUNC8:
+The worst setup paths at slow:
 
 .. code-block:: text
 
-   fail setup/FUNC8/slow_1p08V_125C: -1.5123 ns (at least 0),
-     u_ldpc_ctrl.source_full$_DFFE_PN0P_/Q to u_ldpc_ctrl.source[19]$_DFFE_PN0P_/D;
-     120 of 16355 endpoints miss, by 54.69 ns in all
+   fail setup/FUNC8/slow_1p08V_125C: -3.1597 ns (at least 0),
+     u_clk_rst.dp_release$_DFF_P_/Q to u_intlv_b.din_half[29]$_SDFFE_PP0P_/D;
+     1012 of 16357 endpoints miss, by 1132 ns in all
+   fail setup/FUNC6/slow_1p08V_125C: -2.6793 ns (at least 0),
+     u_ldpc_ctrl.phase[0]$_DFF_PN0_/Q to u_ldpc_ctrl.word_data[17]$_DFFE_PN0P_/D;
+     180 of 16357 endpoints miss, by 81.03 ns in all
 
-The flow's own extraction read -0.752 ns on the same database, and its
-estimate at global route -0.383 ns. The enable of the encoder's 360-bit
-source register reaches all of its flops from one register, and the routed
-tree of that net is slower than either estimate. Duplicating the enable
-register per slice, or an ECO that clones its driver, is the next step.
+At the typical corner FUNC8 has +1.648 ns. The misses are long routed nets
+on weak drivers, whose extracted capacitance is about twice the flow's
+global-route estimate (``runs/physical_design.rst``, run 32). Hold passes in
+FUNC8 and FUNC6 at every corner (+0.049 ns at fast).
 
-In SHIFT the forwarded clocks fa_clk and fb_clk carry scan_clk through the
-CELL tree and miss the 50% output budget by 2.11 ns, the FIFO pointer
-synchronizers miss hold by up to 0.558 ns because SHIFT clocks both sides
-from one scan clock, and the CFG divider, a port register in SHIFT, sits
-2.04 ns from the mean of the port registers. These are constraint and tree
-decisions for SHIFT that were not settled in this run.
+In SHIFT the forwarded clocks fa_clk and fb_clk miss the 50% output budget
+by 1.767 ns at slow. Their falling edge is the data, and it comes at half the
+scan period, so the row cannot be met by any layout. The CFG divider, which
+R8 clocks ahead of the CORE root, is the one port register over the SHIFT
+port skew limit (2.144 ns against 1.2). Five FIFO pointer synchronizer paths
+miss hold by up to 0.148 ns at fast after the ECO and the second route.
 
-Not finished: ``rtl`` (netlist against the RTL by random cycles) and DRC
-did not finish before the session ended, and the ``record`` figures were not
-written (``--record`` was not used).
+The sign-off extraction notes that the kit's RC rules are nominal only, and
+that max and min RC are their capacitance times 1.12 and 0.88. The power
+figure comes from the workload run without cell delays, so glitch power is
+left out.

@@ -14,17 +14,20 @@ mode.
 
 ![layout](runs/layout.png)
 
-The design is **not signed off**. Run 24 of the flow took the frozen RTL
-(LANES = 120, 41,773 logic cells, 7,615 scan flops in eight chains) to a
-routed, filled GDS, and `signoff run` was run on it in FUNC8, FUNC6 and SHIFT
-at the slow, typical and fast corners, group by group. Function (bench,
-coverage, mutants, gate simulation from random starts), goals, equivalence, size,
-placement, macros, grid, power, IR drop, parasitics, corners, constraints and
-exceptions pass. Setup and hold, clock slew and port skew in SHIFT,
-electrical limits, routing, antennas and one scan-chain crossing miss, and
-each miss stands in `signoff/pending` with its figure. The figures below come
-from that run unless a row names another. The block is flat, so its timing
-is flat timing.
+The design is **not signed off**. Run 32 is the current layout: the frozen
+RTL (LANES = 120, 41,773 logic cells, 7,615 scan flops in eight chains)
+placed along the data flow, routed with no router markers, then changed by
+the ECO stage and routed again to a filled GDS. `signoff run` was run on it
+in FUNC8, FUNC6 and SHIFT at the slow, typical and fast corners, in five
+groups at once. Function (bench, coverage, mutants, gate simulation from
+random starts), equivalence with the synthesized netlist and with the RTL,
+size, structure, crossings, placement, macros, grid, routing, power, IR drop,
+parasitics, corners, constraints and exceptions pass. Setup at the slow
+corner, SHIFT output timing of the forwarded clocks, five SHIFT hold paths,
+slew and capacitance, one antenna net and SHIFT port skew miss, and each miss
+stands in `signoff/pending` with its figure and cause. The figures below come
+from run 32 unless a row names another. The block is flat, so its timing is
+flat timing.
 
 RTL freeze is declared at commit "Reader keeps a local copy of the code and
 modulation". The frozen outline is a die of 2,755.20 x 1,837.08 um
@@ -34,33 +37,38 @@ a review or a failing test.
 
 ## Targets and results
 
-| Target | Limit | Measured (run 24 unless stated) | Verdict |
+| Target | Limit | Measured (run 32 unless stated) | Verdict |
 |---|---|---|---|
-| CORE clock, setup at slow with 5% OCV | 8.6956 ns, slack >= 0 | -1.512 ns in FUNC8 and FUNC6 (120 endpoints) | open |
-| hold at slow and fast | >= 0 | +0.043 ns slow, -0.028 ns fast (5 endpoints) | open |
-| SHIFT setup and hold | >= 0 | -2.11 ns (fa_clk, fb_clk outputs), -0.558 ns hold | open |
-| CELL insertion, FUNC8 against FUNC6 at every sink | 150 ps | 7 ps | met |
-| insertion per root at slow | 2.7 ns | CORE 2.785, CFG 2.498, CELL 2.329 ns | open (CORE) |
-| skew per domain at slow | 0.6 ns | CORE and CFG 0.843, CELL 0.202 ns | open (CORE) |
-| baseband port registers at slow | 2.1 to 2.7 ns | 1.94 to 1.97 ns | open |
-| clock-pin slew at typical | 150 ps | 208 ps at 3 pins (sign-off) | open |
-| static IR drop per rail | 3% | 0.10% (1.18 mV) | met |
-| utilization at floorplan, aspect | 47%, 1.5:1 | 47.27%, 1.4998 | met |
+| CORE clock, setup at slow with 5% OCV | 8.6956 ns, slack >= 0 | -3.160 ns in FUNC8 (1,012 endpoints), -2.679 ns in FUNC6; +1.648 ns at typical | open |
+| hold at slow and fast, FUNC8 and FUNC6 | >= 0 | +0.198 ns slow, +0.049 ns fast | met |
+| SHIFT setup and hold | >= 0 | -1.767 ns (fa_clk, fb_clk outputs, see below), hold -0.148 ns at fast (5 endpoints) | open |
+| CELL insertion, FUNC8 against FUNC6 at every sink | 150 ps | 4 ps | met |
+| CELL insertion at slow | 2.7 ns | 2.451 ns FUNC8, 2.447 ns FUNC6, 1.922 ns SHIFT | met |
+| insertion per root at slow | 2.7 ns | CORE 2.972, CFG 3.485 ns | open |
+| skew per domain at slow | 0.6 ns | CORE and CFG 1.312, CELL 0.330 ns | open (CORE) |
+| baseband port registers at slow | 2.1 to 2.7 ns | 2.087 to 2.098 ns | open |
+| clock-pin slew at typical | 150 ps | 1.005 ns at one leaf input (own script); sign-off's clock slew check passes | open |
+| static IR drop per rail | 3% | 0.10% (1.18 mV) on VDD, 0.09% on VSS | met |
+| utilization at floorplan, aspect | 47%, 1.5:1 | 47.27%, 1.4999 | met |
 | routing layers | Metal1 to TopMetal1 | nothing on TopMetal2 | met |
-| router markers, antennas | 0 | 869 after 6 iterations, 80 antenna nets | open |
+| router markers, antennas | 0 | 0 markers, 1 antenna net (ratio 217.5 against 200) | open (antenna) |
 | cells after synthesis | 62,000 ceiling | 41,773 logic cells | met |
 | starved requests (workload) | 0 | 0 | met |
 | CELL cycles per delivered cell | at most 8.0 | 8.00 | met |
 | request to cell latency | at most 5 | 2 | met |
 | bench coverage, lines and branches | 90% | 99.3%, 98.2% | met |
 | mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | met |
-| scan shift, 8 chains | 0 mismatches | 0 mismatches over 7,615 flops (6_final.v) | met |
-| CELL pulse in the mode switch | at least 6.78 ns | 6.782 ns (synthesized netlist) | met |
-| power on the workload | | 56.7 mW | |
+| scan shift, 8 chains | 0 mismatches | 0 mismatches over 7,615 flops (run 32 final netlist) | met |
+| CELL pulse in the mode switch | at least 6.78 ns | 6.782 ns (run 32 final netlist) | met |
+| power on the workload | | 59.9 mW | |
 
-LVS of the GDS finds 10 shorts (one VDD to VSS at a placement buffer) and
-passes its other 11 items. DRC had not finished when this was written. Both
-are listed open.
+LVS of the GDS passes all 12 of its items. The kit's DRC deck takes about 95 minutes on this GDS and had not finished when this was written, so DRC is listed open.
+
+In SHIFT the lock gives every port a 50% output budget against scan_clk. The
+forwarded clocks fa_clk and fb_clk carry scan_clk itself, whose falling edge
+comes at 50% of the period, so no layout can meet that row; it is listed in
+`signoff/pending` as a limit that misstates the requirement, which asks it of
+ports that reach flops (design review R7).
 
 ## Building and testing
 
@@ -79,6 +87,10 @@ floorplan check. It ends with a line `ci: N passed, N failed`.
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-sim` | shifts patterns through all eight scan chains of a netlist |
 | `make fourstate-sim`, `make modeswitch-sim` | reset simulation with unknowns, and the zero-delay rate switch on a netlist |
+| `make strip-crossings` | counts the nets with cells on both sides of each store row in a placed database |
+| `make cts`, `make route`, `make gds` | the tree with its SHIFT hold repair, routing, and the finished GDS |
+| `make eco` | the ECO stage on the routed database, then routing and GDS again (`build/flow/results/ihp-sg13g2/bicm/eco`) |
+| `make views` | the hand-off views of the ECO database (`build/views`) |
 | `make clock-figures` | insertion, skew, port-register window, CELL match and clock-pin slew at every corner and mode |
 | `make signoff` | rebuilds everything from a clean checkout to GDS and runs sign-off and the project's own checks |
 
