@@ -2,55 +2,49 @@ Integration notes
 =================
 
 ``bicm`` is delivered as a hard block in IHP SG13G2 with nine SRAMs inside. It
-is a rectangle of 1.5:1 with its long sides north and south, 2,692.80 x
-1,795.50 um in the placement run at ``LANES`` = 120 (run 7). The outline is
-fixed at RTL freeze. Signal pins are on Metal2 (north and south edges) and
-Metal3 (west and east edges). The supply pins are TopMetal1 straps across the
-whole block. The block uses no TopMetal2. Port functions are specified in
-doc/interface.rst, and the floorplan and clock structure in doc/floorplan.rst.
+is a rectangle of 1.5:1 with its long sides north and south, 2,755.20 x
+1,837.08 um, fixed at RTL freeze. Signal pins are on Metal2 (north and south
+edges) and Metal3 (west and east edges). The supply pins are TopMetal1 straps
+across the whole block. The block uses no TopMetal2. Port functions are
+specified in doc/interface.rst, and the floorplan and clock structure in
+doc/floorplan.rst.
 
 Hand-off views
 --------------
 
-The views are build products in ``build/flow/results/ihp-sg13g2/bicm/base/``
-and are never committed.
+``make views`` writes the views of the ECO database into ``build/views``.
+They are build products and are never committed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - Make target
    * - layout
      - ``6_final.gds``
-     - ``make gds``
+   * - abstract
+     - ``bicm.lef``
    * - netlist, without physical-only cells
-     - ``6_final.v``
-     - ``make final``
+     - ``bicm.v``
    * - parasitics
-     - ``6_final.spef``
-     - ``make final``
+     - ``bicm.spef``
    * - pin order (edge, order, port, layer, x, y)
      - ``bicm_pin_order.txt``
-     - ``make floorplan``
-   * - scan chain order
-     - ``bicm_scan_chains.txt``
-     - ``make place``
-   * - abstract (LEF)
-     - 
-     - still to come
-   * - timing models (Liberty), FUNC8, FUNC6 and SHIFT at the slow and fast corners
-     - 
-     - still to come
-   * - constraints per mode
-     - ``constraints/bicm_func8.sdc``, ``bicm_func6.sdc``, ``bicm_shift.sdc``
-     - in the repository
+   * - timing models, each mode at slow, typical and fast
+     - ``bicm_func8_slow.lib`` and so on, nine in all
+   * - constraints per mode, written back by OpenSTA
+     - ``bicm_func8.sdc``, ``bicm_func6.sdc``, ``bicm_shift.sdc``
 
-The mode SDCs take each port budget relative to the layout's mean clock
-arrival through the SDC helper of the sign-off command, so they cannot be read
-outside this repository. A copy of each with the arrivals written in as
-numbers is still to come. ``6_final.sdc`` is the flow's own constraint set
-(FUNC8 with ``scan_en`` free) and is not a mode view.
+Each timing model is written in a session with one corner loaded, so that
+the fast model does not take the slow corner's clock-to-output. The mode
+SDCs in ``constraints/`` take each port budget relative to the layout's mean
+clock arrival through the SDC helper of the sign-off command, so they are
+read inside this repository. The copies in ``build/views`` are written back
+by OpenSTA at the slow corner, with each budget as a number against its
+clock and without the reference pin, so the mean arrival that the budget
+assumes is not carried in them. The scan chain order is in ``bicm_scan_chains.txt`` in the
+flow results. ``6_final.sdc`` there is the flow's own constraint set (FUNC8
+with ``scan_en`` free) and is not a mode view.
 
 Supplies
 --------

@@ -585,7 +585,10 @@ ECO on run 31 (run 32)
 
 ``make eco`` ran on run 31's routed database with its extracted
 parasitics, and the flow's route, finishing and GDS stages then ran again on
-the result (``build/flow/results/ihp-sg13g2/bicm/eco``). The ECO log reads:
+the result (``build/flow/results/ihp-sg13g2/bicm/eco``). Run 32 used
+``flow/eco.tcl`` as of commit "ECO routes the changed database again with
+the flow's route stages", before its leaf moves were bounded by distance.
+The ECO log reads:
 
 ::
 

@@ -12,5 +12,6 @@ bicm,max_delays_ns,22.2589
 bicm,period_ns,8.6956
 bicm,power_mw,59.914
 bicm,setup_slack_ns,-3.15972
+bicm,synth_cells,54678
 bicm,timed_endpoints,78881
 bicm,wire_length_um,4.7515e+06

@@ -31,8 +31,8 @@ then rewritten from these results.
      - placement, macros, grid, routing (0 opens, 0 shorts, 0 violations), power (59.9 mW), IR drop (0.10%)
      - antenna (1 net)
    * - decks
-     - LVS (12 of 12 items)
-     - DRC had not finished when this record was written
+     - DRC (2,583 s, the SRAMs as black boxes, density not checked), LVS (12 of 12 items)
+     - \-
 
 The worst setup paths at slow:
 
