@@ -79,3 +79,34 @@ Own simulations
 The scan output is not judged by the four-state simulation. In the
 functional modes it is driven by a data flop at a chain end, which can hold
 an SRAM word that has not been read yet.
+
+On run 32's final netlist the scan shift simulation passes with 7,615 flops
+and 0 mismatches, the mode-switch simulation passes with a shortest CELL
+pulse of 6.782 ns, and the four-state simulation of the RTL passes with 0 of
+13 outputs unknown after release.
+
+NUC points across a CELL reset
+------------------------------
+
+The surviving mutants were worked through again against the specification,
+and none of them can change an output that the specification fixes. On the
+way a fault of the RTL was found. After an odd number of completed NUC
+writes, a pulse on ``cell_rst_n`` makes the NUC loader write point
+``NUC_ADDR`` (already advanced past the last point written) once more with
+the last ``NUC_DATA``, while the specification's reset section keeps every
+NUC point. ``cfg_regs`` clears its request toggle only in NUC_WAIT, and the
+CELL reset clears the loader's copy, so after the reset the loader sees a
+request that it has not answered. The bench misses it because every case
+writes all 64 points, an even count. The run ``+test=nuc_keep`` in
+``tb/bicm_tb.sv`` rewrites point 5 of ``code_short_r5`` with its own value,
+pulses the CELL reset in STOPPED and runs the case:
+
+::
+
+   BENCH FAIL framer A: cell 75 is i 609 q 1ab, expected i 6db q 4ba at 81764.024 ns
+
+That is point 5's value in point 6. The run is kept in the testbench but not
+listed in ``design.json``, because the mutants check needs every listed run
+to pass on the RTL. It stands open in ``signoff/pending`` (``nuc_keep``)
+until the RTL is fixed. A CORE-only reset may allow a similar write of point
+0, which was not checked.

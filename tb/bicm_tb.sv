@@ -723,6 +723,7 @@ module bicm_tb;
       "nuc_drain": test_nuc_drain();
       "deep_interleaver": test_deep_interleaver();
       "test_mode": test_test_mode();
+      "nuc_keep": test_nuc_keep();
       default: fail($sformatf("no test named %s", test_name));
     endcase
   endtask
@@ -1473,5 +1474,32 @@ module bicm_tb;
     check_cell_period(ScanPeriod);
     follow_scan = 1'b0;
   endtask
+
+  // NUC points across a CELL reset
+  //
+  // After an odd number of NUC writes, a CELL reset in STOPPED must leave
+  // every point as written. This run fails on the RTL as it stands, so it is
+  // not listed in design.json, where every run must pass for the mutants.
+  task automatic test_nuc_keep();
+    int point;
+    watchdog_us = 3000.0;
+    power_on(250.0);
+    load_case("code_short_r5", 1'b0);
+    configure_all();
+    point = 5;
+    cfg_write(NucAddr, point);
+    cfg_write(NucData, setup_mem[setup_lines - 64 + point][31:0]);
+    note("one point rewritten with its own value, CELL reset in STOPPED");
+    cell_rst_n = 1'b0;
+    wait_ns(ResetLength);
+    cell_rst_n = 1'b1;
+    wait_ns(500.0);
+    start_block(2, 2, 0);
+    stream_from(0);
+    wait_cells(cells_a - HeldCells, cells_b - HeldCells, 1500.0, "nuc_keep");
+    stop_block(case_frames, 200.0);
+    stream_off();
+  endtask
+
 
 endmodule
