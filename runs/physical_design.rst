@@ -462,8 +462,8 @@ In run 25 the blocked bands only pushed the datapath further out, and in
 run 28 the held registers displaced the lanes and a reader out of the
 channel. Run 27 put the group formatter and the source register in the west
 band and the channel mouth, with most of the row shifter still south of the
-lower row. Its
-placement was taken on to GDS.
+lower row, and it was routed next (run 27 below). Runs 28 and 29 used
+placement hooks that were not kept.
 
 TopMetal1 tracks (run 30)
 -------------------------
@@ -666,15 +666,72 @@ leaves such as ``clkbuf_leaf_780_core_trunk_3_out`` (y = 268 um) on a
 driver at y = 1,391 um, which is the 1.005 ns clock-pin slew and part of the
 CORE spread. The CFG tree came in at 3.485 ns after the second route.
 
+ECO with bounded leaf moves (run 33)
+------------------------------------
+
+After run 32's sign-off the ECO's leaf moves were limited to a new driver
+within 300 um, and a restore loop that had overwritten the output folder
+was fixed. Run 33 is that ECO on run 31, routed again (0 markers after the
+second pass, five antenna nets). It was timed by sign-off's timing and layout
+groups and by the clock figures script, but DRC, LVS and the other groups
+were not run on it:
+
+::
+
+   bicm eco: 347 moves of late leaves up one level
+   bicm eco: pass 1, 818 buffers ahead of 479 leaves
+   bicm eco: CORE and CFG sinks after from 2.538 to 3.159 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 32
+     - Run 33
+   * - setup, FUNC8 slow
+     - -3.160 ns, 1,012 endpoints
+     - -2.072 ns, 614 endpoints
+   * - setup, FUNC6 slow
+     - -2.679 ns
+     - -1.638 ns
+   * - recovery, FUNC8 slow
+     - met
+     - -0.310 ns, 7 endpoints (CORE reset into ``u_group_fmt.buffer``)
+   * - hold, SHIFT
+     - -0.148 ns at fast
+     - met
+   * - CORE insertion, slow (late)
+     - 2.972 ns
+     - 2.995 ns
+   * - CFG insertion, slow (late)
+     - 3.485 ns
+     - 3.365 ns
+   * - CORE and CFG skew, slow
+     - 1.312 ns
+     - 1.039 ns
+   * - baseband port registers, slow
+     - 2.087 to 2.098 ns
+     - 2.253 to 2.266 ns
+   * - clock-pin slew, typical
+     - 1.005 ns
+     - 0.508 ns
+   * - antenna nets
+     - 1
+     - 5 (worst ratio 386)
+
+The bound took away the cross-die leaf wires, and the window now starts
+from the latest sink less 0.55 ns (2.609 ns), so the CORE insertion limit
+stays missed until the tree itself is faster.
+
 Open items
 ----------
 
 - Set the flow's wire capacitance from the extraction (about twice the
   platform's figures on this layout), so that placement, the tree and the
   global-route repair see the routed loads.
-- Bound the ECO's leaf moves by distance, and measure the window again after
-  the second route, or route only the changed nets once the detailed router
-  accepts the old wiring.
+- Measure the window again after the ECO's second route, or route only the
+  changed nets once the detailed router accepts the old wiring, and make the
+  CORE trunk faster (it lands 0.4 ns later than in run 24 on lower metal).
 - One net breaks the antenna ratio (217.5 against 200), and three scan ports
   reach logic with no buffer because the stitch runs after port buffering.
 - SHIFT: the forwarded clock outputs cannot meet the lock's 50% output
