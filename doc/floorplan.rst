@@ -375,18 +375,21 @@ CORE and CFG window on the routed layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tree is built on the placement estimate, and on the extracted layout the
-CORE and CFG sinks spread over about 0.85 ns (run 24: 1.81 to 2.65 ns at the
-slow corner, midway between early and late). The ECO stage (``flow/eco.tcl``)
+CORE and CFG sinks spread wider (run 24: 1.81 to 2.65 ns at the slow corner,
+midway between early and late; run 31: 1.97 to 3.16 ns). The ECO stage (``flow/eco.tcl``)
 therefore sets the window on the routed database with its extracted
 parasitics. A leaf buffer whose latest sink comes in after 2.45 ns is moved
 up one level, onto the net that drives its parent, where that net has fewer
-than 8 loads, and once more if it is still late. Every leaf whose earliest
+than 8 loads and its driver lies within 300 um, and once more if it is still
+late. Every leaf whose earliest
 sink lies before the later of 2.3 ns and the latest sink less 0.55 ns then
 gets ``sg13g2_buf_4`` buffers ahead of it, in two passes, because buffers
 side by side add less than one alone. A leaf that the buffers would push past
 the latest sink keeps its own input. Buffers rather than delay cells keep the
 clock edges sharp. A tree buffer whose loads see more than 200 ps at the slow
-corner is upsized one step.
+corner is upsized one step. The database is then routed again from the
+start, which moves the window once more (``runs/physical_design.rst``, runs
+32 and 33).
 
 Clock tree targets
 ~~~~~~~~~~~~~~~~~~
