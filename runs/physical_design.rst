@@ -672,9 +672,12 @@ ECO with bounded leaf moves (run 33)
 After run 32's sign-off the ECO's leaf moves were limited to a new driver
 within 300 um, and a restore loop that had overwritten the output folder
 was fixed. Run 33 is that ECO on run 31, routed again (0 markers after the
-second pass, five antenna nets). It was timed by sign-off's timing and layout
-groups and by the clock figures script, but DRC, LVS and the other groups
-were not run on it:
+second pass, five antenna nets). Sign-off's timing, layout, logic,
+function and project groups and LVS were then run on it, and the clock
+figures script. Function (bench, coverage, gate simulation, mutants, goals),
+size, structure, equivalence, crossings, routing and LVS (12 of 12) pass.
+DRC and the comparison with the RTL had not finished when this record was
+written:
 
 ::
 
