@@ -675,8 +675,8 @@ was fixed. Run 33 is that ECO on run 31, routed again (0 markers after the
 second pass, five antenna nets). Sign-off's timing, layout, logic,
 function and project groups and LVS were then run on it, and the clock
 figures script. Function (bench, coverage, gate simulation, mutants, goals),
-size, structure, equivalence, crossings, routing and LVS (12 of 12) pass.
-DRC and the comparison with the RTL had not finished when this record was
+size, structure, equivalence, the comparison with the RTL, crossings,
+routing and LVS (12 of 12) pass. DRC had not finished when this record was
 written:
 
 ::

@@ -80,8 +80,8 @@ committed `flow/eco.tcl` now does. Sign-off's timing and layout groups read
 seven recovery endpoints at -0.310 ns and five antenna nets, and the clock
 figures script reads CORE and CFG skew of 1.039 ns, baseband registers at
 2.253 to 2.266 ns and clock-pin slew of 0.508 ns. Function, logic, LVS and
-routing pass on it too, but its DRC and RTL comparison had not finished
-when this was written, so run 32 stays the record
+routing pass on it too, but its DRC had not finished when this was written,
+so run 32 stays the record
 (`runs/physical_design.rst`).
 
 One fault of the RTL is known and open. After an odd number of NUC writes, a
