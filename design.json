@@ -79,6 +79,7 @@
       "+test=drift",
       "+test=nuc_drain",
       "+test=nuc_keep",
+      "+test=nuc_core_reset",
       "+test=deep_interleaver",
       "+test=test_mode"
     ]

@@ -11,6 +11,15 @@ source $constraints/cdc.tcl
 
 source $constraints/scan_ports_func.tcl
 
+# implementation design rules
+#
+# The flow repairs data nets to 1 ns at the slow corner, well inside the
+# library's 2.507 ns, and the sign-off mode constraints keep the library
+# limits. Repairs made to the library limit came out a few percent over it
+# after extraction and antenna diodes (run 36).
+set_max_transition 1.0 [current_design]
+set_max_fanout 8 [current_design]
+
 # SHIFT gives scan_en 20 ns against scan_clk. Here it only needs its buffer
 # tree and hold repair, so it is given a quarter of the CORE period.
 set scan_enable_budget [expr {0.25 * 8.6956}]

@@ -53,6 +53,13 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(BICM_ROOT)/flow/place_connect.tcl
+export PRE_RESIZE_TCL = $(BICM_ROOT)/flow/resize_pre.tcl
+export POST_RESIZE_TCL = $(BICM_ROOT)/flow/resize_post.tcl
+
+# every repair_design works to 90% of the slew limits and 80% of the
+# capacitance limits, the SRAM pins' 0.595 ns among them
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 20
 
 # scan
 export POST_FLOORPLAN_TCL = $(BICM_ROOT)/flow/scan_replace.tcl

@@ -114,6 +114,43 @@ estimate_parasitics -placement
 repair_clock_nets -max_wire_length 700
 estimate_parasitics -placement
 
+# registers on branch nets
+#
+# The tree builder hangs a few registers straight on branch nets, whose wires
+# run several hundred um to the leaf buffers. Their clock pins then see the
+# branch net's edge, 290 ps at the typical corner in run 36. Each gets a leaf
+# buffer of its own beside it, which also brings it to the depth of its
+# neighbours.
+set sink_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [bicm_driver $net]
+  if {$driver eq "NULL"} continue
+  set driver_name [[$driver getInst] getName]
+  if {![string match clkbuf_* $driver_name] && ![string match wire* $driver_name]} continue
+  set registers {}
+  set branch 0
+  foreach iterm [bicm_loads $net] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} {
+      lappend registers $iterm
+    } elseif {[string match clkbuf_* [$inst getName]] || [string match wire* [$inst getName]]} {
+      set branch 1
+    }
+  }
+  if {!$branch} continue
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set name clkbuf_sink_$sink_buffers
+    set leaf_net [bicm_buffer $name sg13g2_buf_4 $net [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    $iterm disconnect
+    $iterm connect $leaf_net
+    incr sink_buffers
+  }
+}
+puts "bicm cts: $sink_buffers registers on branch nets given a leaf buffer"
+estimate_parasitics -placement
+
 # root delays
 #
 # A chain of delay cells between the root net and the tree's root buffer

@@ -23,6 +23,7 @@ if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) 
 }
 source $root/flow/clock_nets.tcl
 source $root/flow/clock_arrival.tcl
+source $root/flow/eco_common.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::env(BICM_CONSTRAINTS) $root/constraints
@@ -51,18 +52,14 @@ foreach {net copy} $copies {
 }
 unset copies
 
-proc bicm_report {label} {
-  foreach side {max min} {
-    foreach corner {slow fast} {
-      puts [format "bicm eco: %s, %s %s %.3f ns" $label [expr {$side eq "max" ? "setup" : "hold"}] $corner \
-        [expr {[sta::worst_slack_scene [sta::find_scene $corner] $side] * 1e9}]]
-    }
-  }
-}
-
 read_sdc $root/constraints/bicm_flow.sdc
 set_propagated_clock [all_clocks]
 bicm_report "FUNC8 before"
+
+# The earlier stages repair to the flow's 1 ns. The ECO acts only on pins
+# within 10% of the library limits, where sign-off could see a miss.
+set_max_transition 2.25 [current_design]
+set_max_capacitance 0.27 [current_design]
 
 # Worst load slew of every clock net on the extracted layout. It is taken
 # before the clock edits below, which change nets and so drop their
@@ -81,52 +78,13 @@ foreach net [$block getNets] {
 }
 report_tns -digits 3
 
-# Legalizes within 150 um with every cell that the ECO has not added or
-# resized locked, so that only those cells move and the routing of the rest
-# stands.
-proc bicm_legalize {} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    set name [$inst getName]
-    if {[dict exists $::bicm_masters $name] && [dict get $::bicm_masters $name] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement -max_displacement 150
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# pins of each net, with their cells' masters and places
-proc bicm_net_pins {} {
-  set pins {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-    set names {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend names [list [$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
-
 # The global router gives new guides to the nets that change between
 # here and the end of the stage, and the database keeps them for routing.
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) TopMetal1
 source $root/flow/global_route.tcl
 remove_fillers
-global_route -start_incremental
-set pins_before [bicm_net_pins]
-set ::bicm_masters {}
-foreach inst [$block getInsts] {
-  dict set ::bicm_masters [$inst getName] [[$inst getMaster] getName]
-}
+bicm_eco_start
 
 # CFG divider and its test mux
 #
@@ -418,20 +376,7 @@ bicm_report "FUNC8 on the old routing"
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -violators
 
-# Wires of every net whose pins changed, or whose cells were added, resized
-# or moved, are removed. The route stage routes those nets again and keeps
-# the rest.
-set touched 0
-dict for {name pins} [bicm_net_pins] {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr touched
-}
-puts "bicm eco: $touched nets to route again"
-global_route -end_incremental
+puts "bicm eco: [bicm_eco_end] nets to route again"
 
 write_db $output/5_eco.odb
 write_sdc -no_timestamp $output/6_1_fill.sdc

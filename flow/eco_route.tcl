@@ -19,6 +19,7 @@ if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) 
   source $platform/setRC.tcl
 }
 set block [ord::get_db_block]
+source $root/flow/eco_common.tcl
 read_spef -corner slow $output/eco_before_slow.spef
 read_spef -corner fast $output/eco_before_fast.spef
 
@@ -31,71 +32,21 @@ read_sdc $root/constraints/bicm_shift.sdc
 set_propagated_clock [all_clocks]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
-proc bicm_report {label} {
-  foreach side {max min} {
-    foreach corner {slow fast} {
-      puts [format "bicm eco: %s, %s %s %.3f ns" $label [expr {$side eq "max" ? "setup" : "hold"}] $corner \
-        [expr {[sta::worst_slack_scene [sta::find_scene $corner] $side] * 1e9}]]
-    }
-  }
-}
-
-proc bicm_net_pins {} {
-  set pins {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-    set names {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend names [list [$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
-
 bicm_report "SHIFT on the old routing"
 
 # routing layers and capacity as at the flow's global route
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) TopMetal1
 source $root/flow/global_route.tcl
-global_route -start_incremental
-set pins_before [bicm_net_pins]
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+bicm_eco_start
 
 # hold in SHIFT, with the other cells locked
 repair_timing -hold -hold_margin 0.06 -match_cell_footprint -verbose
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement -max_displacement 150
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+bicm_legalize
 check_placement -verbose
 bicm_report "SHIFT after hold repair, on the old routing"
 
-set touched 0
-dict for {name pins} [bicm_net_pins] {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr touched
-}
-puts "bicm eco: $touched more nets to route again"
-global_route -end_incremental
+puts "bicm eco: [bicm_eco_end] more nets to route again"
 
 # detailed route as in the flow
 set route_args [list -output_drc $reports/5_route_drc.rpt -droute_end_iter 15 -verbose 1 -drc_report_iter_step 5]

@@ -9,17 +9,25 @@ proc bicm_extract {spef} {
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
   write_spef $spef
 
+  set base [file rootname $spef]
+  bicm_scale_spef $spef [list ${base}_slow.spef 1.12 ${base}_fast.spef 0.88]
+  read_spef -corner slow ${base}_slow.spef
+  read_spef -corner fast ${base}_fast.spef
+}
+
+# Writes a copy of spef for each file and scale in copies, with the
+# capacitance scaled through the SPEF's unit.
+proc bicm_scale_spef {spef copies} {
   set file [open $spef]
   set text [read $file]
   close $file
-  foreach {corner scale} {slow 1.12 fast 0.88} {
+  foreach {path scale} $copies {
     set scaled [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
     if {$scaled eq $text} {
       error "bicm extract: no *C_UNIT 1 PF line in $spef"
     }
-    set file [open [file rootname $spef]_$corner.spef w]
+    set file [open $path w]
     puts -nonewline $file $scaled
     close $file
-    read_spef -corner $corner [file rootname $spef]_$corner.spef
   }
 }

@@ -157,6 +157,17 @@ module cfg_regs (
     .q     (ack_b_seen)
   );
 
+  // nuc request
+  // No reset: a CORE reset reaches the loader later than this flop, so the
+  // request holds until cell_ld_in_reset clears it behind the loader's reset.
+  always_ff @(posedge clk) begin
+    if (write_go && !write_error && write_addr[7:2] == 6'b0010_11) begin
+      nuc_req_toggle <= !nuc_req_toggle;
+    end else if (cell_ld_in_reset) begin
+      nuc_req_toggle <= 1'b0;
+    end
+  end
+
   // access sequencing and registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -179,17 +190,10 @@ module cfg_regs (
       tbl_wr_toggle  <= 1'b0;
       tbl_wr_addr    <= '0;
       tbl_wr_data    <= '0;
-      nuc_req_toggle <= 1'b0;
       nuc_addr       <= '0;
       nuc_data       <= '0;
     end else begin
       rate_wr <= 1'b0;
-
-      // the loader's toggle returns to 0 in a cell reset, and the request
-      // follows it in every state so that the loader finds nothing pending
-      if (cell_ld_in_reset) begin
-        nuc_req_toggle <= 1'b0;
-      end
 
       case (access)
         IDLE: begin
@@ -231,7 +235,6 @@ module cfg_regs (
                 end
                 8'b0010_11??: begin
                   nuc_data       <= {write_data[27:16], write_data[11:0]};
-                  nuc_req_toggle <= !nuc_req_toggle;
                   access         <= NUC_WAIT;
                   axil_bvalid    <= 1'b0;
                 end

@@ -724,6 +724,7 @@ module bicm_tb;
       "deep_interleaver": test_deep_interleaver();
       "test_mode": test_test_mode();
       "nuc_keep": test_nuc_keep();
+      "nuc_core_reset": test_nuc_core_reset();
       default: fail($sformatf("no test named %s", test_name));
     endcase
   endtask
@@ -1478,8 +1479,7 @@ module bicm_tb;
   // NUC points across a CELL reset
   //
   // After an odd number of NUC writes, a CELL reset in STOPPED must leave
-  // every point as written. This run fails on the RTL as it stands, so it is
-  // not listed in design.json, where every run must pass for the mutants.
+  // every point as written. Every point is then checked through the cells.
   task automatic test_nuc_keep();
     int point;
     watchdog_us = 3000.0;
@@ -1497,6 +1497,51 @@ module bicm_tb;
     start_block(2, 2, 0);
     stream_from(0);
     wait_cells(cells_a - HeldCells, cells_b - HeldCells, 1500.0, "nuc_keep");
+    stop_block(case_frames, 200.0);
+    stream_off();
+  endtask
+
+  // NUC points across a CORE reset
+  //
+  // The CORE reset clears the NUC request two core_clk edges after the fall
+  // and the loader three CELL edges after it. The fall is placed so that both
+  // core_clk edges come before the next CELL edge, which lets the cleared
+  // request reach the loader ahead of its reset. The case runs in FUNC8, so
+  // the CELL edges are those of smp8_clk.
+  task automatic test_nuc_core_reset();
+    int point;
+    real cell_edge;
+    watchdog_us = 3000.0;
+    power_on(250.0);
+    load_case("code_short_r5", 1'b0);
+    configure_all();
+    point = 5;
+    cfg_write(NucAddr, point);
+    cfg_write(NucData, setup_mem[setup_lines - 64 + point][31:0]);
+    note("one point rewritten with its own value, CORE reset in STOPPED");
+
+    // reset just ahead of the loader
+    do begin
+      @(posedge smp8_clk);
+      cell_edge = $realtime;
+      @(posedge core_clk);
+    end while ($realtime - cell_edge < Smp8Period - core_period + 0.5);
+    wait_ns(core_period - 0.3);
+    core_rst_n = 1'b0;
+    wait_ns(ResetLength);
+    core_rst_n = 1'b1;
+    wait_ns(500.0);
+    frames_taken = 0;
+
+    // CODE, CELL and NUC_ADDR back at 0, RATE and both tables kept
+    cfg_expect(NucAddr, 32'hFFFF_FFFF, 32'h0, "NUC_ADDR after a CORE reset");
+    cfg_expect(Code, 32'hFFFF_FFFF, 32'h0, "CODE after a CORE reset");
+    cfg_expect(Cell, 32'hFFFF_FFFF, 32'h0, "CELL after a CORE reset");
+    cfg_expect(Rate, 32'h1, case_rate_mode, "RATE after a CORE reset");
+    configure(1, 2);
+    start_block(2, 2, 0);
+    stream_from(0);
+    wait_cells(cells_a - HeldCells, cells_b - HeldCells, 1500.0, "nuc_core_reset");
     stop_block(case_frames, 200.0);
     stream_off();
   endtask
