@@ -64,6 +64,7 @@ module cfg_regs (
   logic [7:0]  read_addr;
   logic        read_addr_held;
   logic [8:0]  table_addr;
+  logic [5:0]  nuc_point;
 
   logic        write_go;
   logic        read_go;
@@ -137,7 +138,7 @@ module cfg_regs (
       8'b0001_00??: read_value = {length_errors, 10'd0, rate_active, cell_running, 2'd0, run_state};
       8'b0001_01??: read_value = frame_count;
       8'b0010_00??: read_value = {23'd0, table_addr};
-      8'b0010_10??: read_value = {26'd0, nuc_addr};
+      8'b0010_10??: read_value = {26'd0, nuc_point};
       default:      read_value = 32'd0;
     endcase
   end
@@ -158,11 +159,14 @@ module cfg_regs (
   );
 
   // nuc request
-  // No reset: a CORE reset reaches the loader later than this flop, so the
-  // request holds until cell_ld_in_reset clears it behind the loader's reset.
+  // No reset: a CORE reset reaches the loader three CELL edges after these
+  // flops, so the request, its point and its data hold until the loader has
+  // been reset too, and cell_ld_in_reset then clears the request.
   always_ff @(posedge clk) begin
     if (write_go && !write_error && write_addr[7:2] == 6'b0010_11) begin
       nuc_req_toggle <= !nuc_req_toggle;
+      nuc_addr       <= nuc_point;
+      nuc_data       <= {write_data[27:16], write_data[11:0]};
     end else if (cell_ld_in_reset) begin
       nuc_req_toggle <= 1'b0;
     end
@@ -190,8 +194,7 @@ module cfg_regs (
       tbl_wr_toggle  <= 1'b0;
       tbl_wr_addr    <= '0;
       tbl_wr_data    <= '0;
-      nuc_addr       <= '0;
-      nuc_data       <= '0;
+      nuc_point      <= '0;
     end else begin
       rate_wr <= 1'b0;
 
@@ -231,10 +234,9 @@ module cfg_regs (
                   table_addr    <= table_addr + 9'd1;
                 end
                 8'b0010_10??: begin
-                  nuc_addr <= write_data[5:0];
+                  nuc_point <= write_data[5:0];
                 end
                 8'b0010_11??: begin
-                  nuc_data       <= {write_data[27:16], write_data[11:0]};
                   access         <= NUC_WAIT;
                   axil_bvalid    <= 1'b0;
                 end
@@ -255,7 +257,7 @@ module cfg_regs (
             axil_bvalid    <= 1'b1;
             axil_bresp     <= SLVERR;
           end else if ((ack_a_seen == nuc_req_toggle) && (ack_b_seen == nuc_req_toggle)) begin
-            nuc_addr    <= nuc_addr + 6'd1;
+            nuc_point   <= nuc_point + 6'd1;
             access      <= WRITE_RESP;
             axil_bvalid <= 1'b1;
             axil_bresp  <= OKAY;
