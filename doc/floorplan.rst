@@ -91,6 +91,30 @@ at the slow corner (run 33). Long nets then read 1.04 to 1.08 of the
 extraction at global route, against 0.73 to 0.76 with the platform's values.
 The derivation is in ``runs/rc_calibration.rst``.
 
+Design rules
+------------
+
+The flow repairs data nets to its own rules, set in
+``constraints/bicm_flow.sdc``: a maximum transition of 1 ns and at most 8
+loads (the library's own fanout limit). The library allows 2.507 ns at the
+slow corner, which is a quarter of the 8.7 ns CORE period, and a cell driving
+such an edge spends most of its delay in the slope. Every ``repair_design``
+of the flow (placement, tree, global route) works to 90% of each slew limit
+and 80% of each capacitance limit (``SLEW_MARGIN``, ``CAP_MARGIN``), so the
+SRAM input pins are repaired to 0.536 ns of their 0.595 ns and every output to
+240 fF of its 300 fF. Repairs made to the library's limits came out up to 12%
+over them after extraction and antenna repair (run 36: 34 pins over 2.507 ns,
+3 SRAM pins over 0.595 ns, 9 outputs over 300 fF). The mode constraints that
+sign-off reads keep the library's limits, and the ECO stage acts only on pins
+within 10% of them.
+
+``test_mode`` is held at 0 by case analysis in the flow, which leaves its net
+untimed, so the port buffering and the repair skip it. Before the placement
+repair (``flow/resize_pre.tcl``) it gets a port buffer beside its pin and the
+case analysis is lifted for that repair, which then buffers its wire to the
+eleven test muxes at both ends of the die. In run 36 it was one net of
+2,709 um with 66 antenna diodes.
+
 Macro placement
 ---------------
 
@@ -316,9 +340,18 @@ the framer clock ports, and builds the scan trunk. The tree builder works with
 clusters of 8 sinks, buffers 350 um apart and ``sg13g2_buf_4``, ``_8`` and
 ``_16``, and builds only the CORE, CFG and the two CELL nets that the scripts
 name. A clock net that the tree builder leaves with more than 8 loads is split
-by cloning its driver beside itself. Clock wires longer than 400 um are
+by cloning its driver beside itself. Clock wires longer than 700 um are
 buffered again, because they broke the clock pin slew limit at the typical
 corner.
+
+The tree builder also hangs a few registers directly on branch nets (36 in
+run 36), whose wires run several hundred um between the branch buffer and its
+leaf buffers. Each such register gets an ``sg13g2_buf_4`` of its own beside
+it. Without it the register sees the branch net's edge, and the global router
+takes the whole branch net for a leaf net and routes it on the signal layers.
+In run 36 the worst such net, ``clknet_7_48__leaf_core_trunk_4_out``, ran
+1,358 um on Metal2 and Metal3 within a 93 by 400 um box, and its loads saw
+290 ps at the typical corner.
 
 CORE and CFG
 ~~~~~~~~~~~~

@@ -62,16 +62,15 @@ the external load only.
 
 ``make check-views`` reads the LEF into a fresh session and compares its pins
 with the pin order file and the final database, times each model in a
-wrapper that registers every port and compares the port slacks with the
-block's flat timing in that mode and corner within 50 ps, and reads each
+wrapper that registers every port and compares the times at each port with
+the block's flat timing in that mode and corner within 50 ps, and reads each
 constraint view back onto the final netlist, where no name may fail to match.
-It checks the models at slow and fast. Each part is seen to fail on one of
-the bad inputs in ``tests/cases/views``. Known limits of the models are the
-following.
+Rising and falling edges are compared separately, because the wrapper's
+capture registers set up differently for each, so that the worst path of the
+two sides can have different edges. All nine models are checked. Each part
+is seen to fail on one of the bad inputs in ``tests/cases/views``. Known
+limits of the models are the following.
 
-* ``axil_rdata[0]`` shares its driver with ``scan_out[5]``. A model arc cannot
-  see the other pin's load, so with 20 fF on ``scan_out[5]`` the model is
-  about 0.1 ns early at slow. The check prints this port and leaves it out.
 * Output arcs hold the latest arrival of each edge, so output hold in a model
   is optimistic by the spread between the earliest and the latest path to
   that port.

@@ -203,6 +203,13 @@ is answered from the answer stage in the next cycle. Its NUC loader takes
 ``nuc_ack_toggle``. The loader runs on ``rst_cell_ld_n`` and works while the
 datapath is held by its channel's ``rst_cell_dp_a_n`` or ``rst_cell_dp_b_n``.
 
+The request toggle in ``cfg_regs`` has no reset. It flips on each accepted
+``NUC_DATA`` write and is cleared on every ``clk_core`` edge while
+``cell_ld_in_reset`` is high. A CORE reset reaches the loader only three CELL
+edges after it clears ``cfg_regs``, so a toggle cleared by the CORE reset
+would look like a new request to a loader that is still running, and it
+would write point 0 with the reset data.
+
 Wrappers
 --------
 

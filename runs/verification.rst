@@ -116,5 +116,32 @@ sign-off's function checks passed again on the RTL: bench (17 items,
 ``nuc_keep`` among them), coverage, and mutants (28 of 30 and 18 of 20
 caught), with the same four survivors as before (``ti_ram`` ``A_MEN`` stuck at 1,
 ``cell_reader`` ``start_strip_of`` bit 1, ``time_intlv`` ``load_go`` and
-``ldpc_ctrl`` ``reader_restart`` in ``word_take_b``). A CORE-only reset may
-allow a similar write of point 0, which was not checked.
+``ldpc_ctrl`` ``reader_restart`` in ``word_take_b``).
+
+NUC points across a CORE reset
+------------------------------
+
+A CORE-only reset clears ``nuc_req_toggle``, ``nuc_addr`` and ``nuc_data``
+two ``clk_core`` edges after ``core_rst_n`` falls, while the loader is reset
+by ``rst_cell_ld_n`` three CELL edges after it. After an odd number of NUC
+writes the falling toggle reaches the loader's synchronizer before the
+loader's own reset, and the loader writes point 0 with the cleared data. The
+run ``+test=nuc_core_reset`` rewrites point 5 with its own value, places the
+fall of ``core_rst_n`` so that both ``clk_core`` edges come before the next
+``smp8_clk`` edge, restores ``CODE`` and ``CELL`` (the specification keeps
+the tables, the NUC points and ``RATE``) and runs ``code_short_r5``:
+
+::
+
+   BENCH FAIL framer A: cell 117 is i 000 q 000, expected i 900 q ad5 at 85724.712 ns
+
+It failed with seeds 1 to 5, and a copy of the run with the fall placed
+outside that window passed on the same RTL. The fix takes the toggle out of
+the CORE reset: it flips on an accepted ``NUC_DATA`` write and is cleared
+while ``cell_ld_in_reset`` is high, so it follows the loader's own reset
+(``doc/units.rst``). With it, all 12 listed runs pass (seeds 2 to 5 were
+also run for the new one), and the run stays in ``design.json``.
+
+A CORE reset during a NUC write that has not been answered yet can still
+let the loader take the request after ``nuc_addr`` and ``nuc_data`` are
+cleared. No run covers that case.

@@ -5,7 +5,7 @@ set results $::env(FINAL_RESULTS)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set part [expr {[info exists ::env(CHECK_PART)] ? $::env(CHECK_PART) : "all"}]
 set modes {FUNC8 FUNC6 SHIFT}
-set corners [expr {[info exists ::env(CHECK_CORNERS)] ? $::env(CHECK_CORNERS) : {slow fast}}]
+set corners [expr {[info exists ::env(CHECK_CORNERS)] ? $::env(CHECK_CORNERS) : {slow typ fast}}]
 
 # Pins must agree to within 0.01 um, and a port's timing through its view
 # to within 50 ps of the flat timing.
@@ -36,74 +36,81 @@ proc read_table {path} {
   return $rows
 }
 
-# Worst path of each kind through a port in every path group: the slack,
-# the time at the port (the required time for an input, the arrival for an
-# output), the clock at the port and at the register, and whether a path
-# delay bounds it in place of a clock edge.
+# Worst path of each kind and transition through a port in every path
+# group: the slack, the time at the port (the required time for an input,
+# the arrival for an output), the clock at the port and at the register, and
+# whether a path delay bounds it in place of a clock edge. The transitions
+# are kept apart because the wrapper's flops launch, set up and hold
+# differently for a rising and a falling bit, so the worst path through the
+# view can take the other transition from the flat one. A flat input is
+# taken with -rise_from and -fall_from, because -rise_through and
+# -fall_through keep both transitions at a start point.
 set output_ports {}
 proc port_times {port pin output} {
   set found {}
-  foreach {kind delay} {setup max hold min} {
-    if {$pin eq $port && $output} {
-      set ends [find_timing_paths -to [get_ports $port] -path_delay $delay]
-    } else {
-      set ends [find_timing_paths -through $pin -path_delay $delay]
-    }
-    foreach end $ends {
-      set slack [get_property $end slack]
-      if {$slack eq "INF" || $slack eq "" || abs($slack) > 1e6} continue
-      set arrival ""
-      foreach point [get_property $end points] {
-        if {[get_full_name [get_property $point pin]] eq $pin} {
-          set arrival [get_property $point arrival]
-        }
-      }
-      if {$arrival eq ""} {
-        error "no path point at $pin"
-      }
-      if {$output} {
-        set value $arrival
-      } elseif {$kind eq "setup"} {
-        set value [expr {$slack + $arrival}]
+  foreach {transition from through to} {rise -rise_from -rise_through -rise_to fall -fall_from -fall_through -fall_to} {
+    foreach {kind delay} {setup max hold min} {
+      if {$pin ne $port} {
+        set ends [find_timing_paths $through $pin -path_delay $delay]
+      } elseif {$output} {
+        set ends [find_timing_paths $to [get_ports $port] -path_delay $delay]
       } else {
-        set value [expr {$arrival - $slack}]
+        set ends [find_timing_paths $from [get_ports $port] -path_delay $delay]
       }
-      set clocks {}
-      foreach side {startpoint_clock endpoint_clock} {
-        set clock [get_property $end $side]
-        lappend clocks [expr {$clock in {NULL ""} ? "none" : [get_name $clock]}]
-      }
-      if {$output} {
-        set clocks [lreverse $clocks]
-      }
-      set bound [expr {[$end is_path_delay] ? "path_delay" : "edge"}]
-      set shared {}
-      foreach point [get_property $end points] {
-        set net [get_nets -quiet -of_objects [get_property $point pin]]
-        if {$net in {"" NULL}} continue
-        set name [get_full_name $net]
-        if {$name ne $port && $name in $::output_ports} {
-          lappend shared $name
+      foreach end $ends {
+        set slack [get_property $end slack]
+        if {$slack eq "INF" || $slack eq "" || abs($slack) > 1e6} continue
+        set arrival ""
+        foreach point [get_property $end points] {
+          if {[get_full_name [get_property $point pin]] eq $pin} {
+            set arrival [get_property $point arrival]
+          }
         }
+        if {$arrival eq ""} {
+          error "no path point at $pin"
+        }
+        if {$output} {
+          set value $arrival
+        } elseif {$kind eq "setup"} {
+          set value [expr {$slack + $arrival}]
+        } else {
+          set value [expr {$arrival - $slack}]
+        }
+        set clocks {}
+        foreach side {startpoint_clock endpoint_clock} {
+          set clock [get_property $end $side]
+          lappend clocks [expr {$clock in {NULL ""} ? "none" : [get_name $clock]}]
+        }
+        if {$output} {
+          set clocks [lreverse $clocks]
+        }
+        set bound [expr {[$end is_path_delay] ? "path_delay" : "edge"}]
+        set shared {}
+        foreach point [get_property $end points] {
+          set net [get_nets -quiet -of_objects [get_property $point pin]]
+          if {$net in {"" NULL}} continue
+          set name [get_full_name $net]
+          if {$name ne $port && $name in $::output_ports} {
+            lappend shared $name
+          }
+        }
+        lappend found [list $port $kind [format %.4f $slack] [format %.4f $value] {*}$clocks $bound [lsort -unique $shared] $transition]
       }
-      lappend found [list $port $kind [format %.4f $slack] [format %.4f $value] {*}$clocks $bound [lsort -unique $shared]]
     }
-  }
 
-  # An output arc holds the latest arrival of each edge at the port, so the
-  # earliest arrival through the view is the earlier of those two.
-  if {$pin eq $port && $output} {
-    set latest {}
-    foreach edge {-rise_to -fall_to} {
-      foreach end [find_timing_paths $edge [get_ports $port] -path_delay max] {
+    # An output arc holds the latest arrival of its transition at the port,
+    # which is also the earliest arrival of that transition through the view.
+    if {$pin eq $port && $output} {
+      set latest ""
+      foreach end [find_timing_paths $to [get_ports $port] -path_delay max] {
         set slack [get_property $end slack]
         if {$slack eq "INF" || $slack eq "" || abs($slack) > 1e6 || [$end is_path_delay]} continue
         set arrival [get_property [lindex [get_property $end points] end] arrival]
-        dict set latest $edge [expr {[dict exists $latest $edge] ? max($arrival, [dict get $latest $edge]) : $arrival}]
+        set latest [expr {$latest eq "" ? $arrival : max($arrival, $latest)}]
       }
-    }
-    if {[dict size $latest] == 2} {
-      lappend found [list $port held 0 [format %.4f [tcl::mathfunc::min {*}[dict values $latest]]] - - edge {}]
+      if {$latest ne ""} {
+        lappend found [list $port held 0 [format %.4f $latest] - - edge {} $transition]
+      }
     }
   }
   return $found
@@ -607,14 +614,14 @@ switch $part {
     }
 
     # Liberty: port times of the wrapper against the flat block, the worst
-    # path of each port and kind that a clock edge ends. What a timing model
-    # can't hold is listed instead of compared:
+    # path of each port, kind and transition that a clock edge ends. What a
+    # timing model can't hold is listed instead of compared:
     #   a path that a set_max_delay bounds, because the model holds clock
     #   arcs only and an arc carries the clock latency that the path delay
     #   leaves out
     #   an output's earliest arrival, because OpenSTA writes an output arc
-    #   from the latest arrival of each edge alone, so the hold side is
-    #   compared with the earlier of those two
+    #   from the latest arrival of each transition alone, so the hold side
+    #   is compared with that latest arrival
     #   a path that also drives another output port, whose load an arc of
     #   this port can't see
     # A port that only set_max_delay paths time in the block must reach no
@@ -633,8 +640,8 @@ switch $part {
           switch [lindex $row 0] {
             port { dict set direction [lindex $row 1] [lindex $row 2] }
             time {
-              lassign $row - port kind slack value port_clock register_clock bound shared
-              dict lappend $side $port,$kind [list $slack $value $bound $shared]
+              lassign $row - port kind slack value port_clock register_clock bound shared transition
+              dict lappend $side $port,$kind,$transition [list $slack $value $bound $shared]
             }
           }
         }
@@ -647,7 +654,7 @@ switch $part {
       set latest {}
       set loaded {}
       foreach key [lsort -unique [concat [dict keys $flat] [dict keys $view]]] {
-        lassign [split $key ,] port kind
+        lassign [split $key ,] port kind transition
         if {$kind eq "held"} continue
         foreach side {flat view} {
           set rows [expr {[dict exists [set $side] $key] ? [dict get [set $side] $key] : {}}]
@@ -660,13 +667,13 @@ switch $part {
         if {[llength $flat_edge] && [llength $view_edge]} {
           lassign [lindex $flat_edge 0] - reference - shared
           if {[dict get $direction $port] eq "output" && $kind eq "hold"} {
-            if {![dict exists $flat $port,held]} {
-              fail "Liberty $mode $corner: no latest rise and fall arrival of $port flat"
+            if {![dict exists $flat $port,held,$transition]} {
+              fail "Liberty $mode $corner: no latest $transition arrival of $port flat"
               continue
             }
-            set held [lindex [dict get $flat $port,held] 0 1]
+            set held [lindex [dict get $flat $port,held,$transition] 0 1]
             if {$held - $reference > $time_tolerance} {
-              lappend latest "$port [format %.3f [expr {$held - $reference}]]"
+              lappend latest "$port $transition [format %.3f [expr {$held - $reference}]]"
             }
             set reference $held
           }

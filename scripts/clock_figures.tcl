@@ -80,9 +80,26 @@ if {![info exists ::env(CLOCK_FIGURES_MODE)]} {
     lappend rows $row
   }
 
+  # The database is named from the repository root, or through the build link
+  # when it lies outside the repository, so that the summary reads the same on
+  # every machine.
+  set absolute [file normalize $odb]
+  set build [file dirname [file normalize $root/build/link]]
+  set parts [file split $odb]
+  set last_build [lindex [lsearch -all -exact $parts build] end]
+  if {[string first $root/ $absolute] == 0} {
+    set database [string range $absolute [string length $root/] end]
+  } elseif {[string first $build/ $absolute] == 0} {
+    set database build/[string range $absolute [string length $build/] end]
+  } elseif {$last_build ne ""} {
+    set database [file join {*}[lrange $parts $last_build end]]
+  } else {
+    set database $absolute
+  }
+
   set summary [expr {[info exists ::env(CLOCK_FIGURES_SUMMARY)] ? $::env(CLOCK_FIGURES_SUMMARY) : "$root/runs/clock_figures.txt"}]
   set channel [open $summary w]
-  puts $channel "Clock figures of run $run ($odb)"
+  puts $channel "Clock figures of run $run ($database)"
   puts $channel ""
   puts $channel [format "%-11s %-5s %-24s %9s %9s  %s" mode corner figure value limit verdict]
   foreach row $rows {
@@ -142,34 +159,13 @@ set_propagated_clock [all_clocks]
 sta::worst_slack_cmd max
 sta::worst_slack_cmd min
 
+set failed 0
 proc figure {name value limit where ok} {
-  global mode corner
-  set verdict [expr {$ok ? "ok" : "FAIL"}]
-  puts [list figure $mode $corner $name $value $limit $where $verdict]
-}
-
-# arrival of the rising edge at a pin, midway between early and late, and
-# the late arrival alone; {clock {middle late}}
-proc arrivals {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set times {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp {^\S+ \S+ \S+ (\S+) \^ } [$path tag] -> clock]} {
-        dict lappend times $clock [sta::time_sta_ui [$path arrival]]
-      }
-    }
-    $paths finish
+  global mode corner failed
+  puts [list figure $mode $corner $name $value $limit $where [expr {$ok ? "ok" : "FAIL"}]]
+  if {!$ok} {
+    set failed 1
   }
-  set found {}
-  dict for {clock values} $times {
-    set early [tcl::mathfunc::min {*}$values]
-    set late [tcl::mathfunc::max {*}$values]
-    dict set found $clock [list [expr {($early + $late) / 2.0}] $late]
-  }
-  return $found
 }
 
 # clock network
@@ -347,7 +343,7 @@ foreach mux $roots {
 }
 
 # arrival of the rising edge at a pin for each clock, midway between early
-# and late, and the late arrival; {clock {middle late}} in ns
+# and late, the late and the early arrival; {clock {middle late early}} in ns
 proc arrivals {pin} {
   set vertex [lindex [$pin vertices] 0]
   set times {}
@@ -365,18 +361,9 @@ proc arrivals {pin} {
   dict for {clock values} $times {
     set early [tcl::mathfunc::min {*}$values]
     set late [tcl::mathfunc::max {*}$values]
-    dict set found $clock [list [expr {($early + $late) / 2.0}] $late]
+    dict set found $clock [list [expr {($early + $late) / 2.0}] $late $early]
   }
   return $found
-}
-
-set failed 0
-proc figure {name value limit where ok} {
-  global mode corner failed
-  puts [list figure $mode $corner $name $value $limit $where [expr {$ok ? "ok" : "FAIL"}]]
-  if {!$ok} {
-    set failed 1
-  }
 }
 
 # insertion per root, skew per domain
@@ -487,6 +474,96 @@ if {$mode ne "SHIFT"} {
   set channel [open $work/cell_[string tolower $mode]_$corner.txt w]
   puts $channel $cell_arrivals
   close $channel
+}
+
+# CELL halves and framer clocks
+#
+# A half is every register behind its branch buffer, SRAM clock pins left
+# out. fa_clk and fb_clk are read on the port pins, where each carries the
+# generated clock of its own name. Each port is also compared with the mean
+# arrival of its framer's port registers, the target to which CTS hung the port
+# buffer. In SHIFT all of it is measured from scan_clk at the CELL test mux,
+# as insertion_CELL is.
+set cell_mux u_clk_rst.u_cell_mux.u_cell
+set cell_clock [expr {$mode eq "SHIFT" ? "scan_clk" : "cell_clk"}]
+set start 0.0
+if {$mode eq "SHIFT"} {
+  set start [lindex [dict get [arrivals [get_pins $cell_mux/A1]] scan_clk] 0]
+}
+
+foreach half {north south} {
+  set branch [$block findInst cell_branch_$half]
+  set early ""
+  set late ""
+  set count 0
+  if {$branch ne "NULL"} {
+    foreach name [lindex [walk [list [[lindex [outputs_of $branch] 0] getNet]] $roots] 0] {
+      if {[[[$block findInst [string range $name 0 [string last / $name]-1]] getMaster] isBlock]} continue
+      set found [arrivals [get_pins $name]]
+      if {![dict exists $found $cell_clock]} continue
+      lassign [dict get $found $cell_clock] middle pin_late pin_early
+      set pin_early [expr {$pin_early - $start}]
+      set pin_late [expr {$pin_late - $start}]
+      if {$early eq "" || $pin_early < $early} {
+        set early $pin_early
+        set early_pin $name
+      }
+      if {$late eq "" || $pin_late > $late} {
+        set late $pin_late
+        set late_pin $name
+      }
+      incr count
+    }
+  }
+  if {!$count} {
+    figure insertion_CELL_$half - $insertion_limit "no register timed behind cell_branch_$half" 0
+    continue
+  }
+  figure insertion_CELL_$half [format %.3f-%.3f $early $late] $insertion_limit \
+    "$count registers, earliest $early_pin, latest $late_pin" [expr {$late <= $insertion_limit}]
+}
+
+# A port cut from the tree still shows its generated clock, at 0 ns, so the
+# port's driver must carry the CELL clock before the port is read.
+foreach {port prefix} {fa_clk fa fb_clk fb} {
+  set driven 0
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set driven [dict exists [arrivals $driver] $cell_clock]
+    }
+  }
+  set found [arrivals [[sta::top_instance] find_pin $port]]
+  if {!$driven || ![dict exists $found $port]} {
+    figure ${port}_arrival - - "port not reached by $cell_clock" 0
+    figure ${port}_offset - - "port not reached by $cell_clock" 0
+    continue
+  }
+  lassign [dict get $found $port] middle late early
+  set middle [expr {$middle - $start}]
+  figure ${port}_arrival [format %.3f-%.3f [expr {$early - $start}] [expr {$late - $start}]] - "$cell_clock as $port" 1
+
+  set registers {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[string match ${prefix}_* $name] && $name ne $port} {
+      lappend registers {*}[port_registers [string map {[ {\[} ] {\]}} $name]]
+    }
+  }
+  set times {}
+  foreach register [lsort -unique $registers] {
+    set register_found [arrivals [get_pins $register/CLK]]
+    if {[dict exists $register_found $cell_clock]} {
+      lappend times [expr {[lindex [dict get $register_found $cell_clock] 0] - $start}]
+    }
+  }
+  if {![llength $times]} {
+    figure ${port}_offset - - "no $prefix port register timed" 0
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+  figure ${port}_offset [format %.3f [expr {$middle - $mean}]] - \
+    [format "port %.3f against the mean %.3f of %d %s port registers" $middle $mean [llength $times] $prefix] 1
 }
 
 # clock pin slew and clock net fanout

@@ -6,6 +6,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set srams {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
 set corner $::env(VIEW_CORNER)
+source $root/flow/extract.tcl
 
 # libraries of the corner
 switch $corner {
@@ -106,18 +107,7 @@ if {$::env(VIEW_STEP) eq "layout"} {
   extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
   write_spef $work/bicm_typ.spef
 
-  set file [open $work/bicm_typ.spef]
-  set text [read $file]
-  close $file
-  foreach {name scale} {max 1.12 min 0.88} {
-    set scaled [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
-    if {$scaled eq $text} {
-      error "no *C_UNIT 1 PF line in $work/bicm_typ.spef"
-    }
-    set file [open $views/bicm_$name.spef w]
-    puts -nonewline $file $scaled
-    close $file
-  }
+  bicm_scale_spef $work/bicm_typ.spef [list $views/bicm_max.spef 1.12 $views/bicm_min.spef 0.88]
   exit
 }
 
