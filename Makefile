@@ -6,7 +6,7 @@ FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/bicm/eco
 PLACED_ODB_STAGE ?= 3_5_place_dp
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=8
 
-.PHONY: synth floorplan place place-report check-floorplan strip-crossings cts shift-hold route final gds eco clock-figures scan-sim clean-flow
+.PHONY: synth floorplan place place-report check-floorplan strip-crossings cts shift-hold route final gds eco clock-figures check-clock-figures-case scan-sim clean-flow
 
 synth:
 	$(ORFS) synth
@@ -59,6 +59,22 @@ eco: gds
 
 clock-figures:
 	CLOCK_FIGURES_ODB=$(FINAL_RESULTS)/6_final.odb openroad -no_init -exit -threads 2 scripts/clock_figures.tcl
+
+# The clock figures must fail on a copy of the final database with a cut tree.
+CLOCK_CASE_WORK ?= $(FLOW_WORK)/clock_figures_case
+
+check-clock-figures-case:
+	mkdir -p $(CLOCK_CASE_WORK)
+	GOOD_ODB=$(FINAL_RESULTS)/6_final.odb BAD_ODB=$(CLOCK_CASE_WORK)/cut_tree.odb \
+	  openroad -no_init -exit -threads 2 tests/cases/clock_figures/cut_tree.tcl > $(CLOCK_CASE_WORK)/cut_tree.log 2>&1
+	CLOCK_FIGURES_ODB=$(CLOCK_CASE_WORK)/cut_tree.odb CLOCK_FIGURES_WORK=$(CLOCK_CASE_WORK) CLOCK_FIGURES_ESTIMATE=1 \
+	  CLOCK_FIGURES_MODE=FUNC8 CLOCK_FIGURES_CORNER=slow openroad -no_init -exit -threads 2 scripts/clock_figures.tcl \
+	  > $(CLOCK_CASE_WORK)/func8_slow.log 2>&1 || true
+	@if grep -q "FAIL" $(CLOCK_CASE_WORK)/func8_slow.log; then \
+	  echo "tests/cases/clock_figures/cut_tree.tcl fails as it must:"; grep FAIL $(CLOCK_CASE_WORK)/func8_slow.log | head -n 3; \
+	else \
+	  echo "tests/cases/clock_figures/cut_tree.tcl passed, but must fail"; exit 1; \
+	fi
 
 PLACED_ODB ?= $(FLOW_RESULTS)/$(PLACED_ODB_STAGE).odb
 
@@ -165,6 +181,7 @@ own-checks:
 	status=0; \
 	$(MAKE) check-floorplan PLACED_ODB=$(FINAL_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) clock-figures || status=1; \
+	$(MAKE) check-clock-figures-case || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
 	$(MAKE) fourstate-sim || status=1; \
 	$(MAKE) modeswitch-sim NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
