@@ -1501,16 +1501,160 @@ module bicm_tb;
     stream_off();
   endtask
 
+  // reset kinds of the NUC sweep
+  localparam int NoReset = 0;
+  localparam int CoreReset = 1;
+  localparam int CellReset = 2;
+  localparam int BothResets = 3;
+
+  function automatic string reset_name(input int kind);
+    case (kind)
+      CoreReset: return "CORE";
+      CellReset: return "CELL";
+      BothResets: return "CORE and CELL";
+      default: return "no";
+    endcase
+  endfunction
+
+  // the case again from STOPPED, every cell against the model
+  task automatic check_nuc_cells(input string what);
+    start_block(2, 2, 0);
+    stream_from(0);
+    wait_cells(cells_a - HeldCells, cells_b - HeldCells, 1500.0, what);
+    stop_block(case_frames, 200.0);
+    stream_off();
+  endtask
+
+  // reset pulse falling in core_clk cycle offset after the edge that takes a write
+  bit nuc_pulse_done = 1'b0;
+  real nuc_release = 0.0;
+
+  task automatic nuc_pulse(input int kind, input int offset);
+    @(posedge core_clk);
+    repeat (offset) @(posedge core_clk);
+    wait_ns(random_fraction() * core_period);
+    if (kind != CellReset) core_rst_n = 1'b0;
+    if (kind != CoreReset) cell_rst_n = 1'b0;
+    wait_ns(ResetLength);
+    core_rst_n = 1'b1;
+    cell_rst_n = 1'b1;
+    nuc_release = $realtime;
+    nuc_pulse_done = 1'b1;
+  endtask
+
+  // A NUC_DATA write of the point's own value from the case, so that the
+  // cells show a write that lands on another point or carries other data,
+  // whether the reset let the write through or not.
+  task automatic nuc_write_pulsed(input int point, input int kind, input int offset,
+                                  output bit answered, output logic [1:0] resp, output int cycles);
+    real accept;
+    bit aw_done;
+    bit w_done;
+    int waited;
+    cfg_write(NucAddr, point);
+
+    // address and data together, response ready from the start
+    cfg_drive_point();
+    axil_awaddr = NucData;
+    axil_wdata = setup_mem[setup_lines - 64 + point][31:0];
+    axil_wstrb = 4'hF;
+    axil_awvalid = 1'b1;
+    axil_wvalid = 1'b1;
+    axil_bready = 1'b1;
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    waited = 0;
+    nuc_pulse_done = kind == NoReset;
+    while (!(aw_done && w_done)) begin
+      cfg_sample_point();
+      if (axil_awvalid && axil_awready) aw_done = 1'b1;
+      if (axil_wvalid && axil_wready) w_done = 1'b1;
+      if (axil_bvalid) fail("write response before the NUC write was taken");
+      if (aw_done && w_done && kind != NoReset) begin
+        fork
+          nuc_pulse(kind, offset);
+        join_none
+      end
+      @(posedge core_clk);
+      accept = $realtime;
+      @(negedge core_clk);
+      if (aw_done) axil_awvalid = 1'b0;
+      if (w_done) axil_wvalid = 1'b0;
+      waited++;
+      if (waited > cfg_timeout) fail("NUC write not taken");
+    end
+
+    // a CORE reset drops the response
+    answered = 1'b0;
+    resp = Okay;
+    cycles = 0;
+    while (!answered && !(kind != NoReset && nuc_pulse_done && $realtime > nuc_release + 40.0 * core_period)) begin
+      cfg_sample_point();
+      if (axil_bvalid && axil_bready) begin
+        answered = 1'b1;
+        resp = axil_bresp;
+        cycles = int'(($realtime - accept) / core_period + 0.5);
+      end
+      if (kind == NoReset && $realtime > accept + cfg_timeout * core_period) fail("NUC write not answered");
+    end
+    cfg_update_point();
+    axil_bready = 1'b0;
+    wait (nuc_pulse_done);
+  endtask
+
+  // one reset kind in every cycle from the write to past its answer, a new point each time
+  task automatic nuc_reset_sweep(input int kind, input int last_offset, input int first_point, inout int step);
+    int point;
+    int cycles;
+    int answers [3];
+    bit answered;
+    logic [1:0] resp;
+    answers = '{0, 0, 0};
+    for (int offset = 0; offset <= last_offset; offset++) begin
+      point = (first_point + 37 * step) % 64;
+      step++;
+      nuc_write_pulsed(point, kind, offset, answered, resp, cycles);
+      if (answered && resp != Okay && resp != Slverr) fail($sformatf("NUC write answered %0d", resp));
+      answers[!answered ? 2 : resp == Okay ? 0 : 1]++;
+      wait_ns(ResetLength);
+
+      // a CELL reset keeps the configuration, a CORE reset needs CODE and CELL again and both need RATE
+      if (kind == CellReset) begin
+        if (!answered) fail($sformatf("NUC write with a CELL reset in cycle %0d was not answered", offset));
+        cfg_expect(NucAddr, 32'h3F, resp == Okay ? (point + 1) % 64 : point,
+                   $sformatf("NUC_ADDR after a NUC write answered %0d", resp));
+      end else begin
+        cfg_expect(NucAddr, 32'h3F, 32'h0, "NUC_ADDR after a CORE reset");
+        cfg_expect(Rate, 32'h1, kind == BothResets ? 32'h0 : case_rate_mode, "RATE after a CORE reset");
+        configure(kind == BothResets ? 0 : 1, 2);
+      end
+      cfg_expect(Status, 32'h3, Stopped, "STATUS after a reset in a NUC write");
+    end
+    note($sformatf("%s reset in core_clk cycles 0 to %0d of a NUC write: %0d answered OKAY, %0d SLVERR, %0d cut",
+                   reset_name(kind), last_offset, answers[0], answers[1], answers[2]));
+  endtask
+
   // NUC points across a CORE reset
   //
-  // The CORE reset clears the NUC request two core_clk edges after the fall
-  // and the loader three CELL edges after it. The fall is placed so that both
-  // core_clk edges come before the next CELL edge, which lets the cleared
-  // request reach the loader ahead of its reset. The case runs in FUNC8, so
-  // the CELL edges are those of smp8_clk.
+  // The CORE reset reaches cfg_regs two core_clk edges after the fall and
+  // the loader three CELL edges after it. The fall is placed so that both
+  // core_clk edges come before the next CELL edge, where a request cleared by
+  // the CORE reset would reach the loader ahead of its own reset. The case
+  // runs in FUNC8, so the CELL edges are those of smp8_clk.
+  //
+  // Each reset kind is then pulsed in every core_clk cycle of a NUC write
+  // until a few cycles after its answer, and the cells are checked after
+  // every kind.
   task automatic test_nuc_core_reset();
     int point;
     real cell_edge;
+    int transfer;
+    int cycles;
+    int step;
+    int first_point;
+    bit answered;
+    logic [1:0] resp;
+    int kinds [3] = '{CoreReset, CellReset, BothResets};
     watchdog_us = 3000.0;
     power_on(250.0);
     load_case("code_short_r5", 1'b0);
@@ -1539,11 +1683,22 @@ module bicm_tb;
     cfg_expect(Cell, 32'hFFFF_FFFF, 32'h0, "CELL after a CORE reset");
     cfg_expect(Rate, 32'h1, case_rate_mode, "RATE after a CORE reset");
     configure(1, 2);
-    start_block(2, 2, 0);
-    stream_from(0);
-    wait_cells(cells_a - HeldCells, cells_b - HeldCells, 1500.0, "nuc_core_reset");
-    stop_block(case_frames, 200.0);
-    stream_off();
+    check_nuc_cells("nuc_core_reset");
+
+    // reset sweep over the NUC transfer
+    transfer = 0;
+    for (int write = 0; write < 4; write++) begin
+      nuc_write_pulsed(random_below(64), NoReset, 0, answered, resp, cycles);
+      if (resp != Okay) fail($sformatf("NUC write without a reset answered %0d", resp));
+      if (cycles > transfer) transfer = cycles;
+    end
+    note($sformatf("a NUC write is answered at most %0d core_clk cycles after it is taken", transfer));
+    step = 0;
+    first_point = random_below(64);
+    foreach (kinds[k]) begin
+      nuc_reset_sweep(kinds[k], transfer + 4, first_point, step);
+      check_nuc_cells($sformatf("NUC points after the %s reset sweep", reset_name(kinds[k])));
+    end
   endtask
 
 
