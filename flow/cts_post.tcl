@@ -215,14 +215,30 @@ proc bicm_root_delay {prefix root_net clock target x y {half ""}} {
     dict set stage_delay $master [expr {[bicm_mean_arrival $clock $half] - $arrival}]
     bicm_unchain $prefix $root_net $tree_loads 1
   }
-  set chain {}
+
+  # The chain is the mix of up to three stages of each kind whose delay comes
+  # nearest the deficit. An excess counts twice, because the latest sink
+  # holds the insertion limit. Taking the longest kind first while the
+  # deficit exceeded 0.6 of its delay overshot by 0.1 ns (run 37).
   set deficit [expr {$target - $arrival}]
-  foreach master $kinds {
-    set delay [dict get $stage_delay $master]
-    while {$deficit > 0.6 * $delay} {
-      lappend chain $master
-      set deficit [expr {$deficit - $delay}]
+  lassign [lmap master $kinds {dict get $stage_delay $master}] long middle short
+  set best {0 0 0}
+  set best_error [expr {abs($deficit)}]
+  foreach count_long {0 1 2 3} {
+    foreach count_middle {0 1 2 3} {
+      foreach count_short {0 1 2 3} {
+        set error [expr {$deficit - $count_long * $long - $count_middle * $middle - $count_short * $short}]
+        set error [expr {$error < 0 ? -2.0 * $error : $error}]
+        if {$error < $best_error} {
+          set best [list $count_long $count_middle $count_short]
+          set best_error $error
+        }
+      }
     }
+  }
+  set chain {}
+  foreach master $kinds count $best {
+    lappend chain {*}[lrepeat $count $master]
   }
   if {[llength $chain]} {
     bicm_chain $prefix $root_net $tree_loads $chain $x $y
