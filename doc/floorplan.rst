@@ -365,7 +365,9 @@ capture registers.
 
 A chain of delay cells (``sg13g2_dlygate4sd3_1``, ``sg13g2_dlygate4sd1_1``,
 ``sg13g2_buf_2``) between the test mux and the trunk brings the mean register
-arrival of CORE to 2.3 ns at the slow corner. The target is 0.1 ns under the
+arrival of CORE to 2.3 ns at the slow corner. One cell of each kind is
+measured, and the chain is the mix of up to three of each whose delay comes
+nearest the shortfall, with an excess counted twice. The target is 0.1 ns under the
 middle of the 2.1 to 2.7 ns window because the insertion limit is held by the
 late arrival. With the 5% late derate a mean of 2.3 ns puts the latest sinks
 near 2.7 ns, while 2.4 ns would put them near 2.8 ns.
