@@ -635,7 +635,13 @@ module bicm_tb;
   endtask
 
   // block control
+  // The CORE reset is released for a few cycles first so that the synchronized
+  // reset falls within the run. Verilator applies an asynchronous reset only on
+  // its falling edge, and clk_cfg is held still in reset, so a synchronizer that
+  // starts low would otherwise leave cfg_regs in its random start state.
   task automatic power_on(input real length);
+    core_rst_n = 1'b1;
+    repeat (3) @(posedge core_clk);
     core_rst_n = 1'b0;
     cell_rst_n = 1'b0;
     wait_ns(length);
