@@ -117,16 +117,26 @@ estimate_parasitics -placement
 # registers on branch nets
 #
 # The tree builder hangs a few registers straight on branch nets, whose wires
-# run several hundred um to the leaf buffers. Their clock pins then see the
-# branch net's edge, 290 ps at the typical corner in run 36. Each gets a leaf
-# buffer of its own beside it, which also brings it to the depth of its
-# neighbours.
+# run several hundred um to the leaf buffers, and some of these registers lie
+# across an SRAM strip from the rest of the branch (run 37). Their clock pins
+# then see the branch net's edge, 290 ps at the typical corner in run 36, and
+# the global router takes the branch net for a leaf net. Each such register
+# moves to the nearest leaf of its own tree that has room, within 200 um, or
+# else gets a leaf buffer of its own beside it.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> root]} {
+    dict lappend leaves $root [bicm_output_net [$inst getName]]
+  }
+}
+set rehung 0
 set sink_buffers 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [bicm_driver $net]
   if {$driver eq "NULL"} continue
   set driver_name [[$driver getInst] getName]
+  if {[string match clkbuf_leaf_* $driver_name]} continue
   if {![string match clkbuf_* $driver_name] && ![string match wire* $driver_name]} continue
   set registers {}
   set branch 0
@@ -139,16 +149,35 @@ foreach net [$block getNets] {
     }
   }
   if {!$branch} continue
+  set tree_leaves {}
+  dict for {root nets} $leaves {
+    if {[string match *_$root $driver_name]} {
+      set tree_leaves $nets
+    }
+  }
   foreach iterm $registers {
     lassign [[$iterm getInst] getLocation] x y
-    set name clkbuf_sink_$sink_buffers
-    set leaf_net [bicm_buffer $name sg13g2_buf_4 $net [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set best ""
+    foreach leaf $tree_leaves {
+      if {[llength [bicm_loads $leaf]] >= 8} continue
+      set distance [bicm_distance [[bicm_driver $leaf] getInst] $x $y]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
     $iterm disconnect
-    $iterm connect $leaf_net
-    incr sink_buffers
+    if {$best ne "" && $best_distance < 200 * $dbu} {
+      $iterm connect $best
+      incr rehung
+    } else {
+      set name clkbuf_sink_$sink_buffers
+      $iterm connect [bicm_buffer $name sg13g2_buf_4 $net [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      incr sink_buffers
+    }
   }
 }
-puts "bicm cts: $sink_buffers registers on branch nets given a leaf buffer"
+puts "bicm cts: registers on branch nets, $rehung moved to a leaf and $sink_buffers given a leaf buffer"
 estimate_parasitics -placement
 
 # root delays
