@@ -416,6 +416,16 @@ foreach clock {core_clk cfg_clk cell_clk} {
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# test_mode again
+#
+# The tree scripts move the test muxes to the clock pins after the placement
+# repair, which left their test_mode branch as one buf_1 driving wires to both
+# ends of the die (4.7 ns at the slow corner in run 37). Its wires are
+# repaired again here, with the constant lifted as at placement.
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set_case_analysis 0 [get_ports test_mode]
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
