@@ -57,9 +57,10 @@ set_propagated_clock [all_clocks]
 bicm_report "FUNC8 before"
 
 # The earlier stages repair to the flow's 1 ns. The ECO acts only on pins
-# within 10% of the library limits, where sign-off could see a miss.
+# within 10% of the library's slew limit and over the capacitance limits of
+# the library, where sign-off could see a miss. A design-wide capacitance
+# limit would override the larger limits of the strong cells (run 37).
 set_max_transition 2.25 [current_design]
-set_max_capacitance 0.27 [current_design]
 
 # Worst load slew of every clock net on the extracted layout. It is taken
 # before the clock edits below, which change nets and so drop their
