@@ -79,10 +79,10 @@ reason = "registers are 32-bit words, so the byte offset within a word is ignore
 # scan outputs in the functional modes
 [[crossing]]
 scheme = "other"
-from = ["u_fifo_b.u_pointer_sync*"]
+from = ["u_intlv_a.*", "u_fifo_b.u_pointer_sync*"]
 to = ["scan_out"]
 modes = ["FUNC8", "FUNC6"]
-reason = "a chain that ends in the CELL domain drives scan_out, which the functional modes time against core_clk; the port carries data only in SHIFT. The chains are stitched by place, so the end register follows the placement (run 37: the write pointer synchronizer of u_fifo_b)"
+reason = "a chain that ends in the CELL domain drives scan_out, which the functional modes time against core_clk; the port carries data only in SHIFT. The chains are stitched by place, so the end register follows the placement (run 37: an output register of u_intlv_a and the write pointer synchronizer of u_fifo_b)"
 
 # resets
 [[crossing]]
