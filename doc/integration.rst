@@ -192,10 +192,11 @@ also run in STOPPED while the NUC table is loaded, because the NUC loader
 works in the CELL domain.
 
 The insertion of each root at the slow corner, measured from its port by the
-clock figures script on run 36, is the following. The latest sink is taken
+clock figures script on run 37, is the following. The latest sink is taken
 on the late path with its derate, and the spread is that of the sinks'
 arrivals midway between early and late. The mean is sign-off's mean register
-arrival of the clock.
+arrival of the clock. The CORE latest sink is over the 2.7 ns target
+(``runs/physical_design.rst``, run 37).
 
 .. list-table::
    :header-rows: 1
@@ -207,41 +208,115 @@ arrival of the clock.
      - Mean (ns)
    * - CORE
      - FUNC8, FUNC6
-     - 2.635
-     - 0.350 with CFG
-     - 2.306
+     - 2.749
+     - 0.460 with CFG
+     - 2.316
    * - CFG
      - FUNC8, FUNC6
-     - 2.379
-     - 0.350 with CORE
-     - 2.266
+     - 2.541
+     - 0.460 with CORE
+     - 2.369
    * - CELL
      - FUNC8
-     - 2.186
-     - 0.285
-     - 1.952
+     - 2.307
+     - 0.275
+     - 2.039
    * - CELL
      - FUNC6
-     - 2.185
-     - 0.285
-     - 1.952
+     - 2.280
+     - 0.275
+     - 2.011
    * - CELL
      - SHIFT (from ``scan_clk``)
-     - 1.642
-     - 0.285
+     - 1.796
+     - 0.275
      - \-
    * - CORE
      - SHIFT (from ``scan_clk``)
-     - 2.670
-     - 0.350
+     - 2.779
+     - 0.460
      - \-
 
-At typical the CELL latest sink is 1.454 ns in FUNC8 and FUNC6 and 1.108 ns
-in SHIFT, and at fast 1.035 ns, 1.033 ns and 0.807 ns. FUNC8 and FUNC6 clock
-every CELL sink within 1 ps of each other at every corner. The arrivals of
-the north and south halves and of ``fa_clk`` and ``fb_clk`` at their pins
-were not measured separately for run 36. The baseband port registers arrive
-between 2.207 and 2.254 ns at slow.
+At typical the CELL latest sink is 1.579 ns in FUNC8, 1.563 ns in FUNC6 and
+1.255 ns in SHIFT, and at fast 1.154 ns, 1.145 ns and 0.943 ns. FUNC8 and
+FUNC6 clock every CELL sink within 26 ps of each other at slow. The baseband
+port registers arrive between 2.256 and 2.263 ns at slow.
+
+The two CELL halves and the framer clock pins were measured on run 37 as
+well. A half is every register behind its branch buffer
+(``cell_branch_north`` or ``cell_branch_south``), without the interleaver
+SRAM clock pins. Each figure runs from the earliest early arrival to the
+latest late arrival, measured as the insertion above, and ``fa_clk`` and
+``fb_clk`` are read on the port pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - North registers (ns)
+     - South registers (ns)
+     - ``fa_clk`` (ns)
+     - ``fb_clk`` (ns)
+   * - FUNC8
+     - slow
+     - 1.823 to 2.222
+     - 1.911 to 2.307
+     - 1.665 to 1.843
+     - 1.827 to 2.023
+   * - FUNC6
+     - slow
+     - 1.799 to 2.195
+     - 1.887 to 2.280
+     - 1.640 to 1.816
+     - 1.803 to 1.996
+   * - SHIFT
+     - slow
+     - 1.234 to 1.712
+     - 1.323 to 1.796
+     - 1.076 to 1.333
+     - 1.238 to 1.512
+   * - FUNC8
+     - typical
+     - 1.201 to 1.495
+     - 1.276 to 1.579
+     - 1.094 to 1.213
+     - 1.221 to 1.353
+   * - FUNC6
+     - typical
+     - 1.186 to 1.479
+     - 1.261 to 1.563
+     - 1.080 to 1.197
+     - 1.206 to 1.337
+   * - SHIFT
+     - typical
+     - 0.825 to 1.171
+     - 0.901 to 1.255
+     - 0.719 to 0.889
+     - 0.845 to 1.029
+   * - FUNC8
+     - fast
+     - 0.844 to 1.074
+     - 0.909 to 1.154
+     - 0.759 to 0.842
+     - 0.867 to 0.960
+   * - FUNC6
+     - fast
+     - 0.835 to 1.064
+     - 0.901 to 1.145
+     - 0.751 to 0.833
+     - 0.858 to 0.951
+   * - SHIFT
+     - fast
+     - 0.596 to 0.862
+     - 0.661 to 0.943
+     - 0.511 to 0.631
+     - 0.618 to 0.749
+
+Each framer clock reaches its pin before the mean arrival of that framer's
+25 port registers, ``fa_clk`` by 185 ps and ``fb_clk`` by 107 ps at slow, 124
+and 72 ps at typical, and 97 and 57 ps at fast, in every mode. No limit is set
+on this difference.
 
 Each port budget is taken from the mean register arrival of its clock inside
 the block. The chip's register at the other end of an interface must therefore

@@ -161,6 +161,14 @@ Runs
      - 0 at 0.45, 0.2, 0.1
      - 0 (router), 0 antenna nets
      - 2,480,057 (51%) after the tree
+   * - 37
+     - GDS and ECO, ``make signoff`` in a clean clone with the design rules and tree fixes (release 1.1)
+     - +0.211 (FUNC8 and FUNC6, slow, sign-off)
+     - 0
+     - +0.027 (fast)
+     - 0 at 0.45, 0.2, 0.1
+     - 0 (router), 0 antenna nets
+     - 2,474,915 (51%) after the tree
 
 Run 24 took 4 min 46 s in global placement, 3 min 56 s for the tree and
 its repair, 3 min 54 s for global routing with repair and antenna repair,
@@ -881,16 +889,145 @@ Sign-off of run 36 is in ``runs/signoff.rst``. Its worst slacks:
      - +0.122
      - +0.059
 
+Release 1.1 run (run 37)
+------------------------
+
+Run 37 was built by ``make signoff`` in a clean clone of the repository,
+with the locked limits beside it. Against run 36 it brings these changes:
+
+- RTL: the NUC request and the loader's copies of point and data in
+  ``cfg_regs`` have no CORE reset (``runs/verification.rst``).
+- Flow design rules of 1 ns and 8 loads, and repair margins of 10% on slew
+  and 20% on capacitance in every ``repair_design`` (``doc/floorplan.rst``,
+  Design rules).
+- ``test_mode`` buffered at its pin and repaired at placement with its
+  constant lifted, and repaired again after the tree scripts move the test
+  muxes.
+- Registers that the tree builder hangs on branch nets moved to the nearest
+  leaf of their tree, or given a leaf buffer of their own.
+- Root delay chains chosen as the mix of stages nearest the shortfall.
+- The ECO judges slew at 2.25 ns and keeps the library's capacitance limits.
+
+Three of these were found inside the run and the run was taken up again
+from the stage that changed. The first tree's CORE chain overshot its target
+(mean 2.407 ns for 2.3 ns), so the chain choice was changed and the tree
+built again. The first global route showed the ``test_mode`` branch of the
+moved test muxes at 4.7 ns (one ``sg13g2_buf_1``), so the repair after the
+tree was added and the tree built again. The first ECO applied a design-wide
+0.27 pF limit that overrode the strong cells' own and upsized 276 drivers,
+so it was stopped before its route and run again. Synthesis and placement
+ran once, after the second NUC change.
+
+The placement repair found 117 slew, 31 fanout and 30 capacitance
+violations under the flow's rules and inserted 186 buffers. After the tree,
+39 registers on branch nets moved to a leaf and 6 got a leaf buffer, the
+CORE chain became one ``sg13g2_buf_2`` (mean 2.124 ns to 2.243 ns), and the
+second ``test_mode`` repair inserted 82 buffers. Global routing ended with no
+overflow, and its repair inserted 155 buffers for 205 slew violations. On
+the global-route estimate no pin was over 1 ns or over a capacitance limit
+at slow or typical (the only remaining fanout rows were antenna diodes), and
+setup was +0.097 ns in FUNC8 at slow.
+
+The ECO stage:
+
+::
+
+   bicm eco: FUNC8 before, setup slow 0.209 ns
+   bicm eco: CFG mux moved 402 um to the divider, buffer at 145 1168
+   bicm eco: CORE and CFG sinks before from 2.120 to 2.735 ns
+   bicm eco: pass 1, 86 buffers ahead of 86 leaves
+   bicm eco: pass 2, 35 buffers ahead of 35 leaves
+   bicm eco: pass 1, 4 drivers upsized for slew or capacitance
+   bicm eco: FUNC8 on the old routing, setup slow 0.209 ns
+   bicm eco: FUNC8 on the old routing, hold fast 0.013 ns
+   bicm eco: 293 nets to route again
+   bicm eco: SHIFT after the route, hold fast 0.027 ns
+
+The four upsized drivers were the last buffers ahead of SRAM data pins, at
+0.62 to 0.64 ns against 0.595 ns on the database before the ECO. The
+incremental route reached 0 markers, and two rounds of antenna repair (7
+diodes, then none) left no antenna net. Sign-off's worst slacks on run 37:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow
+     - Setup typical
+     - Setup fast
+     - Hold slow
+     - Hold typical
+     - Hold fast
+   * - FUNC8, FUNC6
+     - +0.211
+     - +1.862
+     - +2.171
+     - +0.160
+     - +0.100
+     - +0.027
+   * - SHIFT
+     - +10.785
+     - +13.933
+     - +15.749
+     - +0.160
+     - +0.100
+     - +0.027
+
+Against run 36:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 36
+     - Run 37
+   * - pins over the slew limit at slow (sign-off)
+     - 34 over 2.507 ns, 3 SRAM pins over 0.595 ns
+     - 0
+   * - pins over the capacitance limit (sign-off)
+     - 9 at slow, 2 at typical
+     - 0
+   * - register clock pins over 150 ps at typical (sign-off)
+     - 3 (290.1 ps)
+     - 0 (worst 86.6 ps)
+   * - tree pins over 150 ps at typical (clock figures)
+     - worst 0.293 ns
+     - worst 0.401 ns
+   * - CORE insertion at slow, FUNC8 and SHIFT
+     - 2.635 ns, 2.670 ns
+     - 2.749 ns, 2.779 ns
+   * - CORE and CFG skew at slow
+     - 0.350 ns
+     - 0.460 ns
+   * - timing models against flat timing
+     - 0.057 ns (comparison of unlike edges)
+     - 0.005 ns worst over nine models
+
+The tree nets that cross a store row explain the two clock figures that
+got worse. About 48 tree nets have loads across a store row from their
+driver, and with the signals routed at the same time the global router takes
+about 20 of them around the row's ends and gaps instead of over the row on
+TopMetal1 (``doc/floorplan.rst``, Clock routing). The latest CORE sinks sit
+behind one of them: ``clknet_7_19`` runs around the lower row, and the buffer
+it drives (``wire41603``) takes 0.434 ns at slow where its neighbours take
+0.14 to 0.17 ns. Routed alone, the same nets stay under 0.14 ns at typical.
+Global routes of earlier builds of run 37's tree without the trunk rule,
+with the signals kept off TopMetal1, and with an incremental reroute of the
+clock nets and of the signals that cross the rows on TopMetal1 did not bring
+them over the rows. With the clock layers narrowed to Metal5 and TopMetal1
+the route stayed in its overflow iterations and was stopped.
+
 Open items
 ----------
 
-- Slew and capacitance: 34 pins over the slew limit at slow and 9 over
-  300 fF (run 36). The drivers have no larger size, or are store capture
-  flops, or are the ``test_mode`` port with 66 antenna diodes on its net, and
-  the ECO adds no buffers because its new nets would have no extracted wire. Buffering them needs a repair that estimates its own
-  new nets, or one more global route and extraction inside the ECO.
-- Clock-pin slew at typical on three registers of ``clknet_7_48`` (290 ps).
-  The tree's leaf-level nets should span less, for example with a smaller
-  cluster diameter in the tree builder, which needs a new run from the tree.
+- CORE insertion at slow is 2.749 ns in FUNC8 and FUNC6 and 2.779 ns in
+  SHIFT (2.7 ns), and inner tree pins see up to 0.401 ns at typical (150 ps),
+  on the tree nets that the global router takes around the store rows
+  (run 37). A clock-first global route, or a tree built for each band between
+  the rows so that no tree net crosses one, is the next step. Register clock
+  pins meet the sign-off limit.
+- Where the ECO adds a buffer after routing (hold buffers and the window
+  buffers ahead of early leaves), its new net has no extracted wire when the
+  repair judges it. These buffers sit beside their loads.
 - The wider, double-spaced rule on the trunk nets did not route and is not
   used.

@@ -142,6 +142,43 @@ while ``cell_ld_in_reset`` is high, so it follows the loader's own reset
 (``doc/units.rst``). With it, all 12 listed runs pass (seeds 2 to 5 were
 also run for the new one), and the run stays in ``design.json``.
 
-A CORE reset during a NUC write that has not been answered yet can still
-let the loader take the request after ``nuc_addr`` and ``nuc_data`` are
-cleared. No run covers that case.
+That fix still let a CORE reset during an unanswered NUC write clear the
+point and data under a request the loader had not yet taken. The loader's
+point and data are now copies in ``cfg_regs`` without a CORE reset, loaded
+with the request (``NUC_ADDR`` keeps its own register and its reset value).
+``+test=nuc_core_reset`` was extended to cover it: after the placed reset it
+measures how long a NUC write takes to be answered (at most 16 ``clk_core``
+cycles), then pulses the CORE reset, the CELL reset and both together at
+their minimum length in every ``clk_core`` cycle from the accepted write to
+four cycles after its answer, each time on a new point written with its own
+value, and checks ``NUC_ADDR``, ``RATE`` and ``STATUS`` after each pulse and
+every cell of a full case after each kind. It passes on the current RTL:
+
+::
+
+   CORE reset in core_clk cycles 0 to 20 of a NUC write: 9 answered OKAY, 0 SLVERR, 12 cut
+   CELL reset in core_clk cycles 0 to 20 of a NUC write: 13 answered OKAY, 8 SLVERR, 0 cut
+   CORE and CELL reset in core_clk cycles 0 to 20 of a NUC write: 8 answered OKAY, 0 SLVERR, 13 cut
+   BENCH PASS
+
+It fails on both earlier versions of ``cfg_regs``, with point 0 read back as
+0 (``cell 117 is i 000 q 000, expected i 900 q ad5``). The points are seen
+through the cells only, because the bench may not reach into the design, so
+a dropped write and a taken one look alike there (both are allowed), and a
+point left half old and half new would not be seen.
+
+Random start state
+------------------
+
+With ``+verilator+rand+reset+2`` and start-state seed 3, every run failed on
+the first register access (``write response before the write was taken at
+334.146 ns``), and seeds 1, 2 and 4 to 9 passed. In that start state both
+flip-flops of the CORE reset synchronizer start at 0, so the synchronized
+reset is low from time 0 with no falling edge, and the CFG clock does not
+run while the divider is held. Verilator then never runs the asynchronous
+clear of ``cfg_regs``, which keeps a random response valid. In silicon the
+clear acts on the level, so this is a property of the simulation, not of the
+RTL. The bench's ``power_on`` now raises ``core_rst_n`` for three
+``clk_core`` edges before asserting it, and ``resets`` and
+``nuc_core_reset`` pass with start-state seeds 1 to 12. Sign-off's bench runs
+every listed run with start-state seed 1.

@@ -139,7 +139,8 @@ floorplan check. It ends with a line `ci: N passed, N failed`.
 | `make views`, `make check-views` | the hand-off views of the ECO database (`build/views`), and their check against the database and flat timing |
 | `make check-views-cases` | the view check on each bad input in `tests/cases/views`, each of which must fail |
 | `make clock-figures` | insertion, skew, port-register window, CELL match and clock-pin slew at every corner and mode |
-| `make signoff` | rebuilds everything from a clean checkout to GDS and views, runs sign-off with `--record`, then the project's own checks |
+| `make check-clock-figures-case` | the clock figures on a copy of the final database with a cut tree, which must fail |
+| `make signoff` | rebuilds everything from a clean checkout to GDS and views, runs sign-off with `--record`, then the project's own checks (`make own-checks`) |
 
 Tools: the installed `signoff` command is the project's sign-off and is
 required; so are OpenROAD-flow-scripts with OpenROAD, Yosys (with its built-in
