@@ -106,7 +106,12 @@ SRAM input pins are repaired to 0.536 ns of their 0.595 ns and every output to
 over them after extraction and antenna repair (run 36: 34 pins over 2.507 ns,
 3 SRAM pins over 0.595 ns, 9 outputs over 300 fF). The mode constraints that
 sign-off reads keep the library's limits, and the ECO stage acts only on pins
-within 10% of them.
+within 10% of the slew limit and over a capacitance limit. The ECO keeps the
+platform's list of cells not to use, which holds ``sg13g2_dfrbp_2`` without a
+stated reason. The store capture registers are scan flip-flops
+(``sg13g2_sdfrbpq_1``), which that cell cannot replace, so the list costs
+them nothing. Their outputs are buffered at placement under the capacitance
+margin instead.
 
 ``test_mode`` is held at 0 by case analysis in the flow, which leaves its net
 untimed, so the port buffering and the repair skip it. Before the placement
