@@ -467,8 +467,9 @@ store row from its driver can cross the row only on TopMetal1. The tree
 builder leaves about 48 such nets, because a branch buffer whose branch
 point falls on an SRAM is legalized to the row's edge. With the signals
 routed at the same time, the global router sends most of them around the
-row's ends and gaps instead, up to 2.4 mm, and their loads then see 0.3 to
-1 ns of slew at the typical corner (run 37). The same nets routed alone take
+row's ends and gaps instead, up to 2.4 mm. Their loads then see up to
+0.40 ns of slew at the typical corner on run 37's final layout, and up to
+1 ns on an earlier build of its tree. The same nets routed alone take
 TopMetal1 over the rows and stay under 0.14 ns. Removing the trunk rule or
 keeping the signals off TopMetal1 did not change this. With the clock layers
 narrowed to Metal5 and TopMetal1, global routing stayed in its overflow

@@ -1,46 +1,56 @@
-Sign-off of run 36
+Sign-off of run 37
 ==================
 
-Run 36 is release 1.0. ``make signoff`` was run from a clean checkout of
-commit "ECO reads the clock nets' load slews before its clock edits" into an
-empty build folder. It rebuilt the netlist, the layout and the ECO, and wrote
-the hand-off views. Its own sign-off step was stopped once the timing and
-layout groups had reported, because the pending list of run 32 no longer
-matched: rows such as setup in FUNC8 and FUNC6 failed with "nothing fails
-under the pending row". The list was rewritten from those results (commit
-"Pending list rewritten from the sign-off of run 36"), and ``signoff run
-signoff/bicm.toml -j 14 --record`` and ``make own-checks`` then ran on the same
-build. FUNC8, FUNC6 and SHIFT were timed at slow_1p08V_125C, typ_1p20V_25C
-and fast_1p32V_m40C with sign-off's own extraction.
+Run 37 is release 1.1. It was built by ``make signoff`` in a clean clone of
+the repository into an empty build folder, with the locked limits beside the
+clone, and taken up again from the tree, the global route and the ECO after
+the faults listed in ``runs/physical_design.rst`` (run 37). ``make views``
+then wrote the hand-off views. The pending list was rewritten from a
+sign-off of the timing groups on that build (commit "Pending list rewritten
+from run 37").
 
-The verdict is SIGNOFF OPEN: 26 checks pass, electrical and clocks are open
-with every failing item under a pending row, and lock, frozen, rebuilt,
-levels, faults and record are not applicable (no shared lock in the build's
-checkout, nothing frozen or rebuilt, no hardened block, no fault listed, and
-the record written rather than compared). ``runs/signoff.csv`` is this run's
-record.
+A first ``signoff run signoff/bicm.toml -j 14 --record`` on the build failed
+crossings:
+
+.. code-block:: text
+
+   fail unlisted/FUNC8: 1 crossings with no [[crossing]] entry:
+     u_fifo_b.u_pointer_sync[3].u_wr_to_rd.q (smp8_clk) to scan_out[6] (core_clk)
+   fail other/u_intlv_a.*: u_intlv_b.*: matches no crossing that an earlier entry has not taken
+
+The scan chains are stitched by place, and in run 37 the chains that end in
+the CELL domain end on an output register of ``u_intlv_a`` and on the write
+pointer synchronizer of ``u_fifo_b``, where the configuration named both
+interleavers. That run was stopped while its deck checks ran, the entry was
+corrected (commit "Scan-out crossing entry: run 37's chain ends are an
+u_intlv_a output register and the u_fifo_b pointer synchronizer"), and
+``signoff run signoff/bicm.toml -j 14 --record`` ran again in full on the same
+build from that commit. FUNC8, FUNC6 and SHIFT were timed at
+slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C with sign-off's own
+extraction.
+
+The verdict is SIGNOFF PASS: 29 checks pass, lock among them, and frozen,
+rebuilt, levels, faults and record are not applicable (nothing frozen or
+rebuilt, no hardened block, no fault listed, and the record written rather
+than compared). ``runs/signoff.csv`` is this run's record.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
      - Passed
-     - Open (listed in signoff/pending)
-   * - function and project
-     - design, bench (17 items), coverage (99.3% of lines, 98.2% of branches), gate simulation (22 items), mutants (28 of 30 and 18 of 20 caught), goals
-     - \-
+   * - project
+     - lock, design, goals
+   * - function
+     - bench (18 items), coverage (99.3% of lines, 98.2% of branches), gate simulation (24 items), mutants (28 of 30 and 18 of 20 caught)
    * - logic
-     - size (44,220 logic cells), equivalence, the netlist against the RTL (7,635 registers and 95 outputs proved), structure, crossings
-     - \-
+     - size (42,846 logic cells, 7,657 registers), equivalence, the netlist against the RTL, structure, crossings
    * - timing
-     - slack (63 of 63 items: setup, hold, recovery, removal and port timing in every mode and corner), parasitics, corners, sdc, constrained, exceptions
-     - electrical (slew on 34 pins at slow, capacitance on 9 pins), clocks (clock-pin slew at typical on 3 register pins)
+     - slack (63 of 63 items: setup, hold, recovery, removal and port timing in every mode and corner), electrical (28 of 28), clocks (27 of 27, clock-pin slew at typical 86.6 ps at worst), parasitics, corners, sdc, constrained, exceptions
    * - layout
-     - placement, macros, grid, routing (0 opens, shorts and violations), antenna (0 nets), power (58.4 mW), IR drop (0.072%)
-     - \-
+     - placement, macros, grid, routing (0 opens, shorts and violations), antenna (0 nets), power (58.0 mW), IR drop (0.076%, 0.912 mV)
    * - decks
-     - DRC (862 rules, 2,612 s, the SRAMs as black boxes, density not checked), LVS (12 of 12 items)
-     - \-
+     - DRC (2,341 s, the SRAMs as black boxes, density not checked), LVS (12 of 12 items)
 
 Worst slacks in ns:
 
@@ -55,39 +65,28 @@ Worst slacks in ns:
      - Hold typical
      - Hold fast
    * - FUNC8, FUNC6
+     - +0.211
+     - +1.862
+     - +2.171
+     - +0.160
      - +0.100
-     - +1.698
-     - +2.148
-     - +0.184
-     - +0.122
-     - +0.059
+     - +0.027
    * - SHIFT
-     - +8.613
-     - +12.610
-     - +14.914
-     - +0.184
-     - +0.122
-     - +0.059
+     - +10.785
+     - +13.933
+     - +15.749
+     - +0.160
+     - +0.100
+     - +0.027
 
-The open items:
+The mutants that survive are the four of release 1.0 (``ti_ram`` ``A_MEN``
+stuck at 1, ``cell_reader`` ``start_strip_of`` bit 1, ``time_intlv``
+``load_go`` and ``ldpc_ctrl`` ``reader_restart`` in ``word_take_b``).
 
-.. code-block:: text
-
-   fail slew/FUNC8/slow_1p08V_125C: 34 pins over; worst _151631_/B1 2.739 ns (at most 2.507)
-   fail capacitance/FUNC8/slow_1p08V_125C: 9 pins over; worst u_ldpc_ctrl.stored[214]$_DFF_PN0_/Q 336.8 fF (at most 300)
-   fail slew/FUNC8/typ_1p20V_25C: 290.14 ps (at most 150), u_group_fmt.buffer[324]$_DFFE_PN0P_/CLK; 3 of 7655 pins over
-
-The same items fail in FUNC6 and SHIFT. Their causes are in
-``signoff/pending`` and ``runs/physical_design.rst`` (run 36, open items).
-
-``signoff run signoff/bicm.toml --release`` ran twice on the same build from
-the same commit. Beside the record run its verdict was SIGNOFF FAIL on
-electrical and clocks, where the release bars fail every open item, and on
-record, because it started before this run's record was written and compared
-against run 32's figures (setup -3.160 ns recorded, +0.100 ns measured).
-After the record its verdict is SIGNOFF FAIL on electrical and clocks only,
-with 27 checks passed, record (18 of 18 figures) among them.
+@RELEASE_PARAGRAPH@
 
 The extraction notes that the kit's RC rules are nominal only, and that max
 and min RC are their capacitance times 1.12 and 0.88. The power figure
 comes from the workload run without cell delays, so glitch power is left out.
+The netlist is compared with the RTL with ``scan_en`` at 0 only, and the
+scan outputs are left out of that comparison.

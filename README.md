@@ -14,64 +14,110 @@ mode.
 
 ![layout](runs/layout.png)
 
-The design is **not signed off**. Release 1.0 is run 36, built by one
-`make signoff` from a clean checkout and judged by sign-off with the pending
-list rewritten from that build (see Release 1.0). Its verdict is SIGNOFF
-OPEN: setup and hold pass in FUNC8, FUNC6 and SHIFT at the slow, typical and
-fast corners, and so do function, logic, layout, DRC and LVS. Two checks stay
-open in `signoff/pending`: slew and capacitance limits on a few long nets,
-and the clock-pin slew of three registers at the typical corner. The block is
-flat, so its timing is flat timing. Figures below come from run 36.
+Sign-off gives **SIGNOFF PASS** for run 37, release 1.1, in FUNC8, FUNC6
+and SHIFT at the slow, typical and fast corners, so the block is signed off.
+It was built by `make signoff` in a clean clone and judged by sign-off with
+`--record` on that build (see Release 1.1). Setup and hold, the slew,
+capacitance and clock-pin slew limits, function, logic, layout, DRC and LVS
+all pass. Two targets that the project measures itself and sign-off does not
+judge are missed, and they stand in `signoff/pending`: CORE insertion at
+slow (2.749 ns against 2.7 ns) and the slew at inner pins of the tree
+(0.401 ns against 150 ps at typical), both on tree nets that the global
+router takes around the store rows. The block is flat, so its timing is flat
+timing. Figures below come from run 37.
 
 RTL freeze was declared at commit "Reader keeps a local copy of the code and
 modulation", with a die of 2,755.20 x 1,837.08 um (5,061,523 um2) and a core
 of 2,710.08 x 1,806.84 um from 47% utilization of cells and macros at 1.5:1.
-The outline is now set as numbers in `flow/floorplan.tcl`. Three RTL changes
+The outline is now set as numbers in `flow/floorplan.tcl`. Four RTL changes
 came after freeze, each for a written reason. None adds a cycle, and the
 bench, coverage, mutants, gate simulation and both equivalence checks passed
-again on run 36.
+again on run 37.
 
 | Change | Reason |
 |---|---|
 | the NUC request is cleared in every state during a CELL reset (`cfg_regs`) | the failing run `+test=nuc_keep`: a CELL reset after an odd number of NUC writes made the loader write one point again (`runs/verification.rst`) |
+| the NUC request, its point and its data are handed to the loader in flip-flops without a CORE reset (`cfg_regs`) | the failing run `+test=nuc_core_reset`: a CORE reset after an odd number of NUC writes, or during one, made the loader write point 0 with 0 (`runs/verification.rst`) |
 | one datapath release register for each channel (`clk_rst`) | sign-off of run 33: 544 of 614 setup misses started at the one `dp_release` register that drove both interleavers |
 | the LDPC lane controls and their frame phase copied for each group of 30 lanes (`ldpc_ctrl`) | sign-off of run 33: 46 misses started at `op_prefix`, which drove all 120 lanes along both store rows |
 
 ## Targets and results
 
-| Target | Limit | Measured (run 36) | Verdict |
+| Target | Limit | Measured (run 37) | Verdict |
 |---|---|---|---|
-| setup at slow with 5% OCV, FUNC8 and FUNC6 | slack >= 0 at 8.6956 ns | +0.100 ns; +1.698 ns at typical, +2.148 ns at fast | met |
-| hold, FUNC8 and FUNC6 | >= 0 | +0.184 ns slow, +0.122 ns typical, +0.059 ns fast | met |
-| SHIFT setup and hold | >= 0 | setup +8.613 ns at slow, hold +0.059 ns at fast | met |
-| CORE insertion at slow, latest sink | 2.7 ns | 2.635 ns in FUNC8 and FUNC6, 2.670 ns in SHIFT | met |
-| CFG insertion at slow | 2.7 ns | 2.379 ns | met |
-| CELL insertion at slow | 2.7 ns | 2.186 ns FUNC8, 2.185 ns FUNC6, 1.642 ns SHIFT | met |
-| CELL insertion, FUNC8 against FUNC6 at every sink | 150 ps | 1 ps | met |
-| skew at slow, CORE with CFG and CELL | 0.6 ns | 0.350 ns, 0.285 ns | met |
-| baseband port registers at slow | 2.1 to 2.7 ns | 2.207 to 2.254 ns | met |
-| clock-pin slew at typical, every pin of the tree (own script) | 150 ps | 0.293 ns at the input of one leaf buffer | open |
-| clock-pin slew at typical, register pins (sign-off) | 150 ps | 290.1 ps at 3 of 7,655 pins | open |
-| slew and capacitance limits (sign-off) | Liberty | 34 pins over the slew limit at slow (worst 2.739 ns against 2.507 ns), 9 pins over 300 fF (worst 336.8 fF) | open |
-| static IR drop per rail | 3% | 0.072% (0.859 mV) on VSS, 0.057% on VDD | met |
-| utilization at floorplan, outline | 47% start, frozen die | 47.54% on the frozen die (run 34), 47.27% after placement | met |
+| setup at slow with 5% OCV, FUNC8 and FUNC6 | slack >= 0 at 8.6956 ns | +0.211 ns; +1.862 ns at typical, +2.171 ns at fast | met |
+| hold, FUNC8 and FUNC6 | >= 0 | +0.160 ns slow, +0.100 ns typical, +0.027 ns fast | met |
+| SHIFT setup and hold | >= 0 | setup +10.785 ns at slow, hold +0.027 ns at fast | met |
+| CORE insertion at slow, latest sink | 2.7 ns | 2.749 ns in FUNC8 and FUNC6, 2.779 ns in SHIFT | open |
+| CFG insertion at slow | 2.7 ns | 2.541 ns | met |
+| CELL insertion at slow | 2.7 ns | 2.307 ns FUNC8, 2.280 ns FUNC6, 1.796 ns SHIFT | met |
+| CELL insertion, FUNC8 against FUNC6 at every sink | 150 ps | 26 ps | met |
+| skew at slow, CORE with CFG and CELL | 0.6 ns | 0.460 ns, 0.275 ns | met |
+| baseband port registers at slow | 2.1 to 2.7 ns | 2.256 to 2.263 ns | met |
+| clock-pin slew at typical, every pin of the tree (own script) | 150 ps | 0.401 ns at the input of one leaf buffer | open |
+| clock-pin slew at typical, register pins (sign-off) | 150 ps | 86.6 ps | met |
+| slew and capacitance limits (sign-off) | Liberty | no pin over, in every mode and corner | met |
+| static IR drop per rail | 3% | 0.076% (0.912 mV) on the worse rail | met |
+| utilization at floorplan, outline | 47% start, frozen die | 47.21% on the frozen die at the floorplan step, 47.44% in the floorplan check of the final database | met |
 | routing layers | Metal1 to TopMetal1 | nothing on TopMetal2 | met |
 | router markers, antennas | 0 | 0 markers, 0 antenna nets | met |
-| DRC (kit deck) and LVS | clean | 0 violations (862 rules, 2,612 s, SRAMs as black boxes, density not checked); 12 of 12 LVS items | met |
-| logic cells | 62,000 planned | 44,220, 7,651 registers | met |
+| DRC (kit deck) and LVS | clean | 0 violations (2,341 s, SRAMs as black boxes, density not checked); 12 of 12 LVS items | met |
+| logic cells | 62,000 planned | 42,846, 7,657 registers | met |
 | bench: starved requests, CELL cycles per cell, request latency | 0, at most 8, at most 5 | 0, 8, 2 | met |
 | bench coverage, lines and branches | 90% | 99.3%, 98.2% | met |
 | mutants, all and control | 85%, 70% | 28 of 30, 18 of 20 | met |
-| scan shift, 8 chains | 0 mismatches | 0 mismatches over 7,651 flops | met |
+| scan shift, 8 chains | 0 mismatches | 0 mismatches over 7,657 flops | met |
 | CELL pulse in the mode switch, 8 phases of SMP8 against SMP6 | at least 6.78 ns | 6.783 ns, and no cell differs from the model | met |
 | four-state reset simulation | no unknown output after release | 0 of 13 | met |
-| hand-off views against flat timing | 50 ps | 0.057 ns at the `axil_rdata[28]` setup check in the FUNC8 and FUNC6 models at slow; LEF, pin order and SDC views pass | open |
-| power on the workload (typical) | | 58.4 mW | |
+| hand-off views against flat timing | 50 ps | 5 ps worst over the nine models; LEF, pin order and SDC views pass | met |
+| power on the workload (typical) | | 58.0 mW | |
 
 Setup, hold and the electrical limits are sign-off's figures with its own
 extraction, one corner a session. The clock rows come from the project's
 clock figures script (`make clock-figures`, `runs/clock_figures.txt`), which
 also checks the inner pins of the tree.
+
+## Release 1.1
+
+Release 1.1 is run 37. It was built in a clean clone of the repository, into
+an empty build folder, with the locked limits beside the clone where CI lays
+them, so the lock check was judged.
+
+- `make signoff` built synthesis and placement once. The tree, the global
+  route and the ECO were taken up again from the stage that changed after
+  three faults found inside the run (the root delay choice, the `test_mode`
+  wires after the tree, and the ECO's capacitance limit; commits "Root delay
+  chains chosen as the mix of stages nearest the deficit", "test_mode wires
+  repaired again after the tree scripts move the test muxes" and "ECO keeps
+  the library's capacitance limits"). The hand-off views followed with
+  `make views` (`runs/physical_design.rst`, run 37).
+- The pending list was rewritten from a sign-off of the timing groups on
+  that build (commit "Pending list rewritten from run 37"). A first
+  `--record` run failed crossings, because the scan chains, which are
+  stitched by place, now end on other CELL registers than the configuration
+  named. It was stopped, the entry was corrected (commit "Scan-out crossing
+  entry: run 37's chain ends are ..."), and `signoff run signoff/bicm.toml
+  -j 14 --record` ran again in full on the same build from that commit.
+  Verdict: **SIGNOFF PASS** (29 checks passed, lock among them; frozen, rebuilt, levels, faults and record not applicable). `runs/signoff.csv`
+  is that run's record.
+- `signoff run signoff/bicm.toml --release` on the same build after the
+  record: @RELEASE@
+- `make own-checks` on run 37: the floorplan check, scan shift (0
+  mismatches over 7,657 flops in 8 chains), the four-state simulation, the
+  mode switch at eight phases (6.783 ns), the clock figures' failing case and
+  the view check on all nine models pass. The clock figures fail on CORE
+  insertion and on clock-pin slew at inner tree pins, which stand in
+  `signoff/pending` as a project row.
+
+Open in `signoff/pending`:
+
+| Item | Figure (run 37) | Cause |
+|---|---|---|
+| clock figures (own script) | CORE insertion at slow 2.749 ns (FUNC8, FUNC6) and 2.779 ns (SHIFT) against 2.7 ns; clock-pin slew at typical 0.401 ns at an inner tree pin against 150 ps | about 20 tree nets whose loads lie across a store row from their driver are routed around the row instead of over it on TopMetal1; the latest CORE sinks sit behind one of them |
+
+Also open, without a limit of its own: where the ECO adds a buffer after
+routing (hold buffers and the window buffers ahead of early leaves), its new
+net has no extracted wire when the repair judges it.
 
 ## Release 1.0
 
@@ -102,7 +148,7 @@ documents and the pending list's project rows only.
   view check only on one port of the FUNC8 and FUNC6 models at slow (0.057
   ns against 50 ps). Both stand in `signoff/pending` as project rows.
 
-Open in `signoff/pending`:
+Open in `signoff/pending` at release 1.0 (all closed in release 1.1 except the clock figures):
 
 | Item | Figure (run 36) | Cause |
 |---|---|---|
