@@ -83,7 +83,10 @@ The mutants that survive are the four of release 1.0 (``ti_ram`` ``A_MEN``
 stuck at 1, ``cell_reader`` ``start_strip_of`` bit 1, ``time_intlv``
 ``load_go`` and ``ldpc_ctrl`` ``reader_restart`` in ``word_take_b``).
 
-@RELEASE_PARAGRAPH@
+``signoff run signoff/bicm.toml -j 14 --release`` then ran on the same build
+from the commit that holds this record. Its verdict is SIGNOFF PASS, with 30
+checks passed, record (18 of 18 figures) among them, and frozen, rebuilt,
+levels and faults not applicable.
 
 The extraction notes that the kit's RC rules are nominal only, and that max
 and min RC are their capacitance times 1.12 and 0.88. The power figure

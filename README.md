@@ -98,10 +98,12 @@ them, so the lock check was judged.
   named. It was stopped, the entry was corrected (commit "Scan-out crossing
   entry: run 37's chain ends are ..."), and `signoff run signoff/bicm.toml
   -j 14 --record` ran again in full on the same build from that commit.
-  Verdict: **SIGNOFF PASS** (29 checks passed, lock among them; frozen, rebuilt, levels, faults and record not applicable). `runs/signoff.csv`
-  is that run's record.
+  Verdict: **SIGNOFF PASS** (29 checks passed, lock among them; frozen,
+  rebuilt, levels, faults and record not applicable). `runs/signoff.csv` is
+  that run's record.
 - `signoff run signoff/bicm.toml --release` on the same build after the
-  record: @RELEASE@
+  record: **SIGNOFF PASS** (30 checks passed, record among them with 18 of
+  18 figures; frozen, rebuilt, levels and faults not applicable).
 - `make own-checks` on run 37: the floorplan check, scan shift (0
   mismatches over 7,657 flops in 8 chains), the four-state simulation, the
   mode switch at eight phases (6.783 ns), the clock figures' failing case and
