@@ -1015,7 +1015,13 @@ Global routes of earlier builds of run 37's tree without the trunk rule,
 with the signals kept off TopMetal1, and with an incremental reroute of the
 clock nets and of the signals that cross the rows on TopMetal1 did not bring
 them over the rows. With the clock layers narrowed to Metal5 and TopMetal1
-the route stayed in its overflow iterations and was stopped.
+the route stayed in its overflow iterations and was stopped. Two changes to
+the tree were tried on run 37's placement and judged at global route. With
+the tree builder's obstruction-aware option the tree and its routes came out
+as before (24 tree nets over 130 ps at typical, worst 0.526 ns). A buffer of
+its own at the centre of each load group across a row from its driver (29
+groups) left the crossing wire as long, now on a single load (31 nets over
+130 ps, worst 0.513 ns). Neither is in the flow.
 
 Open items
 ----------
