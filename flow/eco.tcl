@@ -17,10 +17,11 @@ foreach sram $srams {
 }
 read_db $input
 if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
-  source $::env(LAYER_PARASITICS_FILE)
+  set rc_file $::env(LAYER_PARASITICS_FILE)
 } else {
-  source $platform/setRC.tcl
+  set rc_file $root/flow/rc.tcl
 }
+source $rc_file
 source $root/flow/clock_nets.tcl
 source $root/flow/clock_arrival.tcl
 source $root/flow/eco_common.tcl
@@ -86,42 +87,6 @@ set ::env(MAX_ROUTING_LAYER) TopMetal1
 source $root/flow/global_route.tcl
 remove_fillers
 bicm_eco_start
-
-# CFG divider and its test mux
-#
-# The placer puts the divider beside the CORE root and the CFG test mux beside
-# the CFG registers, about 480 um apart (run 34), so that a flop drove the CFG
-# clock over the whole distance (0.38 ns of slew at typical at the mux input).
-# The mux moves beside the divider as a mux2_2, and a buffer halfway to the
-# CFG tree's root buffer drives the rest of the way.
-set divider [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] u_clk_rst.cfg_divider*] 0]
-set divider [$block findInst $divider]
-set cfg_mux [bicm_inst u_clk_rst.u_cfg_mux.u_cell]
-lassign [$divider getLocation] divider_x divider_y
-lassign [$cfg_mux getLocation] mux_x mux_y
-set distance [expr {(abs($mux_x - $divider_x) + abs($mux_y - $divider_y)) / double($dbu)}]
-if {$distance > 150.0} {
-  $cfg_mux swapMaster [[ord::get_db] findMaster sg13g2_mux2_2]
-  bicm_move u_clk_rst.u_cfg_mux.u_cell [expr {($divider_x + [[$divider getMaster] getWidth]) / double($dbu) + 2.0}] \
-    [expr {$divider_y / double($dbu)}]
-  set cfg_net [bicm_output_net u_clk_rst.u_cfg_mux.u_cell]
-  set cfg_loads [bicm_loads $cfg_net]
-  set load_x 0.0
-  set load_y 0.0
-  foreach iterm $cfg_loads {
-    lassign [[$iterm getInst] getLocation] x y
-    set load_x [expr {$load_x + $x / double($dbu) / [llength $cfg_loads]}]
-    set load_y [expr {$load_y + $y / double($dbu) / [llength $cfg_loads]}]
-  }
-  set middle_x [expr {($divider_x / double($dbu) + $load_x) / 2.0}]
-  set middle_y [expr {($divider_y / double($dbu) + $load_y) / 2.0}]
-  set cfg_trunk [bicm_buffer cfg_trunk_eco sg13g2_buf_16 $cfg_net $middle_x $middle_y]
-  foreach iterm $cfg_loads {
-    $iterm disconnect
-    $iterm connect $cfg_trunk
-  }
-  puts [format "bicm eco: CFG mux moved %.0f um to the divider, buffer at %.0f %.0f" $distance $middle_x $middle_y]
-}
 
 # CORE and CFG window
 #
@@ -322,56 +287,40 @@ foreach net [$block getNets] {
 puts "bicm eco: $upsized clock buffers upsized"
 bicm_report_window "with the upsized buffers"
 
+# The new and split clock nets are estimated before the repair judges them.
+set changed [bicm_estimate $output/eco_before $output/eco_estimate]
+bicm_report_nets "changed nets after the clock edits" $changed
+bicm_report "FUNC8 with the clock edits estimated"
+
 # slew, capacitance and timing
 #
 # A net that breaks the slew or capacitance limit gets a stronger driver of
 # the same function, and setup is repaired by sizing only. Buffers added here
-# would sit on nets with no extracted wire, which the repair takes as free:
-# in run 34 a new buf_1 drove 1 mm into an SRAM data pin (2.1 ns of slew).
-# Hold buffers are the exception, since they sit beside their endpoint.
-proc bicm_upsize_drivers {file} {
-  report_check_types -max_slew -max_capacitance -violators -no_line_splits > $file
-  set channel [open $file]
-  set drivers {}
-  foreach line [split [read $channel] \n] {
-    if {![regexp {^\s*(\S+/\S+)\s.*VIOLATED} $line -> name]} continue
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL" || $pin eq ""} continue
-    set driver $pin
-    if {[get_property $pin direction] ne "output"} {
-      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    }
-    if {[llength $driver] == 1} {
-      dict set drivers [get_cells -of_objects $driver] 1
-    }
-  }
-  close $channel
-  set upsized 0
-  foreach cell [dict keys $drivers] {
-    set inst [sta::sta_to_db_inst $cell]
-    if {![regexp {^(sg13g2_\w+?)_(\d+)$} [[$inst getMaster] getName] -> base size]} continue
-    if {[[$inst getMaster] isSequential] || [string match *dly* $base]} continue
-    set larger {}
-    foreach lib_cell [get_lib_cells -quiet ${base}_*] {
-      if {[regexp "^${base}_(\\d+)\$" [get_name $lib_cell] -> other] && $other > $size} {
-        lappend larger $other
-      }
-    }
-    if {[llength $larger] == 0} continue
-    set master [[ord::get_db] findMaster ${base}_[lindex [lsort -integer $larger] 0]]
-    if {$master ne "NULL"} {
-      $inst swapMaster $master
-      incr upsized
-    }
-  }
-  return $upsized
-}
+# would sit on nets that have no wire until the next estimate, which the
+# repair takes as free: in run 34 a new buf_1 drove 1 mm into an SRAM data pin
+# (2.1 ns of slew). Hold buffers are the exception, since they sit beside
+# their endpoint.
 foreach pass {1 2} {
   puts "bicm eco: pass $pass, [bicm_upsize_drivers $output/eco_limits_$pass.rpt] drivers upsized for slew or capacitance"
 }
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint -skip_buffering -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin 0.06 -match_cell_footprint -verbose
 bicm_legalize
+
+# The hold buffers' nets are estimated too, and a driver over a limit on
+# the estimate is upsized. Hold is not repaired again.
+set changed [bicm_estimate $output/eco_before $output/eco_estimate]
+bicm_report_nets "changed nets after hold repair" $changed
+set upsized 0
+foreach pass {3 4} {
+  set count [bicm_upsize_drivers $output/eco_limits_$pass.rpt]
+  puts "bicm eco: pass $pass, $count drivers upsized for slew or capacitance"
+  incr upsized $count
+}
+if {$upsized} {
+  bicm_report_nets "changed nets after upsizing" $changed
+  bicm_legalize
+}
 check_placement -verbose
 bicm_report "FUNC8 on the old routing"
 report_tns -digits 3

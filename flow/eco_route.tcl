@@ -14,14 +14,16 @@ foreach sram $srams {
 }
 read_db $output/5_eco.odb
 if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
-  source $::env(LAYER_PARASITICS_FILE)
+  set rc_file $::env(LAYER_PARASITICS_FILE)
 } else {
-  source $platform/setRC.tcl
+  set rc_file $root/flow/rc.tcl
 }
+source $rc_file
 set block [ord::get_db_block]
 source $root/flow/eco_common.tcl
-read_spef -corner slow $output/eco_before_slow.spef
-read_spef -corner fast $output/eco_before_fast.spef
+
+# extracted parasitics, with the nets that the ECO routes again estimated
+set changed [bicm_estimate $output/eco_before $output/eco_route_estimate]
 
 # SHIFT has constraints of its own, and OpenSTA can't drop the flow SDC's
 # port delays in a session that has read it, so hold in SHIFT is repaired
@@ -32,6 +34,7 @@ read_sdc $root/constraints/bicm_shift.sdc
 set_propagated_clock [all_clocks]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+bicm_report_nets "nets of the ECO" $changed
 bicm_report "SHIFT on the old routing"
 
 # routing layers and capacity as at the flow's global route
@@ -43,6 +46,20 @@ bicm_eco_start
 # hold in SHIFT, with the other cells locked
 repair_timing -hold -hold_margin 0.06 -match_cell_footprint -verbose
 bicm_legalize
+
+# the hold buffers' nets estimated, and drivers over a limit upsized
+set changed [bicm_estimate $output/eco_before $output/eco_route_estimate]
+bicm_report_nets "changed nets after hold repair" $changed
+set upsized 0
+foreach pass {1 2} {
+  set count [bicm_upsize_drivers $reports/eco_route_limits_$pass.rpt]
+  puts "bicm eco: pass $pass, $count drivers upsized for slew or capacitance"
+  incr upsized $count
+}
+if {$upsized} {
+  bicm_report_nets "changed nets after upsizing" $changed
+  bicm_legalize
+}
 check_placement -verbose
 bicm_report "SHIFT after hold repair, on the old routing"
 
