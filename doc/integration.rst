@@ -55,8 +55,8 @@ generated clock of the sample clock. The register interface is timed against
 ``core_clk`` on the edges where the divider rises. Its paths must be timed
 over two ``core_clk`` periods (``set_multicycle_path 2 -setup`` and ``1
 -hold``), with the CFG uncertainty of 0.522 ns. The reset ports, and
-``scan_in`` and ``scan_out`` in FUNC8 and FUNC6 where they cross into a sample
-clock domain, are bounded only by ``set_max_delay``, which a model cannot
+``scan_in`` in FUNC8 and FUNC6 where it crosses into a sample clock domain,
+are bounded only by ``set_max_delay``, which a model cannot
 hold, so the constraint view governs them. Output tables are stated against
 the external load only.
 

@@ -66,8 +66,24 @@ proc output_net {inst pin} {
   return $net
 }
 
-# scan flops by clock root
+# Every chain ends on a bit of the baseband port register, port_data[24 + k]
+# for scan_out[k]. These flops are clocked from the CORE root, and FUNC8 and
+# FUNC6 time scan_out against core_clk, so no chain end is a crossing. They
+# are taken by name and never by place. The pin plan puts bb_tdata[31:24]
+# a little north of scan_out[7:0], with only baseband and scan pins between,
+# and the port budget holds these registers beside their pins, so the
+# scan_out wires stay short. A body that ends in CFG or CELL reaches its tail
+# through a lockup, on the synchronous CFG to CORE path or on the CELL to
+# CORE crossing that the flow SDC bounds.
+set tail_names {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lappend tail_names "u_bb_rx.port_data\[[expr {24 + $chain}]\]"
+}
+
+# scan flops by clock root, tails apart
 set groups [dict create]
+set tail_flops [dict create]
+set flop_count 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} {
     continue
@@ -75,12 +91,37 @@ foreach inst [$block getInsts] {
   set root [clock_root [$inst findITerm CLK]]
   set q_net [[$inst findITerm Q] getNet]
   set stage [expr {[regexp {\.stage\$} [$inst getName]] || ($q_net ne "NULL" && [regexp {\.stage$} [$q_net getName]])}]
+  incr flop_count
+  set name [string map {\\ {}} [regsub {\$.*} [$inst getName] {}]]
+  if {$name in $tail_names} {
+    dict lappend tail_flops $name [list $inst $root {*}[centre $inst] $stage]
+    continue
+  }
   dict lappend groups $root [list $inst {*}[centre $inst] $stage]
 }
-set flop_count 0
 dict for {root flops} $groups {
   puts "scan stitch: root $root clocks [llength $flops] scan flops"
-  incr flop_count [llength $flops]
+}
+
+# tail checks
+set tails {}
+foreach name $tail_names {
+  if {![dict exists $tail_flops $name]} {
+    error "scan stitch: tail register $name is missing"
+  }
+  set found [dict get $tail_flops $name]
+  if {[llength $found] > 1} {
+    error "scan stitch: tail register $name matches [llength $found] scan flops"
+  }
+  lassign [lindex $found 0] inst root x y stage
+  if {![regexp {u_core_mux} $root]} {
+    error "scan stitch: tail register $name is clocked from $root, not the CORE root"
+  }
+  if {$stage} {
+    error "scan stitch: tail register $name is a synchronizer stage"
+  }
+  lappend tails [lindex $found 0]
+  puts "scan stitch: chain [expr {[llength $tails] - 1}] ends on [$inst getName]"
 }
 
 # Roots follow each other so that every lockup sits on a crossing that the
@@ -141,24 +182,24 @@ foreach entry [lsort -integer -index 0 $ranked] {
   set last_point [lrange [lindex $order end] 2 3]
 }
 
-# equal lengths, within one flop
+# equal lengths, within one flop, each body one short of its chain
 set base [expr {$flop_count / $chain_count}]
 set extra [expr {$flop_count % $chain_count}]
 set chains {}
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set length [expr {$base + ($chain < $extra)}]
+  set length [expr {$base + ($chain < $extra) - 1}]
   lappend chains [lrange $order $start [expr {$start + $length - 1}]]
   incr start $length
 }
 
-# A chain that ends on a synchronizer's first stage gives that stage a second
-# load, which the crossings check rejects. Swap it with the nearest earlier
-# flop of the same root.
+# A body that ends outside the CORE root reaches its tail through a lockup
+# latch, a second load that a synchronizer's first stage must not have. Such
+# a flop is swapped with the nearest earlier one of its root.
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set flops [lindex $chains $chain]
   set last [lindex $flops end]
-  if {![lindex $last 4]} {
+  if {![lindex $last 4] || [lindex $last 1] eq [lindex $tails $chain 1]} {
     continue
   }
   set found 0
@@ -172,36 +213,34 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
   if {!$found} {
-    error "scan stitch: chain $chain can only end on a synchronizer stage"
+    error "scan stitch: chain $chain can only reach its tail from a synchronizer stage"
   }
   lset chains $chain $flops
 }
 
-# The CFG divider is clocked ahead of the CORE root, so at either end of a
+# The CFG divider is clocked ahead of the CORE root, so at the head of a
 # chain it would be the one SHIFT port register far from the mean arrival.
-# It trades places with the nearest flop of its root inside the chain.
-proc away_from_end {flops end_index step} {
-  set end_flop [lindex $flops $end_index]
-  for {set index [expr {$end_index + $step}]} {$index >= 0 && $index < [llength $flops]} {incr index $step} {
-    set flop [lindex $flops $index]
-    if {[lindex $flop 1] eq [lindex $end_flop 1] && ![lindex $flop 4]} {
-      lset flops $index $end_flop
-      lset flops $end_index $flop
-      return $flops
-    }
-  }
-  error "scan stitch: no flop to trade with [[lindex $end_flop 0] getName]"
-}
-
+# It trades places with the nearest flop of its root in the body. The tail
+# ends every chain, so the divider never does.
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set flops [lindex $chains $chain]
-  if {[string match *cfg_divider* [[lindex $flops 0 0] getName]]} {
-    set flops [away_from_end $flops 0 1]
+  set head [lindex $flops 0]
+  if {[string match *cfg_divider* [[lindex $head 0] getName]]} {
+    set found 0
+    for {set index 1} {$index < [llength $flops]} {incr index} {
+      set flop [lindex $flops $index]
+      if {[lindex $flop 1] eq [lindex $head 1] && ![lindex $flop 4]} {
+        lset flops $index $head
+        lset flops 0 $flop
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      error "scan stitch: no flop to trade with [[lindex $head 0] getName]"
+    }
   }
-  if {[string match *cfg_divider* [[lindex $flops end 0] getName]]} {
-    set flops [away_from_end $flops [expr {[llength $flops] - 1}] -1]
-  }
-  lset chains $chain $flops
+  lset chains $chain [linsert $flops end [lindex $tails $chain]]
 }
 
 # stitch

@@ -76,13 +76,9 @@ what = "unread_input"
 names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
 reason = "registers are 32-bit words, so the byte offset within a word is ignored"
 
-# scan outputs in the functional modes
-[[crossing]]
-scheme = "other"
-from = ["u_intlv_a.*", "u_fifo_b.u_pointer_sync*"]
-to = ["scan_out"]
-modes = ["FUNC8", "FUNC6"]
-reason = "a chain that ends in the CELL domain drives scan_out, which the functional modes time against core_clk; the port carries data only in SHIFT. The chains are stitched by place, so the end register follows the placement (run 37: an output register of u_intlv_a and the write pointer synchronizer of u_fifo_b)"
+# Scan outputs need no crossing entry. Every chain ends on a CORE register,
+# u_bb_rx.port_data[24 + k] for scan_out[k], chosen by name in
+# flow/scan_stitch.tcl, and FUNC8 and FUNC6 time scan_out against core_clk.
 
 # resets
 [[crossing]]
