@@ -6,7 +6,7 @@ FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/bicm/eco
 PLACED_ODB_STAGE ?= 3_5_place_dp
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=8
 
-.PHONY: synth floorplan place place-report check-floorplan strip-crossings cts shift-hold route final gds eco clock-figures check-clock-figures-case scan-sim clean-flow
+.PHONY: synth floorplan place place-report check-floorplan strip-crossings cts shift-hold route route-gate final gds eco clock-figures check-clock-figures-case check-clock-crossings-case check-scan-tail-case scan-sim clean-flow
 
 synth:
 	$(ORFS) synth
@@ -32,8 +32,33 @@ $(FLOW_RESULTS)/4_cts_shift_hold.log: $(FLOW_RESULTS)/4_1_cts.odb flow/shift_hol
 	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit -threads 8 flow/shift_hold.tcl > $@.tmp 2>&1 || (tail -n 20 $@.tmp; exit 1)
 	mv $@.tmp $@
 
+# Detailed routing starts only when the global route passes its gate.
 route: cts
+	$(ORFS) $(FLOW_RESULTS)/5_1_grt.odb
+	$(MAKE) route-gate
 	$(ORFS) route
+
+# Gate before detailed routing, on the global route's own parasitics: the
+# clock figures with margin for the extraction, the clock crossings, and
+# setup and hold overall and between bands against run 37's global route
+# (FUNC8, scripts/route_gate.tcl on that database). The hold repair at global
+# route brings every path to its 0.06 ns margin, so the worst hold between
+# bands is held to run 37's overall hold, not to its 0.117 ns between bands.
+ROUTE_GATE_WORK ?= $(FLOW_WORK)/route_gate
+ROUTE_GATE_REFERENCE = setup_overall 0.114 setup_between_bands 0.302 hold_overall 0.056 hold_between_bands 0.056
+
+route-gate:
+	mkdir -p $(ROUTE_GATE_WORK)
+	status=0; \
+	CLOCK_FIGURES_ODB=$(FLOW_RESULTS)/5_1_grt.odb CLOCK_FIGURES_SPEF=$(FLOW_RESULTS)/5_1_grt_CORNER.spef \
+	  CLOCK_FIGURES_GATE=1 CLOCK_FIGURES_WORK=$(ROUTE_GATE_WORK)/clock CLOCK_FIGURES_RUN="global route" \
+	  CLOCK_FIGURES_SUMMARY=$(ROUTE_GATE_WORK)/clock_figures.txt \
+	  openroad -no_init -exit -threads 2 scripts/clock_figures.tcl || status=1; \
+	ROUTE_GATE_ODB=$(FLOW_RESULTS)/5_1_grt.odb ROUTE_GATE_SPEF=$(FLOW_RESULTS)/5_1_grt_CORNER.spef \
+	  ROUTE_GATE_WORK=$(ROUTE_GATE_WORK) ROUTE_GATE_REFERENCE="$(ROUTE_GATE_REFERENCE)" \
+	  ROUTE_GATE_CROSSINGS=$(FLOW_WORK)/reports/ihp-sg13g2/bicm/base/grt_crossings.rpt \
+	  openroad -no_init -exit -threads 2 scripts/route_gate.tcl || status=1; \
+	exit $$status
 
 final: route
 	$(ORFS) finish
@@ -74,6 +99,37 @@ check-clock-figures-case:
 	  echo "tests/cases/clock_figures/cut_tree.tcl fails as it must:"; grep FAIL $(CLOCK_CASE_WORK)/func8_slow.log | head -n 3; \
 	else \
 	  echo "tests/cases/clock_figures/cut_tree.tcl passed, but must fail"; exit 1; \
+	fi
+
+# The crossing check must fail on a copy of the final database with a north
+# register hung on a leaf of the channel band.
+CROSSING_CASE_WORK ?= $(FLOW_WORK)/clock_crossings_case
+
+check-clock-crossings-case:
+	mkdir -p $(CROSSING_CASE_WORK)
+	GOOD_ODB=$(FINAL_RESULTS)/6_final.odb CASE_REPORT=$(CROSSING_CASE_WORK)/crossings.rpt \
+	  openroad -no_init -exit -threads 1 tests/cases/clock_crossings/cross_row.tcl > $(CROSSING_CASE_WORK)/cross_row.log 2>&1 || true
+	@if grep -q "bicm crossings: 1 clock nets cross a store row or macro" $(CROSSING_CASE_WORK)/cross_row.log; then \
+	  echo "tests/cases/clock_crossings/cross_row.tcl fails as it must:"; grep "^other" $(CROSSING_CASE_WORK)/crossings.rpt; \
+	else \
+	  echo "tests/cases/clock_crossings/cross_row.tcl did not fail on the crossing"; tail -n 5 $(CROSSING_CASE_WORK)/cross_row.log; exit 1; \
+	fi
+
+# The stitch must stop on a database whose chain tail register is missing.
+SCAN_TAIL_ODB ?= $(FLOW_RESULTS)/3_2_place_iop.odb
+SCAN_TAIL_WORK ?= $(FLOW_WORK)/scan_tail_case
+
+check-scan-tail-case:
+	@test -f $(SCAN_TAIL_ODB) || (echo "check-scan-tail-case: FAIL, no database $(SCAN_TAIL_ODB)"; exit 1)
+	mkdir -p $(SCAN_TAIL_WORK)
+	rm -f $(SCAN_TAIL_WORK)/bicm_scan_chains.txt
+	SCAN_TAIL_ODB=$(SCAN_TAIL_ODB) RESULTS_DIR=$(SCAN_TAIL_WORK) \
+	  openroad -no_init -exit -threads 1 tests/cases/scan_tail/missing_tail.tcl > $(SCAN_TAIL_WORK)/missing_tail.log 2>&1 || true
+	@if grep -q "scan stitch: tail register u_bb_rx.port_data\[27\] is missing" $(SCAN_TAIL_WORK)/missing_tail.log \
+	    && test ! -f $(SCAN_TAIL_WORK)/bicm_scan_chains.txt; then \
+	  echo "tests/cases/scan_tail/missing_tail.tcl fails as it must:"; grep "scan stitch: tail" $(SCAN_TAIL_WORK)/missing_tail.log; \
+	else \
+	  echo "tests/cases/scan_tail/missing_tail.tcl did not stop on the missing tail"; tail -n 5 $(SCAN_TAIL_WORK)/missing_tail.log; exit 1; \
 	fi
 
 PLACED_ODB ?= $(FLOW_RESULTS)/$(PLACED_ODB_STAGE).odb
@@ -143,7 +199,7 @@ VIEW_ENV = FLOW_HOME=$(FLOW_HOME) FINAL_RESULTS=$(FINAL_RESULTS) VIEWS=$(VIEWS) 
 VIEW_MODES = FUNC8 FUNC6 SHIFT
 VIEW_CORNERS = slow typ fast
 
-.PHONY: views check-views check-views-cases signoff own-checks
+.PHONY: views check-views check-views-cases eco-nets check-eco-nets-case signoff own-checks
 
 # The final database is a prerequisite without a rule here, so that a present
 # database is taken as it is and a missing one stops make instead of starting
@@ -175,6 +231,27 @@ check-views-cases:
 	  fi; \
 	done
 
+# slew and load on the nets of the cells that the ECO added, at every corner
+# on sign-off's extraction, against the library's and sign-off's limits
+ECO_NETS_ENV = ECO_NETS_ODB=$(FINAL_RESULTS)/6_final.odb ECO_NETS_BASE=$(FLOW_RESULTS)/6_final.odb
+
+eco-nets:
+	$(ECO_NETS_ENV) openroad -no_init -exit -threads 2 scripts/eco_nets.tcl
+
+# The report must fail with a slew limit of 1 ps, checked at the slow corner.
+ECO_NETS_CASE_WORK ?= $(FLOW_WORK)/eco_nets_case
+
+check-eco-nets-case:
+	mkdir -p $(ECO_NETS_CASE_WORK)
+	@if $(ECO_NETS_ENV) ECO_NETS_WORK=$(ECO_NETS_CASE_WORK) ECO_NETS_CORNERS=slow ECO_NETS_MAX_SLEW=0.001 \
+	    openroad -no_init -exit -threads 2 scripts/eco_nets.tcl > $(ECO_NETS_CASE_WORK)/max_slew.log 2>&1; then \
+	  echo "scripts/eco_nets.tcl passed with a slew limit of 1 ps, but must fail"; exit 1; \
+	elif grep -q "^eco_nets slow net_slew .* FAIL" $(ECO_NETS_CASE_WORK)/max_slew.log; then \
+	  echo "scripts/eco_nets.tcl fails as it must:"; grep FAIL $(ECO_NETS_CASE_WORK)/max_slew.log | head -n 3; \
+	else \
+	  echo "scripts/eco_nets.tcl failed, but not on the slew limit"; tail -n 5 $(ECO_NETS_CASE_WORK)/max_slew.log; exit 1; \
+	fi
+
 # the project's own checks on the final layout
 # Every check runs, and the target fails at the end if one of them failed.
 own-checks:
@@ -182,10 +259,14 @@ own-checks:
 	$(MAKE) check-floorplan PLACED_ODB=$(FINAL_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) clock-figures || status=1; \
 	$(MAKE) check-clock-figures-case || status=1; \
+	$(MAKE) check-clock-crossings-case || status=1; \
+	$(MAKE) check-scan-tail-case || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
 	$(MAKE) fourstate-sim || status=1; \
 	$(MAKE) modeswitch-sim NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
 	$(MAKE) check-views || status=1; \
+	$(MAKE) eco-nets || status=1; \
+	$(MAKE) check-eco-nets-case || status=1; \
 	exit $$status
 
 # everything from a clean checkout to GDS, sign-off and the own checks

@@ -339,57 +339,115 @@ Each clock root is a test mux (``clk_mux``) that selects ``scan_clk`` when
      - east edge, mid-height, by script
      - CELL north and south branches
 
-``flow/cts.tcl`` builds the trunks and branches before the tree builder runs,
-and ``flow/cts_post.tcl`` adds the root delays, hangs the SRAM clock pins and
-the framer clock ports, and builds the scan trunk. The tree builder works with
-clusters of 8 sinks, buffers 350 um apart and ``sg13g2_buf_4``, ``_8`` and
-``_16``, and builds only the CORE, CFG and the two CELL nets that the scripts
-name. A clock net that the tree builder leaves with more than 8 loads is split
-by cloning its driver beside itself. Clock wires longer than 700 um are
-buffered again, because they broke the clock pin slew limit at the typical
-corner.
+``flow/cts.tcl`` builds the trunks and band trunks before the tree builder
+runs, and ``flow/cts_post.tcl`` balances the bands, adds the root delays,
+hangs the SRAM clock pins and the framer clock ports, and builds the scan
+trunk. The tree builder works with clusters of 8 sinks, buffers 350 um apart
+and ``sg13g2_buf_4``, ``_8`` and ``_16``, and builds only the nets that the
+scripts name, one for each band of CORE and CELL and one for CFG. A clock net
+that the tree builder leaves with more than 8 loads is split by cloning its
+driver beside itself. Clock wires longer than 700 um are buffered again,
+because they broke the clock pin slew limit at the typical corner.
 
 The tree builder also hangs a few registers directly on branch nets (36 in
 run 36), whose wires run several hundred um between the branch buffer and its
-leaf buffers. Each such register gets an ``sg13g2_buf_4`` of its own beside
-it. Without it the register sees the branch net's edge, and the global router
-takes the whole branch net for a leaf net and routes it on the signal layers.
-In run 36 the worst such net, ``clknet_7_48__leaf_core_trunk_4_out``, ran
-1,358 um on Metal2 and Metal3 within a 93 by 400 um box, and its loads saw
-290 ps at the typical corner.
+leaf buffers. Each such register moves to the nearest leaf of its own tree
+that has room, within 200 um, or else gets an ``sg13g2_buf_4`` of its own
+beside it. Without this the register sees the branch net's edge, and the
+global router takes the whole branch net for a leaf net and routes it on the
+signal layers. In run 36 the worst such net,
+``clknet_7_48__leaf_core_trunk_4_out``, ran 1,358 um on Metal2 and Metal3
+within a 93 by 400 um box, and its loads saw 290 ps at the typical corner.
+
+Bands
+~~~~~
+
+The store rows divide the core into three bands, and every CORE and CELL
+sink belongs to one of them by the y of its clock pin: north of the upper
+row's top edge (1,219.50 um), south of the lower row's bottom edge
+(616.14 um), and the row channel between. Sinks west of the store, where no
+row lies, are sorted by the same lines, so that no band's tree wraps round
+the west ends of strips 0 and 3. The channel band's sinks west of the store
+form a fourth band of CORE (west). With one tree over the whole channel band,
+which spans 2.5 mm, the tree builder reached the west sinks over a branch
+that ran 280 um east and 1 mm back, and they came in 0.2 ns after the rest
+of the band (run 38). The store SRAM clock pins lie on the edges
+that face the channel and belong to the channel band, the table SRAM to the
+north band, ``u_ti_a`` to the north and ``u_ti_b`` to the south.
+
+Each band has a tree of its own. A tree net whose pins lie on opposite sides
+of a store row can cross the row only on TopMetal1, because the SRAMs block
+Metal1 to Metal4, and the global router sent such nets round the rows' ends
+and gaps instead, up to 2.4 mm (run 37). With one tree for each band no net
+below a band root crosses a row. The nets that must cross are built as
+crossings: a crossing buffer at the halo edge on one side of the row drives a
+straight net to an entry buffer at the halo edge on the other side, and the
+entry buffer drives the band's root buffer, which the tree builder moves to
+the middle of the band's sinks. The channel and west bands have a matching
+pair the same distance apart along the channel, east and west of the split,
+so that all bands are built alike.
+
+``flow/clock_crossings.tcl`` counts the clock nets that have a store row or
+a macro between two of their pins across the whole of their bounding box, so
+that no monotone route joins them. A store row counts as one obstacle from
+its first strip to its last. The tree stage fails on any such net other than
+the four designed crossings, and the gate before detailed routing checks the
+count again and holds each designed crossing's global route within 10% of
+the Manhattan distance between its pins. The clock figures count them on the
+final layout and compare each crossing's routed length likewise. Run 37's
+tree had 31 such nets by this rule.
+
+The bands meet at the end of a common trunk, so that paths between bands
+still share the trunk. Below the split each band's clock path is its own,
+and every 0.1 ns of it costs a path between two bands about 10 ps under the
+5% derate. The split therefore lies in the channel at the first strip gap,
+near the middle of the CORE sinks, and the crossing stages are short. The
+earlier band trees of CORE and of CELL are then delayed to the latest one by
+buffers (``sg13g2_buf_2``, ``_4`` and ``_8``) beside their root buffers,
+below the long wire from the entry buffer, each chain being the mix of up to
+four of each whose delay comes nearest the difference, with an excess counted
+twice. Buffers rather than delay cells are used because a chain of delay
+cells matched at the slow corner comes out differently at the fast one.
 
 CORE and CFG
 ~~~~~~~~~~~~
 
 The CORE test mux is upsized to ``sg13g2_mux2_2`` and drives a trunk of
-``sg13g2_buf_16`` buffers, at most 600 um apart, from the west pin to the
-centre of the CORE registers, where the tree starts. The store and table SRAM
-clock pins are taken off the net before the tree is built and are then put on
-the nearest CORE leaf that has room, so that each SRAM is clocked with its
-capture registers.
+``sg13g2_buf_16`` buffers, at most 600 um apart, from the west pin along the
+channel to the split at the first strip gap (x = 1,083.44 um). There the
+three band trunks begin. The north and south crossing buffers stand at the
+halo edges in line through the gap, where no SRAM blocks a layer. The store
+and table SRAM clock pins are taken off the net before the tree is built and
+are then put on the nearest leaf of their band's tree that has room, so that
+each SRAM is clocked with its capture registers.
 
 A chain of delay cells (``sg13g2_dlygate4sd3_1``, ``sg13g2_dlygate4sd1_1``,
 ``sg13g2_buf_2``) between the test mux and the trunk brings the mean register
 arrival of CORE to 2.3 ns at the slow corner. One cell of each kind is
 measured, and the chain is the mix of up to three of each whose delay comes
-nearest the shortfall, with an excess counted twice. The target is 0.1 ns under the
-middle of the 2.1 to 2.7 ns window because the insertion limit is held by the
-late arrival. With the 5% late derate a mean of 2.3 ns puts the latest sinks
-near 2.7 ns, while 2.4 ns would put them near 2.8 ns.
+nearest the shortfall, with an excess counted twice. Cells in a chain add
+less than each alone, so a second chain is measured and built ahead of the
+first for what is left. The target is 0.1 ns under the middle of the 2.1 to
+2.7 ns window because the insertion limit is held by the late arrival. With
+the 5% late derate a mean of 2.3 ns puts the latest sinks near 2.7 ns, while
+2.4 ns would put them near 2.8 ns.
 
 The CFG divider is clocked from the CORE root net ahead of this delay. The
 divider register then drives the CFG test mux, whose output carries the
 generated clock ``cfg_clk`` and a tree of its own. The placer puts the
-divider beside the CORE root and the mux beside the CFG registers, so the ECO
-stage moves the mux beside the divider and buffers the wire to the CFG tree
-halfway. In SHIFT the reset bypass makes the divider a register of the
+divider beside the CORE root and the mux beside the CFG registers, about
+480 um apart, so the tree step moves the mux beside the divider as a
+``sg13g2_mux2_2``. The mux drives a branch buffer beside it, and the branch
+buffer drives the tree builder's root, which goes to the middle of the CFG
+registers. Every CFG register lies west of the store, so no CFG net crosses
+a row. In SHIFT the reset bypass makes the divider a register of the
 ``core_rst_n`` port, and it is listed in the sign-off configuration as a
-register clocked apart. A delay chain at the CFG
-root sets the mean CFG arrival 0.1 ns under the mean CORE arrival, because the
-CFG tree spreads wider than its mean suggests and both domains must fit one
-0.6 ns skew window. CORE and CFG are measured from the ``core_clk`` pin and
-form one skew group. A CORE register beside the divider drives ``cfg_phase``,
-which is high in the CORE cycle ending with a rising CFG edge.
+register clocked apart. A delay chain at the CFG root sets the mean CFG
+arrival 0.1 ns under the mean CORE arrival, because the CFG tree spreads
+wider than its mean suggests and both domains must fit one 0.6 ns skew
+window. CORE and CFG are measured from the ``core_clk`` pin and form one skew
+group. A CORE register beside the divider drives ``cfg_phase``, which is high
+in the CORE cycle ending with a rising CFG edge.
 
 CELL and the rate mux
 ~~~~~~~~~~~~~~~~~~~~~
@@ -403,12 +461,12 @@ and FUNC8 and FUNC6 differ only ahead of the rate mux. Each sample clock's mux
 drives its flip-flops directly, with no tree.
 
 The OR gate and the CELL test mux lie on the mid-height row. The test mux is
-upsized and drives two ``sg13g2_buf_16`` branch buffers, one for each half of
-the die, and each branch buffer drives a second ``sg13g2_buf_16`` that the
-tree builder moves to the middle of that half's sinks. Sinks above the core's
-mid-height go north and the rest south. The branch whose mean arrival is
-earlier gets a delay chain that brings it to the later one. ``u_ti_a`` is hung
-on a north leaf and ``u_ti_b`` on a south leaf.
+upsized and drives the three CELL band trunks. The store ends 20 um from the
+core's east edge, so the north and south crossing buffers stand at the halo
+edges in the channel's east corner and drive their nets along the corridor
+between the last strips and the die's edge, where no SRAM lies. The channel
+pair runs west along the channel. The CELL bands are balanced like the CORE
+bands.
 
 Framer clocks
 ~~~~~~~~~~~~~
@@ -462,26 +520,26 @@ at the default width and spacing, with which global routing of this tree ends
 with no overflow. A wider, double-spaced rule on Metal4 and Metal5 did not
 route (run 34).
 
-Metal4 is blocked over the SRAMs, so a tree net whose loads lie across a
-store row from its driver can cross the row only on TopMetal1. The tree
-builder leaves about 48 such nets, because a branch buffer whose branch
-point falls on an SRAM is legalized to the row's edge. With the signals
-routed at the same time, the global router sends most of them around the
-row's ends and gaps instead, up to 2.4 mm. Their loads then see up to
-0.40 ns of slew at the typical corner on run 37's final layout, and up to
-1 ns on an earlier build of its tree. The same nets routed alone take
-TopMetal1 over the rows and stay under 0.14 ns. Removing the trunk rule or
-keeping the signals off TopMetal1 did not change this. With the clock layers
-narrowed to Metal5 and TopMetal1, global routing stayed in its overflow
-iterations and was stopped. A clock-only pass followed by an incremental
-route of the signals stops the router, because it cannot take nets that it
-skipped as new ones.
+Metal4 is blocked over the SRAMs, so a net across a store row can cross it
+only on TopMetal1 or through a gap. In run 37 the tree builder left about 48
+tree nets with loads across a row from their driver, and the global router
+sent most of them around the rows' ends and gaps, up to 2.4 mm, which made
+the latest CORE sinks 0.43 ns late. The band trees leave no such net (see
+Bands). The two CORE crossings pass through the first strip gap, where
+Metal2 and Metal4 carry about 90 signal wires across each row, so their
+global routes may step one router cell aside. The CELL crossings run along
+the east corridor, where nothing else runs.
 
 Clock tree targets
 ~~~~~~~~~~~~~~~~~~
 
 The targets are measured by ``make clock-figures`` on the routed design at
-every corner and mode.
+every corner and mode. The gate before detailed routing (``make
+route-gate``) measures them on the global route's own parasitics with
+tighter limits, because the extraction can still move them: insertion
+2.6 ns at slow, skew 0.5 ns at slow and clock pin slew 130 ps at typical.
+The gate also holds setup at slow and hold at fast, overall and on the worst
+path between two bands, to run 37's global route.
 
 .. list-table::
    :header-rows: 1
@@ -507,6 +565,15 @@ every corner and mode.
    * - loads on a clock net
      - 8
      - each clock net
+   * - registers on nets that drive clock cells
+     - 0
+     - each clock net
+   * - clock nets across a store row or macro, other than the four crossings
+     - 0
+     - final layout
+   * - routed length of each crossing against its pins' distance
+     - 1.10
+     - final layout
 
 Timing budgets
 --------------
@@ -636,15 +703,65 @@ global placement.
 The scan flip-flops are grouped by the test mux that clocks them and the
 groups are taken in the order SMP8, SMP6, CORE, CFG, CELL. Within a group the
 flip-flops are ordered as a serpentine over bands of rows, starting at the end
-nearer the previous group. The order is cut into eight chains whose lengths
-differ by at most one flip-flop, from ``scan_in[7:0]`` to ``scan_out[7:0]``.
-Wherever a chain passes from one root to the next, a lockup latch
-(``sg13g2_dllrq_1``, transparent while the launching clock is low) is placed
-beside the launching flip-flop. The order of the roots puts each lockup on a
-crossing that the constraints already bound. A chain never ends on the first
-stage of a synchronizer, which would give that stage a second load, so such a
-flip-flop is swapped with the nearest earlier one of its root. The chain order
-is written to ``bicm_scan_chains.txt`` in the flow results.
+nearer the previous group. Eight chains run from ``scan_in[7:0]`` to
+``scan_out[7:0]``, and their lengths differ by at most one flip-flop. Each
+chain ends on a register fixed by name, and the order without those eight
+registers is cut into the bodies ahead of them. Wherever a chain passes from
+one root to the next, a lockup latch (``sg13g2_dllrq_1``, transparent while
+the launching clock is low) is placed beside the launching flip-flop. The
+order of the roots puts each lockup on a crossing that the constraints
+already bound. A flip-flop that drives a lockup is never the first stage of a
+synchronizer, which would give that stage a second load, so such a flip-flop
+is swapped with the nearest earlier one of its root. The chain order is
+written to ``bicm_scan_chains.txt`` in the flow results.
+
+Chain k ends on bit 24 + k of the baseband port register, a CORE flip-flop.
+FUNC8 and FUNC6 time ``scan_out`` against ``core_clk``, so no chain end is a
+clock crossing and the sign-off configuration needs no crossing entry for
+``scan_out``. The pins ``bb_tdata[31:24]`` lie a little north of
+``scan_out[7:0]`` on the west edge, with only baseband and scan pins between
+them, and the port budget keeps these registers beside their pins, which
+keeps the ``scan_out`` wires short. The tails do not depend on placement. The
+stitch stops with an error if a tail register is missing, is clocked from
+another root or is a synchronizer stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Tail register
+     - Clock root
+   * - 0
+     - ``u_bb_rx.port_data[24]``
+     - CORE
+   * - 1
+     - ``u_bb_rx.port_data[25]``
+     - CORE
+   * - 2
+     - ``u_bb_rx.port_data[26]``
+     - CORE
+   * - 3
+     - ``u_bb_rx.port_data[27]``
+     - CORE
+   * - 4
+     - ``u_bb_rx.port_data[28]``
+     - CORE
+   * - 5
+     - ``u_bb_rx.port_data[29]``
+     - CORE
+   * - 6
+     - ``u_bb_rx.port_data[30]``
+     - CORE
+   * - 7
+     - ``u_bb_rx.port_data[31]``
+     - CORE
+
+A body that ends in the CFG root reaches its tail through a lockup on the CFG
+to CORE path, which is timed as a synchronous path of the divided clock. A
+body that ends in the CELL root reaches it through a lockup on the CELL to
+CORE crossing, which the constraints bound to one CORE period. The CFG
+divider is never at a chain end, because it is not a tail and at the head of
+a chain it trades places with a flip-flop of its root further in.
 
 The only clock gates are the two in the rate mux, and they lie ahead of the
 CELL test mux, so no scan flip-flop is clocked through a gate in SHIFT. In

@@ -1,5 +1,6 @@
 source $::env(BICM_ROOT)/flow/clock_nets.tcl
 source $::env(BICM_ROOT)/flow/clock_arrival.tcl
+source $::env(BICM_ROOT)/flow/clock_crossings.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -9,16 +10,15 @@ estimate_parasitics -placement
 
 # divider and SRAM clock pins back on the trees
 #
-# An SRAM joins the nearest leaf of its own tree that still has room under
-# the fanout limit of 8, so that it is clocked with its capture registers.
+# An SRAM joins the nearest leaf of its own band's tree that still has room
+# under the fanout limit of 8, so that it is clocked with its capture
+# registers. Where no leaf within 200 um has room, it joins the nearest leaf,
+# which is split below with the other nets over the limit.
 proc bicm_leaf_nets {root_name} {
   set nets {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match clkbuf_leaf_*_$root_name [$inst getName]]} {
-      set net [bicm_output_net [$inst getName]]
-      if {[llength [bicm_loads $net]] < 8} {
-        lappend nets $net
-      }
+      lappend nets [bicm_output_net [$inst getName]]
     }
   }
   return $nets
@@ -36,24 +36,33 @@ foreach entry $::bicm_detached {
   if {[string match *cfg_divider* $name]} {
     $iterm connect [$block findNet $net_name]
   } elseif {[[$inst getMaster] isBlock]} {
-    if {[string match *u_ti_a* $name]} {
-      set root cell_tree_north_out
-    } elseif {[string match *u_ti_b* $name]} {
-      set root cell_tree_south_out
-    } else {
-      set root $::bicm_core_tree
+    lassign [bicm_pin_point $iterm] pin_x pin_y
+    set clock [expr {[string match *u_ti_* $name] ? "cell" : "core"}]
+    set band [bicm_band $pin_x $pin_y]
+    if {![dict exists $::bicm_trees $clock $band]} {
+      set band channel
     }
+    set root [[dict get $::bicm_trees $clock $band] getName]
     lassign [$iterm getAvgXY] found pin_x pin_y
     set best ""
+    set nearest ""
     foreach net [bicm_leaf_nets $root] {
       set distance [bicm_distance [[bicm_driver $net] getInst] $pin_x $pin_y]
-      if {$best eq "" || $distance < $best_distance} {
+      if {[llength [bicm_loads $net]] < 8 && ($best eq "" || $distance < $best_distance)} {
         set best $net
         set best_distance $distance
       }
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $net
+        set nearest_distance $distance
+      }
     }
-    if {$best eq ""} {
-      error "bicm cts: no leaf of $root with room for $name"
+    if {$nearest eq ""} {
+      error "bicm cts: no leaf of $root for $name"
+    }
+    if {$best eq "" || $best_distance > 200 * $dbu} {
+      set best $nearest
+      set best_distance $nearest_distance
     }
     $iterm connect $best
     puts [format "bicm cts: %s/%s on %s, %.0f um from its driver" $name $pin_name [$best getName] [expr {$best_distance / double($dbu)}]]
@@ -182,23 +191,37 @@ estimate_parasitics -placement
 
 # root delays
 #
-# A chain of delay cells between the root net and the tree's root buffer
-# brings the tree's mean register arrival at the slow corner to the target.
-# One stage of each kind is measured first, and the chain is then built from
-# the longest kind down.
-proc bicm_mean_arrival {clock {half ""}} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set core [[ord::get_db_block] getCoreArea]
-  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
-  set times {}
-  dict for {pin time} [bicm_register_pins $clock slow] {
-    if {$half ne ""} {
-      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
-      if {($half eq "north") != ($y > $middle)} continue
+# A chain of cells between a tree's input net and the tree below brings the
+# mean arrival of that tree's sinks at the slow corner to a target. One stage
+# of each kind is measured first, and the chain is then the mix that comes
+# nearest the deficit.
+proc bicm_tree_sinks {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [bicm_loads $net] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] && ![string match *cfg_divider* [$inst getName]]} {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      } elseif {![$master isBlock]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
     }
-    lappend times $time
   }
-  bicm_mean $times
+  return $pins
+}
+
+proc bicm_mean_arrival {clock {pins {}}} {
+  if {[llength $pins]} {
+    return [bicm_mean [dict values [bicm_arrivals $pins $clock slow]]]
+  }
+  return [bicm_mean [dict values [bicm_register_pins $clock slow]]]
 }
 
 proc bicm_chain {prefix root_net tree_loads masters x y} {
@@ -229,41 +252,55 @@ proc bicm_unchain {prefix root_net tree_loads count} {
   estimate_parasitics -placement
 }
 
-proc bicm_root_delay {prefix root_net clock target x y {half ""}} {
+# An excess counts twice, because the latest sink holds the insertion limit.
+# Taking the longest kind first while the deficit exceeded 0.6 of its delay
+# overshot by 0.1 ns (run 37).
+proc bicm_root_delay {prefix root_net clock target kinds limit {pins {}}} {
+  set place [[bicm_driver $root_net] getInst]
+  if {[llength $pins]} {
+    set place [[lindex [bicm_loads $root_net] 0] getInst]
+  }
+  lassign [$place getLocation] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x [expr {$x / double($dbu)}]
+  set y [expr {$y / double($dbu)}]
   set tree_loads {}
   foreach iterm [bicm_loads $root_net] {
     if {![[[$iterm getInst] getMaster] isSequential]} {
       lappend tree_loads $iterm
     }
   }
-  set arrival [bicm_mean_arrival $clock $half]
-  puts [format "bicm cts: %s %s mean arrival %.3f ns before its root delay" $clock $half [expr {$arrival * 1e9}]]
-  set kinds {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+  set arrival [bicm_mean_arrival $clock $pins]
+  puts [format "bicm cts: %s mean arrival %.3f ns before %s" $clock [expr {$arrival * 1e9}] $prefix]
+  set delays {}
   foreach master $kinds {
     bicm_chain $prefix $root_net $tree_loads [list $master] $x $y
-    dict set stage_delay $master [expr {[bicm_mean_arrival $clock $half] - $arrival}]
+    lappend delays [expr {[bicm_mean_arrival $clock $pins] - $arrival}]
     bicm_unchain $prefix $root_net $tree_loads 1
   }
+  puts "bicm cts: $prefix stages [join [lmap master $kinds delay $delays {format {%s %.3f ns} $master [expr {$delay * 1e9}]}] {, }]"
 
-  # The chain is the mix of up to three stages of each kind whose delay comes
-  # nearest the deficit. An excess counts twice, because the latest sink
-  # holds the insertion limit. Taking the longest kind first while the
-  # deficit exceeded 0.6 of its delay overshot by 0.1 ns (run 37).
   set deficit [expr {$target - $arrival}]
-  lassign [lmap master $kinds {dict get $stage_delay $master}] long middle short
-  set best {0 0 0}
+  set best [lrepeat [llength $kinds] 0]
   set best_error [expr {abs($deficit)}]
-  foreach count_long {0 1 2 3} {
-    foreach count_middle {0 1 2 3} {
-      foreach count_short {0 1 2 3} {
-        set error [expr {$deficit - $count_long * $long - $count_middle * $middle - $count_short * $short}]
-        set error [expr {$error < 0 ? -2.0 * $error : $error}]
-        if {$error < $best_error} {
-          set best [list $count_long $count_middle $count_short]
-          set best_error $error
-        }
-      }
+  set counts [lrepeat [llength $kinds] 0]
+  while 1 {
+    set error $deficit
+    foreach count $counts delay $delays {
+      set error [expr {$error - $count * $delay}]
     }
+    set error [expr {$error < 0 ? -2.0 * $error : $error}]
+    if {$error < $best_error} {
+      set best $counts
+      set best_error $error
+    }
+    set position 0
+    while {$position < [llength $counts] && [lindex $counts $position] == $limit} {
+      lset counts $position 0
+      incr position
+    }
+    if {$position == [llength $counts]} break
+    lset counts $position [expr {[lindex $counts $position] + 1}]
   }
   set chain {}
   foreach master $kinds count $best {
@@ -272,29 +309,83 @@ proc bicm_root_delay {prefix root_net clock target x y {half ""}} {
   if {[llength $chain]} {
     bicm_chain $prefix $root_net $tree_loads $chain $x $y
   }
-  puts [format "bicm cts: %s %s mean arrival %.3f ns after %d delay stages (%s)" $clock $half \
-    [expr {[bicm_mean_arrival $clock $half] * 1e9}] [llength $chain] [join $chain { }]]
+  puts [format "bicm cts: %s mean arrival %.3f ns after %s of %d stages (%s)" $clock \
+    [expr {[bicm_mean_arrival $clock $pins] * 1e9}] $prefix [llength $chain] [join $chain { }]]
+}
+
+# A buffer stage adds about 0.1 ns, which left bands up to 50 ps apart
+# (run 40). The band's root buffer is then downsized, a step of a few tens of
+# ps, where that brings the band's mean nearer its target without passing it
+# by more than the remaining shortfall.
+proc bicm_trim_root {name clock target pins} {
+  set inst [bicm_inst $name]
+  set best [[$inst getMaster] getName]
+  set arrival [bicm_mean_arrival $clock $pins]
+  set best_error [expr {abs($target - $arrival)}]
+  foreach master {sg13g2_buf_8 sg13g2_buf_4} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    set error [expr {$target - [bicm_mean_arrival $clock $pins]}]
+    set error [expr {$error < 0 ? -2.0 * $error : $error}]
+    if {$error < $best_error} {
+      set best $master
+      set best_error $error
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best]
+  estimate_parasitics -placement
+  puts [format "bicm cts: %s as %s, %s mean arrival %.3f ns against %.3f ns" $name $best $clock \
+    [expr {[bicm_mean_arrival $clock $pins] * 1e9}] [expr {$target * 1e9}]]
+}
+
+# bands balanced
+#
+# The earlier band trees of CORE and of CELL are delayed by buffers beside
+# their root buffers, below the long wire from the entry buffer, until the
+# latest sink of each band comes in with the latest sink of the latest band.
+# Balancing the means instead left the band with the widest spread 0.1 ns
+# after the rest at its latest sinks (run 39). Buffers rather than delay cells
+# are used because a chain of delay cells matched at the slow corner comes
+# out differently at the fast one.
+foreach {clock clock_name} {core core_clk cell cell_clk} {
+  set means {}
+  set latest_sinks {}
+  set band_pins {}
+  dict for {band tree_net} [dict get $::bicm_trees $clock] {
+    set pins [bicm_tree_sinks $tree_net]
+    set times [dict values [bicm_arrivals $pins $clock_name slow]]
+    dict set band_pins $band $pins
+    dict set means $band [bicm_mean $times]
+    dict set latest_sinks $band [tcl::mathfunc::max {*}$times]
+    puts [format "bicm cts: %s %s band, %d sinks, mean arrival %.3f ns, latest %.3f ns" $clock_name $band \
+      [llength $pins] [expr {[dict get $means $band] * 1e9}] [expr {[dict get $latest_sinks $band] * 1e9}]]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $latest_sinks]]
+  dict for {band mean} $means {
+    set deficit [expr {$latest - [dict get $latest_sinks $band]}]
+    if {$deficit < 0.015e-9} continue
+    set target [expr {$mean + $deficit}]
+    bicm_root_delay ${clock}_${band}_delay [bicm_output_net ${clock}_entry_$band] $clock_name \
+      $target {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} 4 [dict get $band_pins $band]
+    bicm_trim_root ${clock}_tree_$band $clock_name $target [dict get $band_pins $band]
+  }
 }
 
 # The CORE mean is set 0.1 ns under the 2.4 ns of the plan, because the
 # late arrival with its 5% derate is what the insertion limit of 2.7 ns holds.
 # The CFG tree spreads wider than its mean suggests, so its mean is set
 # 0.1 ns under the CORE mean to keep both inside one 0.6 ns window.
-set core_root [bicm_output_net u_clk_rst.u_core_mux.u_cell]
-lassign [[bicm_inst u_clk_rst.u_core_mux.u_cell] getLocation] x y
-bicm_root_delay core_root_delay $core_root core_clk 2.3e-9 [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
-
-set cfg_root [bicm_output_net u_clk_rst.u_cfg_mux.u_cell]
-lassign [[bicm_inst u_clk_rst.u_cfg_mux.u_cell] getLocation] x y
-bicm_root_delay cfg_root_delay $cfg_root cfg_clk [expr {[bicm_mean_arrival core_clk] - 0.1e-9}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
-
-# the earlier CELL half is delayed to the later one
-set north [bicm_mean_arrival cell_clk north]
-set south [bicm_mean_arrival cell_clk south]
-set early [expr {$north < $south ? "north" : "south"}]
-lassign [[bicm_inst cell_branch_$early] getLocation] x y
-bicm_root_delay cell_${early}_delay [bicm_output_net cell_branch_$early] cell_clk [expr {max($north, $south)}] \
-  [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $early
+# Stages in a chain add less than each alone (run 38: three dlygate4sd1_1
+# added 0.66 ns where one alone measured 0.27 ns), so a second chain ahead of
+# the first takes up what is left.
+set delay_kinds {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+foreach pass {a b} {
+  bicm_root_delay core_root_delay_$pass [bicm_output_net u_clk_rst.u_core_mux.u_cell] core_clk 2.3e-9 $delay_kinds 3
+}
+foreach pass {a b} {
+  bicm_root_delay cfg_root_delay_$pass [bicm_output_net u_clk_rst.u_cfg_mux.u_cell] cfg_clk \
+    [expr {[bicm_mean_arrival core_clk] - 0.1e-9}] $delay_kinds 3
+}
 
 # framer clock ports
 #
@@ -332,9 +423,12 @@ proc bicm_framer_target {prefix} {
   return [bicm_mean [dict values [bicm_arrivals $pins cell_clk slow]]]
 }
 
+# The port buffer is upsized first, because a buf_1 driving the wire to the
+# pin and the port's load gave 0.33 ns of slew at the typical corner (run 38).
 proc bicm_hang_port {port root target} {
   set block [ord::get_db_block]
   set buffer [[bicm_driver [[$block findBTerm $port] getNet]] getInst]
+  $buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
   set input [$buffer findITerm A]
   set output_pin [get_pins [$buffer getName]/X]
   lassign [$buffer getLocation] x y
@@ -435,3 +529,5 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 report_design_area
+
+bicm_check_crossings "tree stage" $::env(REPORTS_DIR)/cts_crossings.rpt

@@ -14,6 +14,15 @@ set match_limit 0.150
 set typical_slew_limit 0.150
 set fanout_limit 8
 
+# The gate before detailed routing judges the global-route estimate with
+# margin for the extraction.
+if {[info exists ::env(CLOCK_FIGURES_GATE)]} {
+  set insertion_limit 2.6
+  set skew_limit 0.5
+  set typical_slew_limit 0.130
+  set corners {slow typ}
+}
+
 # With no mode given, this session runs one session for each mode and corner,
 # since arrivals from several corners in one session mix the corners'
 # latencies. It then compares the CELL arrivals of FUNC8 and FUNC6 and
@@ -144,6 +153,12 @@ foreach candidate [list $root/build/signoff/bicm/parasitics/$corner.spef [file r
     set spef $candidate
     break
   }
+}
+# The flow writes the global route's parasitics for its slow and fast corners,
+# named by corner in place of CORNER, and the typical corner takes the slow
+# one's wires.
+if {[info exists ::env(CLOCK_FIGURES_SPEF)]} {
+  set spef [string map [list CORNER [expr {$corner eq "typ" ? "slow" : $corner}]] $::env(CLOCK_FIGURES_SPEF)]
 }
 if {$spef ne ""} {
   read_spef $spef
@@ -476,9 +491,9 @@ if {$mode ne "SHIFT"} {
   close $channel
 }
 
-# CELL halves and framer clocks
+# CELL bands and framer clocks
 #
-# A half is every register behind its branch buffer, SRAM clock pins left
+# A band is every register behind its crossing buffer, SRAM clock pins left
 # out. fa_clk and fb_clk are read on the port pins, where each carries the
 # generated clock of its own name. Each port is also compared with the mean
 # arrival of its framer's port registers, the target to which CTS hung the port
@@ -491,8 +506,8 @@ if {$mode eq "SHIFT"} {
   set start [lindex [dict get [arrivals [get_pins $cell_mux/A1]] scan_clk] 0]
 }
 
-foreach half {north south} {
-  set branch [$block findInst cell_branch_$half]
+foreach band {north channel south} {
+  set branch [$block findInst cell_cross_$band]
   set early ""
   set late ""
   set count 0
@@ -516,10 +531,10 @@ foreach half {north south} {
     }
   }
   if {!$count} {
-    figure insertion_CELL_$half - $insertion_limit "no register timed behind cell_branch_$half" 0
+    figure insertion_CELL_$band - $insertion_limit "no register timed behind cell_cross_$band" 0
     continue
   }
-  figure insertion_CELL_$half [format %.3f-%.3f $early $late] $insertion_limit \
+  figure insertion_CELL_$band [format %.3f-%.3f $early $late] $insertion_limit \
     "$count registers, earliest $early_pin, latest $late_pin" [expr {$late <= $insertion_limit}]
 }
 
@@ -611,6 +626,64 @@ dict for {net loads} $tree_nets {
   }
 }
 figure clock_net_fanout $widest $fanout_limit "[dict size $tree_nets] nets, widest $widest_net" [expr {$widest <= $fanout_limit}]
+
+# registers on branch nets
+#
+# A register must hang on a leaf net, one that drives no clock cell, so that
+# its clock pin sees a short leaf wire. Antenna diodes and the tree
+# builder's dummy loads, which drive nothing, don't count.
+set on_branches 0
+set branch_example -
+dict for {name loads} $tree_nets {
+  set net [$block findNet $name]
+  set registers 0
+  set cells 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] && ![feeds_mux [$iterm getInst]]} {
+      incr registers
+    } else {
+      foreach {pattern pins} $::clock_cells {
+        if {[string match $pattern [$master getName]] && [[$iterm getMTerm] getName] in $pins
+            && [llength [outputs_of [$iterm getInst]]]} {
+          incr cells
+        }
+      }
+    }
+  }
+  if {$registers && $cells} {
+    incr on_branches
+    set branch_example $name
+  }
+}
+figure registers_on_branch_nets $on_branches 0 "[dict size $tree_nets] nets, for example $branch_example" [expr {!$on_branches}]
+
+# clock nets across a store row or macro, and the designed crossings'
+# routed length against the distance between their pins
+if {$mode eq "FUNC8" && $corner eq "slow"} {
+  source $root/flow/clock_nets.tcl
+  source $root/flow/clock_crossings.tcl
+  set designed [bicm_crossing_nets]
+  set others {}
+  foreach entry [bicm_clock_crossings] {
+    if {[lindex $entry 0] ni $designed} {
+      lappend others [lindex $entry 0]
+    }
+  }
+  figure clock_crossings [llength $others] 0 "[llength $designed] designed, others [lrange $others 0 2]" [expr {![llength $others]}]
+  foreach name $designed {
+    set net [$block findNet $name]
+    set distance [bicm_pin_distance $net]
+    if {[$net getWire] eq "NULL"} {
+      if {[info exists ::env(CLOCK_FIGURES_SPEF)] || [info exists ::env(CLOCK_FIGURES_ESTIMATE)]} continue
+      figure crossing_length - 1.10 "$name has no routed wire" 0
+      continue
+    }
+    set ratio [expr {[[$net getWire] getLength] / double([$block getDbUnitsPerMicron]) / $distance}]
+    figure crossing_length [format %.2f $ratio] 1.10 [format "%s over %.1f um between its pins" $name $distance] [expr {$ratio <= 1.10}]
+  }
+}
 
 puts "figures complete"
 exit $failed

@@ -14,17 +14,16 @@ mode.
 
 ![layout](runs/layout.png)
 
-Sign-off gives **SIGNOFF PASS** for run 37, release 1.1, in FUNC8, FUNC6
-and SHIFT at the slow, typical and fast corners, so the block is signed off.
-It was built by `make signoff` in a clean clone and judged by sign-off with
-`--record` on that build (see Release 1.1). Setup and hold, the slew,
-capacitance and clock-pin slew limits, function, logic, layout, DRC and LVS
-all pass. Two targets that the project measures itself and sign-off does not
-judge are missed, and they stand in `signoff/pending`: CORE insertion at
-slow (2.749 ns against 2.7 ns) and the slew at inner pins of the tree
-(0.401 ns against 150 ps at typical), both on tree nets that the global
-router takes around the store rows. The block is flat, so its timing is flat
-timing. Figures below come from run 37.
+The block is not signed off yet. The specification signs it off when one
+`make signoff` from a clean checkout gives SIGNOFF PASS and the project's own
+scripts pass. Run 37 (release 1.1) gives **SIGNOFF PASS** from the sign-off
+command in FUNC8, FUNC6 and SHIFT at the slow, typical and fast corners, but
+it was taken up again three times inside its build, and two clock targets
+that the project measures itself are missed and stand in `signoff/pending`:
+CORE insertion at slow (2.749 ns against 2.7 ns) and the slew at inner pins
+of the tree (0.401 ns against 150 ps at typical), both on tree nets that the
+global router takes around the store rows. The block is flat, so its timing
+is flat timing. Figures below come from run 37.
 
 RTL freeze was declared at commit "Reader keeps a local copy of the code and
 modulation", with a die of 2,755.20 x 1,837.08 um (5,061,523 um2) and a core
