@@ -126,3 +126,50 @@ their ``+test=`` plusarg in ``tb/bicm_tb.sv``.
      - medium
      - A NUC write waiting for the CELL side when it resets ends with SLVERR, and the CFG toggle is cleared.
      - bench ``nuc_drain`` (NUC write racing a CELL reset)
+
+Band clock trees
+----------------
+
+The change to one clock tree for each band between the store rows (release
+1.2) was reviewed against the floorplan and run 37's layout. T1 to T6 are its
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The nets that must still cross a row (the band trunks to the north and south bands and the CELL branches) would be left to the global router, which took single-load nets across a row around it in run 37 (31 nets over 130 ps). One such detour behind a band root makes the whole band late.
+     - high
+     - Crossing and entry buffers fixed at the halo edges, in line through the first strip gap (CORE) or along the east corridor (CELL). The global route of each crossing is held within 10% of its pins' distance, and so is the routed wire.
+     - ``make route-gate`` (crossing lengths); clock figures ``crossing_length`` on the final layout
+   * - T2
+     - Sinks west of the store, where no row lies, would join whichever tree is nearest and make a band's tree wrap round the west ends of strips 0 and 3.
+     - medium
+     - West sinks are sorted by the same row lines; the channel band's west part is a band of its own, because one tree over the whole channel reached it 0.2 ns late (run 38).
+     - tree-stage crossing count; clock figures ``clock_crossings``
+   * - T3
+     - Paths between bands lose the clock path that they shared below the old trunk end, about 10 ps for each 0.1 ns under the 5% derate, on frequent paths such as the word bus and ``ldpc_ctrl`` to the store.
+     - medium
+     - The bands split at the end of the common trunk, at the first strip gap, and the crossing stages are short.
+     - ``make route-gate`` (setup and hold between bands against run 37's global route); sign-off timing
+   * - T4
+     - Band trees of different size come out with different latencies. Matching them with delay cells at slow leaves them apart at fast, and matching their means leaves the band with the widest spread late at its latest sinks (run 39).
+     - medium
+     - Bands are aligned on their latest sinks with buffers and a downsized root buffer; the common root delay then sets the CORE mean.
+     - clock figures (insertion and skew at every corner)
+   * - T5
+     - The ECO moved the CFG test mux 402 um to its divider and buffered the wire, so the tree stage judged a CFG root that sign-off never timed.
+     - medium
+     - The tree step places the mux beside the divider with a branch buffer below it; the ECO no longer moves it.
+     - clock figures ``insertion_CFG`` and ``skew_CORE``
+   * - T6
+     - A check that counted only the y of a net's pins, and skipped clock nets, could not see the crossings at all.
+     - medium
+     - ``flow/clock_crossings.tcl`` counts clock nets with a store row or macro across the whole bounding box of two of their pins, at the tree stage, at global route and on the final layout.
+     - ``make check-clock-crossings-case`` (a north register hung on a channel leaf must fail); run 37's tree fails with 31 nets

@@ -74,6 +74,12 @@ export POST_CTS_TCL = $(BICM_ROOT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BICM_FLOW_SDC = $(BICM_CONSTRAINTS)/bicm_flow.sdc
 export HOLD_SLACK_MARGIN = 0.06
+
+# Setup is repaired to 0.35 ns of slack at the tree and at global route. With
+# no margin, a buf_1 chain that the placement repair built on a net of 360
+# lanes left the worst path between two bands at 0.208 ns at global route
+# (run 41), under the 0.302 ns of run 37.
+export SETUP_SLACK_MARGIN = 0.35
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 

@@ -87,32 +87,40 @@ foreach inst [$block getInsts] {
 # that lie on its far side, so that both halves keep the same depth. Long
 # wires that the builder left between its own buffers are buffered again
 # at 700 um, because they broke the clock slew limit at the typical corner.
-proc bicm_split_wide_nets {} {
+proc bicm_split {net} {
   set block [ord::get_db_block]
+  set inst [[bicm_driver $net] getInst]
+  set placed {}
+  foreach iterm [bicm_loads $net] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend placed [list [expr {$x + $y}] $iterm]
+  }
+  set placed [lsort -integer -index 0 $placed]
+  lassign [$inst getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  set name [$inst getName]_split
+  while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_out] ne "NULL"} {
+    append name _1
+  }
+  set clone_net [bicm_buffer $name [[$inst getMaster] getName] [[$inst findITerm A] getNet] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  foreach entry [lrange $placed [expr {[llength $placed] / 2}] end] {
+    set iterm [lindex $entry 1]
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+}
+
+proc bicm_split_wide_nets {} {
   set split 0
-  foreach net [$block getNets] {
+  foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [bicm_driver $net]
     if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
-    set inst [$driver getInst]
-    set loads [bicm_loads $net]
-    if {[llength $loads] <= 8} continue
-    set placed {}
-    foreach iterm $loads {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend placed [list [expr {$x + $y}] $iterm]
-    }
-    set placed [lsort -integer -index 0 $placed]
-    lassign [$inst getLocation] x y
-    set dbu [$block getDbUnitsPerMicron]
-    set clone_net [bicm_buffer [$inst getName]_split [[$inst getMaster] getName] [[$inst findITerm A] getNet] \
-      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    foreach entry [lrange $placed [expr {[llength $placed] / 2}] end] {
-      set iterm [lindex $entry 1]
-      $iterm disconnect
-      $iterm connect $clone_net
-    }
-    puts "bicm cts: [$net getName] of [llength $loads] loads split"
+    set loads [llength [bicm_loads $net]]
+    if {$loads <= 8} continue
+    bicm_split $net
+    puts "bicm cts: [$net getName] of $loads loads split"
     incr split
   }
   return $split
@@ -121,6 +129,34 @@ proc bicm_split_wide_nets {} {
 while {[bicm_split_wide_nets]} {}
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 700
+estimate_parasitics -placement
+
+# clock nets with slow edges
+#
+# A buffer of the tree whose loads see more than 0.11 ns at the slow corner
+# on the placement estimate is cloned in the same way. Such a net, a buf_16
+# driving eight buf_16 inputs, came to 0.134 ns at the typical corner at
+# global route (run 41), against 130 ps there.
+set slow_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [bicm_loads $net]] < 2} continue
+  set driver [bicm_driver $net]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+  set worst 0.0
+  foreach iterm [bicm_loads $net] {
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin ne ""} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  if {$worst > 0.11} {
+    lappend slow_nets $net
+  }
+}
+foreach net $slow_nets {
+  bicm_split $net
+}
+puts "bicm cts: [llength $slow_nets] clock nets with slow edges split"
 estimate_parasitics -placement
 
 # registers on branch nets
@@ -474,7 +510,10 @@ estimate_parasitics -placement
 #
 # scan_clk enters on the west edge and reaches three of the five test muxes
 # at the east edge. Buffers every 400 um along the row channel carry it
-# there, and the port buffer is upsized to drive the first stretch.
+# there, from a first one beside the upsized port buffer, so that the port
+# buffer drives only the CORE and CFG test muxes. Driving the first stretch
+# as well, it gave their scan inputs 0.12 ns edges, and the CORE test mux
+# took 0.04 ns longer in SHIFT than in FUNC8 (run 41).
 set core [$block getCoreArea]
 set core_middle [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
 set scan_net [[[bicm_inst u_clk_rst.u_core_mux.u_cell] findITerm A1] getNet]
@@ -486,7 +525,7 @@ foreach name {u_clk_rst.u_smp8_mux.u_cell u_clk_rst.u_smp6_mux.u_cell u_clk_rst.
 set west_x [expr {[lindex [[[bicm_driver $scan_net] getInst] getLocation] 0] / double($dbu)}]
 set east_x [expr {[lindex [[bicm_inst u_clk_rst.u_cell_mux.u_cell] getLocation] 0] / double($dbu) - 30.0}]
 set stages [expr {int(ceil(($east_x - $west_x) / 400.0))}]
-set trunk_net $scan_net
+set trunk_net [bicm_buffer scan_trunk_0 sg13g2_buf_8 $scan_net [expr {$west_x + 10.0}] $core_middle]
 for {set stage 1} {$stage <= $stages} {incr stage} {
   set x [expr {$west_x + $stage * ($east_x - $west_x) / $stages}]
   set trunk_net [bicm_buffer scan_trunk_$stage sg13g2_buf_8 $trunk_net $x $core_middle]

@@ -630,8 +630,9 @@ figure clock_net_fanout $widest $fanout_limit "[dict size $tree_nets] nets, wide
 # registers on branch nets
 #
 # A register must hang on a leaf net, one that drives no clock cell, so that
-# its clock pin sees a short leaf wire. Antenna diodes and the tree
-# builder's dummy loads, which drive nothing, don't count.
+# its clock pin sees a short leaf wire. Antenna diodes, the tree builder's
+# dummy loads, which drive nothing, and the framer clock port buffers, which
+# drive only their ports, don't count.
 set on_branches 0
 set branch_example -
 dict for {name loads} $tree_nets {
@@ -644,9 +645,16 @@ dict for {name loads} $tree_nets {
     if {[$master isSequential] && ![feeds_mux [$iterm getInst]]} {
       incr registers
     } else {
+      set drives_cells 0
+      foreach output [outputs_of [$iterm getInst]] {
+        foreach load [[$output getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            set drives_cells 1
+          }
+        }
+      }
       foreach {pattern pins} $::clock_cells {
-        if {[string match $pattern [$master getName]] && [[$iterm getMTerm] getName] in $pins
-            && [llength [outputs_of [$iterm getInst]]]} {
+        if {[string match $pattern [$master getName]] && [[$iterm getMTerm] getName] in $pins && $drives_cells} {
           incr cells
         }
       }
