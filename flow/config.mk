@@ -73,7 +73,10 @@ export PRE_CTS_TCL = $(BICM_ROOT)/flow/cts.tcl
 export POST_CTS_TCL = $(BICM_ROOT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BICM_FLOW_SDC = $(BICM_CONSTRAINTS)/bicm_flow.sdc
-export HOLD_SLACK_MARGIN = 0.06
+# Hold is repaired to 0.08 ns at the tree and at global route. At 0.06 ns the
+# repair at global route left 0.054 ns (run 42), under run 37's 0.056 ns
+# there, against which the gate before detailed routing holds it.
+export HOLD_SLACK_MARGIN = 0.08
 
 # Setup is repaired to 0.35 ns of slack at the tree and at global route. With
 # no margin, a buf_1 chain that the placement repair built on a net of 360
