@@ -82,8 +82,12 @@ eco: gds
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/bicm_pin_order.txt $(FLOW_RESULTS)/bicm_scan_chains.txt $(FINAL_RESULTS)/
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
+# RUN names the run in the summary's title, as in the run record.
+RUN ?= $(shell git rev-parse --short HEAD 2>/dev/null)
+
 clock-figures:
-	CLOCK_FIGURES_ODB=$(FINAL_RESULTS)/6_final.odb openroad -no_init -exit -threads 2 scripts/clock_figures.tcl
+	CLOCK_FIGURES_ODB=$(FINAL_RESULTS)/6_final.odb CLOCK_FIGURES_RUN="$(RUN)" \
+	  openroad -no_init -exit -threads 2 scripts/clock_figures.tcl
 
 # The clock figures must fail on a copy of the final database with a cut tree.
 CLOCK_CASE_WORK ?= $(FLOW_WORK)/clock_figures_case

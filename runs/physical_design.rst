@@ -169,6 +169,14 @@ Runs
      - 0 at 0.45, 0.2, 0.1
      - 0 (router), 0 antenna nets
      - 2,474,915 (51%) after the tree
+   * - 38 to 42
+     - tree and global route on run 37's placement, band trees (below)
+     - +0.208 to +0.474 (FUNC8, slow, global route)
+     - 0
+     - +0.054 to +0.058 (fast)
+     - 0
+     - \-
+     - \-
 
 Run 24 took 4 min 46 s in global placement, 3 min 56 s for the tree and
 its repair, 3 min 54 s for global routing with repair and antenna repair,
@@ -1022,6 +1030,117 @@ as before (24 tree nets over 130 ps at typical, worst 0.526 ns). A buffer of
 its own at the centre of each load group across a row from its driver (29
 groups) left the crossing wire as long, now on a single load (31 nets over
 130 ps, worst 0.513 ns). Neither is in the flow.
+
+Band clock trees (runs 38 to 42)
+--------------------------------
+
+Runs 38 to 42 rebuilt the tree on run 37's placed database (its
+``3_place.odb``) with one tree for each band between the store rows
+(``doc/floorplan.rst``, Bands) and were judged at global route by the gate
+before detailed routing (``make route-gate``: ``scripts/clock_figures.tcl``
+on the global route's own parasitics and ``scripts/route_gate.tcl``). For
+comparison, run 37's own tree (``4_cts.odb``) was routed globally again with
+the same flow and judged by the same scripts. Figures are at the slow corner
+in FUNC8 unless marked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - CORE insertion (SHIFT)
+     - CORE with CFG skew
+     - Clock-pin slew, typical
+     - Setup, overall and between bands
+     - Hold (fast), overall and between bands
+   * - 37
+     - one tree over all CORE sinks
+     - 3.045 (3.099)
+     - 0.545
+     - 0.454
+     - +0.114, +0.302
+     - +0.056, +0.117
+   * - 38
+     - three bands, balanced on their means
+     - 2.806 (2.846)
+     - 0.426
+     - 0.330
+     - +0.252, +0.395
+     - +0.056, +0.056
+   * - 39
+     - west band, framer port buffers upsized
+     - 2.620 (2.660)
+     - 0.208
+     - 0.195
+     - +0.278, +0.278
+     - +0.056, +0.083
+   * - 40
+     - bands balanced on their latest sinks, crossing buffers fixed in line
+     - 2.575 (2.614)
+     - 0.153
+     - 0.141
+     - +0.259, +0.355
+     - +0.058, +0.100
+   * - 41
+     - root buffers downsized to trim, a buffer after the CELL test mux
+     - 2.566 (2.605)
+     - 0.125
+     - 0.134
+     - +0.208, +0.208
+     - +0.056, +0.102
+   * - 42
+     - slow-edge nets split, scan trunk buffer at the port, setup repaired to 0.35 ns
+     - 2.567 (2.572)
+     - 0.142
+     - 0.115
+     - +0.474, +0.620
+     - +0.054, +0.115
+
+Run 37's tree has 31 clock nets with a store row between two of their pins
+across the whole of their bounding box (``flow/clock_crossings.tcl`` on its
+global-routed database), so the crossing check fails on it. Every band tree
+above has none besides the four designed crossings, at the tree stage and at
+global route.
+
+In run 38 the channel band's tree reached its sinks west of the store over a
+branch that ran 280 um east and 1 mm back, and they came in 0.2 ns after the
+rest of the band (2.672 ns against at most 2.487 ns, mid arrival). Run 39
+gave those sinks a band of their own. In run 39 the bands' means agreed
+within 10 ps at the tree stage, but the channel band, the widest, came in
+0.1 ns after the south band at its latest sinks at global route. From run 40
+the bands are aligned on their latest sinks. A buffer stage adds about
+0.1 ns, which left the bands up to 50 ps apart in run 40, and from run 41 the
+root buffer of a band that is still early is downsized where that brings it
+nearer. At global route in run 42 the latest sinks of the four CORE bands lay
+within 45 ps of each other.
+
+The designed crossings route straight. By the router's own length
+(``report_wire_length``), which counts a router cell once more wherever the
+route changes layer, the CORE north crossing read 1.12 of its pins' distance
+in run 39 and 1.21 in run 40, where its global route stepped one cell aside
+in the first strip gap. The gap carries about 90 signal wires across each
+row on Metal2 and Metal4. The gate therefore counts the cells that the
+route's guides cover, as it counts the pins' distance, and on run 42 the CORE
+crossings read 1.03 and 1.02 and the CELL crossings along the east corridor
+1.00.
+
+The clock-pin slew at typical came from three places in turn: the framer
+port buffers (a ``buf_1`` driving the wire to its pin, run 38), the CELL test
+mux driving three crossing buffers (run 39 and 40), and a ``buf_16`` driving
+eight ``buf_16`` inputs (run 41). Each has its fix in the tree scripts.
+
+The worst path between two bands in run 41 runs from ``u_ldpc_ctrl.source_full``
+in the north band to ``u_ldpc_ctrl.source[185]`` in the channel band through
+a chain of 14 ``buf_1`` and ``buf_2`` buffers that the placement repair built
+on a net of 360 lanes (7 ns of the path). With setup repaired to 0.35 ns of
+slack at the tree and at global route (run 42), it came to +0.620 ns. In
+run 42 the hold repair at global route left +0.054 ns, 2 ps under run 37, and
+hold is now repaired to 0.08 ns there.
+
+The gate compares the worst hold path between two bands with run 37's
+overall hold (+0.056 ns), not with its +0.117 ns between bands, because the
+hold repair at global route brings every path to its margin, whichever bands
+its ends lie in.
 
 Open items
 ----------

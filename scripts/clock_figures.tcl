@@ -688,8 +688,14 @@ if {$mode eq "FUNC8" && $corner eq "slow"} {
       figure crossing_length - 1.10 "$name has no routed wire" 0
       continue
     }
-    set ratio [expr {[[$net getWire] getLength] / double([$block getDbUnitsPerMicron]) / $distance}]
-    figure crossing_length [format %.2f $ratio] 1.10 [format "%s over %.1f um between its pins" $name $distance] [expr {$ratio <= 1.10}]
+    with_output_to_variable routed "report_wire_length -net $name -detailed_route"
+    if {![regexp {detailed route wire length: ([0-9.]+)um} $routed -> length]} {
+      figure crossing_length - 1.10 "$name: no routed length in '[string trim $routed]'" 0
+      continue
+    }
+    set ratio [expr {$length / $distance}]
+    figure crossing_length [format %.2f $ratio] 1.10 [format "%s, %.1f um over %.1f um between its pins" $name $length $distance] \
+      [expr {$ratio <= 1.10}]
   }
 }
 
