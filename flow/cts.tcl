@@ -205,13 +205,32 @@ proc bicm_pin_offset {master_name pin_name} {
   return [expr {$sum / $count / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
+# A fixed cell takes the orientation of its row, since the legalizer, which
+# flips cells in alternate rows, leaves it alone. In R0 on a flipped row its
+# supply pins lay on the wrong rails (run 42: VDD of all four crossing
+# buffers unconnected in the final report).
 proc bicm_fix {name x y} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set x0 [expr {[$core xMin] / double($dbu)}]
-  bicm_move $name [expr {$x0 + round(($x - $x0) / 0.48) * 0.48}] $y
-  [bicm_inst $name] setPlacementStatus FIRM
+  set orient ""
+  foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == round($y * $dbu)} {
+      set orient [$row getOrient]
+    }
+  }
+  if {$orient eq ""} {
+    error "bicm cts: no row at y $y for $name"
+  }
+  set inst [bicm_inst $name]
+  set x [expr {round(($x0 + round(($x - $x0) / 0.48) * 0.48) * $dbu)}]
+  set y [expr {round($y * $dbu)}]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  set box [$inst getBBox]
+  $inst setLocation [expr {2 * $x - [$box xMin]}] [expr {2 * $y - [$box yMin]}]
+  $inst setPlacementStatus FIRM
 }
 
 proc bicm_band_trunks {prefix driver_net places cross_master} {
