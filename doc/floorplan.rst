@@ -501,9 +501,10 @@ only trims it with its extracted parasitics. A leaf buffer whose latest sink
 comes in after 2.45 ns is moved up one level, onto the net that drives its
 parent, where that net has fewer than 8 loads and its driver lies within
 150 um. Every leaf whose earliest
-sink lies before the later of 2.3 ns and the latest sink less 0.55 ns then
-gets ``sg13g2_buf_4`` buffers ahead of it, in two passes, because buffers
-side by side add less than one alone. A leaf that the buffers would push past
+sink lies more than 0.55 ns before the latest sink then gets
+``sg13g2_buf_4`` buffers ahead of it, in two passes, because buffers side by
+side add less than one alone. On the band trees the spread is narrow and the
+ECO only trims. A leaf that the buffers would push past
 the latest sink keeps its own input. Buffers rather than delay cells keep the
 clock edges sharp. A tree buffer whose loads see more than 200 ps at the slow
 corner is upsized one step. Only the nets whose pins changed are then routed

@@ -90,14 +90,16 @@ bicm_eco_start
 
 # CORE and CFG window
 #
-# The extracted CORE and CFG arrivals spread wider than the placement
+# The extracted CORE and CFG arrivals can spread wider than the placement
 # estimate that the tree was built on. A leaf buffer whose sinks come in
 # after 2.45 ns is moved up one level of the tree, onto the net that drives
 # its parent, where that net has room under the fanout limit of 8 and its
-# driver lies within 150 um. A leaf whose earliest sink comes in before the
-# window then gets buffers ahead of it, up to the later of 2.3 ns and the
-# latest sink less 0.55 ns, so that the spread stays within 0.6 ns. Buffers
-# rather than delay cells keep the clock edges sharp.
+# driver lies within 150 um. A leaf whose earliest sink comes in more than
+# 0.55 ns before the latest sink then gets buffers ahead of it, so that the
+# spread stays within 0.6 ns. Buffers rather than delay cells keep the clock
+# edges sharp. The window once started no earlier than 2.3 ns as well, which
+# on the band trees, whose extracted mean lies lower and whose spread is
+# narrow, put buffers ahead of 549 of the leaves (run 42).
 # Sinks are register and SRAM clock pins. Clock gates and the CFG divider
 # drive clocks of their own and are left out.
 proc bicm_group_pins {} {
@@ -182,7 +184,7 @@ puts "bicm eco: $raised late leaves moved up one level"
 
 set arrivals [bicm_group_pins]
 set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-set window_start [expr {max(2.3e-9, $latest - 0.55e-9)}]
+set window_start [expr {$latest - 0.55e-9}]
 set leaves [bicm_leaves $arrivals]
 puts [format "bicm eco: window from %.3f ns" [expr {$window_start * 1e9}]]
 
