@@ -192,11 +192,10 @@ also run in STOPPED while the NUC table is loaded, because the NUC loader
 works in the CELL domain.
 
 The insertion of each root at the slow corner, measured from its port by the
-clock figures script on run 37, is the following. The latest sink is taken
+clock figures script on run 48, is the following. The latest sink is taken
 on the late path with its derate, and the spread is that of the sinks'
 arrivals midway between early and late. The mean is sign-off's mean register
-arrival of the clock. The CORE latest sink is over the 2.7 ns target
-(``runs/physical_design.rst``, run 37).
+arrival of the clock (``runs/physical_design.rst``, run 48).
 
 .. list-table::
    :header-rows: 1
@@ -208,46 +207,46 @@ arrival of the clock. The CORE latest sink is over the 2.7 ns target
      - Mean (ns)
    * - CORE
      - FUNC8, FUNC6
-     - 2.749
-     - 0.460 with CFG
-     - 2.316
+     - 2.461
+     - 0.242 with CFG
+     - 2.232
    * - CFG
      - FUNC8, FUNC6
-     - 2.541
-     - 0.460 with CORE
-     - 2.369
+     - 2.372
+     - 0.242 with CORE
+     - 2.273
    * - CELL
      - FUNC8
-     - 2.307
-     - 0.275
-     - 2.039
+     - 2.152
+     - 0.168
+     - 2.005
    * - CELL
      - FUNC6
-     - 2.280
-     - 0.275
-     - 2.011
+     - 2.155
+     - 0.168
+     - 2.010
    * - CELL
      - SHIFT (from ``scan_clk``)
-     - 1.796
-     - 0.275
+     - 1.667
+     - 0.168
      - \-
    * - CORE
      - SHIFT (from ``scan_clk``)
-     - 2.779
-     - 0.460
+     - 2.470
+     - 0.242
      - \-
 
-At typical the CELL latest sink is 1.579 ns in FUNC8, 1.563 ns in FUNC6 and
-1.255 ns in SHIFT, and at fast 1.154 ns, 1.145 ns and 0.943 ns. FUNC8 and
-FUNC6 clock every CELL sink within 26 ps of each other at slow. The baseband
-port registers arrive between 2.256 and 2.263 ns at slow.
+At typical the CELL latest sink is 1.389 ns in FUNC8, 1.391 ns in FUNC6 and
+1.079 ns in SHIFT, and at fast 0.970 ns, 0.971 ns and 0.769 ns. FUNC8 and
+FUNC6 clock every CELL sink within 3 ps of each other at slow. The baseband
+port registers arrive between 2.215 to 2.269 ns at slow.
 
-The two CELL halves and the framer clock pins were measured on run 37 as
-well. A half is every register behind its branch buffer
-(``cell_branch_north`` or ``cell_branch_south``), without the interleaver
-SRAM clock pins. Each figure runs from the earliest early arrival to the
-latest late arrival, measured as the insertion above, and ``fa_clk`` and
-``fb_clk`` are read on the port pins.
+The three CELL bands and the framer clock pins were measured on run 48 as
+well. A band is every register behind its crossing buffer
+(``cell_cross_north``, ``cell_cross_channel`` or ``cell_cross_south``),
+without the interleaver SRAM clock pins. Each figure runs from the earliest
+early arrival to the latest late arrival, measured as the insertion above,
+and ``fa_clk`` and ``fb_clk`` are read on the port pins.
 
 .. list-table::
    :header-rows: 1
@@ -255,68 +254,78 @@ latest late arrival, measured as the insertion above, and ``fa_clk`` and
    * - Mode
      - Corner
      - North registers (ns)
+     - Channel registers (ns)
      - South registers (ns)
      - ``fa_clk`` (ns)
      - ``fb_clk`` (ns)
    * - FUNC8
      - slow
-     - 1.823 to 2.222
-     - 1.911 to 2.307
-     - 1.665 to 1.843
-     - 1.827 to 2.023
+     - 1.832 to 2.108
+     - 1.783 to 2.152
+     - 1.845 to 2.119
+     - 1.749 to 1.938
+     - 1.888 to 2.091
    * - FUNC6
      - slow
-     - 1.799 to 2.195
-     - 1.887 to 2.280
-     - 1.640 to 1.816
-     - 1.803 to 1.996
+     - 1.834 to 2.111
+     - 1.786 to 2.155
+     - 1.848 to 2.122
+     - 1.752 to 1.941
+     - 1.890 to 2.094
    * - SHIFT
      - slow
-     - 1.234 to 1.712
-     - 1.323 to 1.796
-     - 1.076 to 1.333
-     - 1.238 to 1.512
+     - 1.254 to 1.623
+     - 1.205 to 1.667
+     - 1.268 to 1.634
+     - 1.171 to 1.452
+     - 1.310 to 1.605
    * - FUNC8
      - typical
-     - 1.201 to 1.495
-     - 1.276 to 1.579
-     - 1.094 to 1.213
-     - 1.221 to 1.353
+     - 1.178 to 1.357
+     - 1.143 to 1.389
+     - 1.194 to 1.386
+     - 1.125 to 1.247
+     - 1.228 to 1.361
    * - FUNC6
      - typical
-     - 1.186 to 1.479
-     - 1.261 to 1.563
-     - 1.080 to 1.197
-     - 1.206 to 1.337
+     - 1.180 to 1.359
+     - 1.145 to 1.391
+     - 1.196 to 1.388
+     - 1.127 to 1.249
+     - 1.230 to 1.363
    * - SHIFT
      - typical
-     - 0.825 to 1.171
-     - 0.901 to 1.255
-     - 0.719 to 0.889
-     - 0.845 to 1.029
+     - 0.807 to 1.047
+     - 0.772 to 1.079
+     - 0.823 to 1.076
+     - 0.754 to 0.937
+     - 0.857 to 1.051
    * - FUNC8
      - fast
-     - 0.844 to 1.074
-     - 0.909 to 1.154
-     - 0.759 to 0.842
-     - 0.867 to 0.960
+     - 0.811 to 0.938
+     - 0.787 to 0.965
+     - 0.827 to 0.970
+     - 0.773 to 0.857
+     - 0.855 to 0.948
    * - FUNC6
      - fast
-     - 0.835 to 1.064
-     - 0.901 to 1.145
-     - 0.751 to 0.833
-     - 0.858 to 0.951
+     - 0.812 to 0.939
+     - 0.787 to 0.966
+     - 0.828 to 0.971
+     - 0.774 to 0.858
+     - 0.856 to 0.949
    * - SHIFT
      - fast
-     - 0.596 to 0.862
-     - 0.661 to 0.943
-     - 0.511 to 0.631
-     - 0.618 to 0.749
+     - 0.565 to 0.737
+     - 0.541 to 0.764
+     - 0.581 to 0.769
+     - 0.527 to 0.656
+     - 0.609 to 0.747
 
-Each framer clock reaches its pin before the mean arrival of that framer's
-25 port registers, ``fa_clk`` by 185 ps and ``fb_clk`` by 107 ps at slow, 124
-and 72 ps at typical, and 97 and 57 ps at fast, in every mode. No limit is set
-on this difference.
+At slow, ``fa_clk`` reaches its pin 91 ps before the mean arrival of its
+framer's 25 port registers and ``fb_clk`` 25 ps after that of its own, at
+typical 58 ps before and 18 ps after, and at fast 41 ps before and 13 ps after, in every
+mode. No limit is set on this difference.
 
 Each port budget is taken from the mean register arrival of its clock inside
 the block. The chip's register at the other end of an interface must therefore

@@ -170,13 +170,22 @@ Runs
      - 0 (router), 0 antenna nets
      - 2,474,915 (51%) after the tree
    * - 38 to 42
-     - tree and global route on run 37's placement, band trees (below)
+     - tree and global route on run 37's placement, band trees (below), run 42 to the ECO
      - +0.208 to +0.474 (FUNC8, slow, global route)
      - 0
      - +0.054 to +0.058 (fast)
      - 0
      - \-
      - \-
+
+   * - 48
+     - GDS and ECO, one ``make signoff`` in a clean clone with the band trees (release 1.2)
+     - +0.169 (FUNC8 and FUNC6, slow, sign-off)
+     - 0
+     - +0.061 (fast)
+     - 0
+     - 0 (router), 0 antenna nets
+     - 2,465,704 (50%) after the tree
 
 Run 24 took 4 min 46 s in global placement, 3 min 56 s for the tree and
 its repair, 3 min 54 s for global routing with repair and antenna repair,
@@ -1142,17 +1151,136 @@ overall hold (+0.056 ns), not with its +0.117 ns between bands, because the
 hold repair at global route brings every path to its margin, whichever bands
 its ends lie in.
 
+Run 42 was taken on to the routed layout and through the ECO on the same
+database, and three faults came out that the tree stage and the gate do not
+see. The fixed crossing buffers kept R0 on flipped rows, and the final report
+stopped on their VDD pins (PSM-0069), so they now take their row's
+orientation (``check_power_grid`` then finds every shape of VDD and VSS
+connected). The ECO's window started no earlier than 2.3 ns, which on the
+band trees put 609 buffers ahead of 549 leaves, so the window now starts
+only 0.55 ns before the latest sink and the ECO placed none. The crossing
+length on the final layout is read with ``report_wire_length``, because
+``dbWire::getLength`` cannot be read from Tcl. With the flow's own
+extraction after the ECO, the clock figures of run 42 all pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow unless marked)
+     - Run 37, sign-off
+     - Run 42, flow extraction
+   * - CORE insertion, FUNC8 and FUNC6 (SHIFT)
+     - 2.749 (2.779)
+     - 2.454 (2.467)
+   * - CFG insertion
+     - 2.541
+     - 2.410
+   * - CORE with CFG skew
+     - 0.460
+     - 0.206
+   * - baseband port registers
+     - 2.256 to 2.263
+     - 2.268 to 2.318
+   * - clock-pin slew at typical, every pin of the tree
+     - 0.401
+     - 0.102
+   * - crossings' routed length against their pins' distance
+     - \-
+     - 1.00 to 1.01
+
+Release 1.2 run (run 48)
+------------------------
+
+Run 48 was built by one ``make signoff`` in a clean clone of commit "ECO
+window without the 2.3 ns floor, so that the ECO only trims the band trees"
+into an empty build folder, and it ran through without being taken up again.
+Runs 43 to 47 had started the same way and were stopped, each at an early
+stage, on the faults that runs 41 and 42 found ahead of them (hold margin,
+crossing length on the final layout, orientation of the fixed crossing
+buffers, the pending list, the ECO window's floor). Run 45 had passed its
+gate before it was stopped.
+
+The tree stage sorted the CORE sinks into 3,276 north, 1,124 channel, 526
+west and 633 south, split 16 slow-edge nets, and left no clock net across a
+row besides the four crossings. The gate before detailed routing passed:
+
+.. code-block:: text
+
+   clock figures: pass (CORE 2.554 ns at slow, SHIFT 2.556 ns, skew 0.131 ns, typical clock-pin slew 0.108 ns)
+   route gate: core_cross_north_out    1.030 of the pins' distance (244.8 of 237.6 um, 259.2 um by the router's count), limit 1.10, ok
+   route gate: 0 other clock nets across a row or macro
+   route gate: setup_overall           0.385 ns, reference 0.114 ns, ok (all paths, FUNC8 slow)
+   route gate: setup_between_bands     0.578 ns, reference 0.302 ns, ok (channel to south, ...)
+   route gate: hold_overall            0.075 ns, reference 0.056 ns, ok (all paths, FUNC8 fast)
+   route gate: hold_between_bands      0.112 ns, reference 0.056 ns, ok (north to channel, ...)
+
+Detailed routing ended with 0 violations. On the extracted layout the CORE
+and CFG sinks spread from 2.057 to 2.423 ns (mid arrival at slow), so the ECO
+moved no leaf and put no buffer ahead of any. It upsized 9 drivers for slew
+or capacitance, added 36 hold buffers in FUNC8 and 48 in SHIFT, and routed
+the changed nets again with 0 violations. After FUNC8's hold repair the
+estimate of the new nets read −0.039 ns at fast at ``u_store[4]`` ``A_DIN[3]``,
+because the repair had judged them with wire load models. The SHIFT repair
+that follows brought hold to +0.061 ns, and sign-off read +0.061 ns in every
+mode at fast.
+
+Sign-off (``runs/signoff.rst``) gives SIGNOFF FAIL on one capacitance item
+and passes the other 28 checks. The clock figures on the final layout, with
+sign-off's extraction (``runs/clock_figures.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow unless marked)
+     - Run 37
+     - Run 48
+   * - CORE insertion, FUNC8 and FUNC6 (SHIFT)
+     - 2.749 (2.779)
+     - 2.461 (2.470)
+   * - CFG insertion
+     - 2.541
+     - 2.372
+   * - CELL insertion, FUNC8
+     - 2.307
+     - 2.152
+   * - CORE with CFG skew, CELL skew
+     - 0.460, 0.275
+     - 0.242, 0.168
+   * - baseband port registers
+     - 2.256 to 2.263
+     - 2.215 to 2.269
+   * - CELL, FUNC8 against FUNC6
+     - 0.026
+     - 0.003
+   * - clock-pin slew at typical, every pin of the tree
+     - 0.401
+     - 0.121
+   * - clock nets across a row or macro, besides the crossings
+     - 31
+     - 0
+   * - crossings' routed length against their pins' distance
+     - \-
+     - 1.00 to 1.01
+
+Against run 37, sign-off's worst setup at slow went from +0.211 to +0.169
+ns and hold at fast from +0.027 to +0.061 ns.
+
+The capacitance miss is at ``u_ldpc_ctrl.stored[83]``, a register in the
+row channel whose output drives a repair buffer north of the upper store row
+(``place38695``) as well as two gates and the next scan input. Its net is
+routed 1,293 um round the row, and the register's output sees 310.1 fF at
+slow, against 300 fF. The placement repair buffered it within its 80% margin
+on the placement estimate, and the ECO upsizes only combinational drivers.
+
 Open items
 ----------
 
-- CORE insertion at slow is 2.749 ns in FUNC8 and FUNC6 and 2.779 ns in
-  SHIFT (2.7 ns), and inner tree pins see up to 0.401 ns at typical (150 ps),
-  on the tree nets that the global router takes around the store rows
-  (run 37). A clock-first global route, or a tree built for each band between
-  the rows so that no tree net crosses one, is the next step. Register clock
-  pins meet the sign-off limit.
-- Where the ECO adds a buffer after routing (hold buffers and the window
-  buffers ahead of early leaves), its new net has no extracted wire when the
-  repair judges it. These buffers sit beside their loads.
+- Capacitance at ``u_ldpc_ctrl.stored[83]`` Q, 310.1 fF against 300 fF at
+  slow in every mode (run 48, ``signoff/pending``). A register output whose
+  net crosses a store row needs a buffer at the row's edge, at placement or
+  in the ECO, which upsizes combinational drivers only.
+- After FUNC8's hold repair the ECO estimates the new nets but does not
+  repair hold in FUNC8 again. In run 48 the SHIFT repair covered the paths
+  that the estimate showed short.
 - The wider, double-spaced rule on the trunk nets did not route and is not
   used.

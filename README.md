@@ -14,16 +14,15 @@ mode.
 
 ![layout](runs/layout.png)
 
-The block is not signed off yet. The specification signs it off when one
+The block is not signed off. The specification signs it off when one
 `make signoff` from a clean checkout gives SIGNOFF PASS and the project's own
-scripts pass. Run 37 (release 1.1) gives **SIGNOFF PASS** from the sign-off
-command in FUNC8, FUNC6 and SHIFT at the slow, typical and fast corners, but
-it was taken up again three times inside its build, and two clock targets
-that the project measures itself are missed and stand in `signoff/pending`:
-CORE insertion at slow (2.749 ns against 2.7 ns) and the slew at inner pins
-of the tree (0.401 ns against 150 ps at typical), both on tree nets that the
-global router takes around the store rows. The block is flat, so its timing
-is flat timing. Figures below come from run 37.
+scripts pass. Run 48, release 1.2, is such a run, with one tree for each band
+between the store rows, and its verdict is **SIGNOFF FAIL** on a single
+item: one register output, `u_ldpc_ctrl.stored[83]`, drives 310.1 fF at the
+slow corner against 300 fF, in FUNC8, FUNC6 and SHIFT. The other 28 checks
+pass, setup and hold among them in every mode and corner, and the item
+stands in `signoff/pending`. The block is flat, so its timing is flat
+timing. Figures below come from run 48 unless a row says otherwise.
 
 RTL freeze was declared at commit "Reader keeps a local copy of the code and
 modulation", with a die of 2,755.20 x 1,837.08 um (5,061,523 um2) and a core
@@ -31,7 +30,7 @@ of 2,710.08 x 1,806.84 um from 47% utilization of cells and macros at 1.5:1.
 The outline is now set as numbers in `flow/floorplan.tcl`. Four RTL changes
 came after freeze, each for a written reason. None adds a cycle, and the
 bench, coverage, mutants, gate simulation and both equivalence checks passed
-again on run 37.
+again on run 48.
 
 | Change | Reason |
 |---|---|
@@ -42,39 +41,80 @@ again on run 37.
 
 ## Targets and results
 
-| Target | Limit | Measured (run 37) | Verdict |
+| Target | Limit | Measured (run 48) | Verdict |
 |---|---|---|---|
-| setup at slow with 5% OCV, FUNC8 and FUNC6 | slack >= 0 at 8.6956 ns | +0.211 ns; +1.862 ns at typical, +2.171 ns at fast | met |
-| hold, FUNC8 and FUNC6 | >= 0 | +0.160 ns slow, +0.100 ns typical, +0.027 ns fast | met |
-| SHIFT setup and hold | >= 0 | setup +10.785 ns at slow, hold +0.027 ns at fast | met |
-| CORE insertion at slow, latest sink | 2.7 ns | 2.749 ns in FUNC8 and FUNC6, 2.779 ns in SHIFT | open |
-| CFG insertion at slow | 2.7 ns | 2.541 ns | met |
-| CELL insertion at slow | 2.7 ns | 2.307 ns FUNC8, 2.280 ns FUNC6, 1.796 ns SHIFT | met |
-| CELL insertion, FUNC8 against FUNC6 at every sink | 150 ps | 26 ps | met |
-| skew at slow, CORE with CFG and CELL | 0.6 ns | 0.460 ns, 0.275 ns | met |
-| baseband port registers at slow | 2.1 to 2.7 ns | 2.256 to 2.263 ns | met |
-| clock-pin slew at typical, every pin of the tree (own script) | 150 ps | 0.401 ns at the input of one leaf buffer | open |
-| clock-pin slew at typical, register pins (sign-off) | 150 ps | 86.6 ps | met |
-| slew and capacitance limits (sign-off) | Liberty | no pin over, in every mode and corner | met |
-| static IR drop per rail | 3% | 0.076% (0.912 mV) on the worse rail | met |
+| setup at slow with 5% OCV, FUNC8 and FUNC6 | slack >= 0 at 8.6956 ns | +0.169 ns; +1.897 ns at typical, +2.217 ns at fast | met |
+| hold, FUNC8 and FUNC6 | >= 0 | +0.208 ns slow, +0.119 ns typical, +0.061 ns fast | met |
+| SHIFT setup and hold | >= 0 | setup +11.006 ns at slow, hold +0.061 ns at fast | met |
+| CORE insertion at slow, latest sink | 2.7 ns | 2.461 ns in FUNC8 and FUNC6, 2.470 ns in SHIFT | met |
+| CFG insertion at slow | 2.7 ns | 2.372 ns | met |
+| CELL insertion at slow | 2.7 ns | 2.152 ns FUNC8, 2.155 ns FUNC6, 1.667 ns SHIFT | met |
+| CELL insertion, FUNC8 against FUNC6 at every sink | 150 ps | 3 ps | met |
+| skew at slow, CORE with CFG and CELL | 0.6 ns | 0.242 ns, 0.168 ns | met |
+| baseband port registers at slow | 2.1 to 2.7 ns | 2.215 to 2.269 ns | met |
+| clock-pin slew at typical, every pin of the tree (own script) | 150 ps | 0.121 ns at the input of one tree buffer | met |
+| clock-pin slew at typical, register pins (sign-off) | 150 ps | 91.3 ps | met |
+| clock nets across a store row or macro, besides the four crossings (own script) | 0 | 0; the crossings routed at 1.00 to 1.01 of their pins' distance | met |
+| slew limits (sign-off) | Liberty | no pin over, in every mode and corner | met |
+| capacitance limits (sign-off) | Liberty | one pin over: `u_ldpc_ctrl.stored[83]` Q, 310.1 fF against 300 fF at slow, in every mode | open |
+| static IR drop per rail | 3% | 0.061% (0.731 mV) on the worse rail | met |
 | utilization at floorplan, outline | 47% start, frozen die | 47.21% on the frozen die at the floorplan step, 47.44% in the floorplan check of the final database | met |
 | routing layers | Metal1 to TopMetal1 | nothing on TopMetal2 | met |
 | router markers, antennas | 0 | 0 markers, 0 antenna nets | met |
-| DRC (kit deck) and LVS | clean | 0 violations (2,341 s, SRAMs as black boxes, density not checked); 12 of 12 LVS items | met |
+| DRC (kit deck) and LVS | clean | 0 violations (SRAMs as black boxes, density not checked); 12 of 12 LVS items | met |
 | logic cells | 62,000 planned | 42,846, 7,657 registers | met |
 | bench: starved requests, CELL cycles per cell, request latency | 0, at most 8, at most 5 | 0, 8, 2 | met |
 | bench coverage, lines and branches | 90% | 99.3%, 98.2% | met |
 | mutants, all and control | 85%, 70% | 28 of 30, 18 of 20 | met |
-| scan shift, 8 chains | 0 mismatches | 0 mismatches over 7,657 flops | met |
-| CELL pulse in the mode switch, 8 phases of SMP8 against SMP6 | at least 6.78 ns | 6.783 ns, and no cell differs from the model | met |
-| four-state reset simulation | no unknown output after release | 0 of 13 | met |
-| hand-off views against flat timing | 50 ps | 5 ps worst over the nine models; LEF, pin order and SDC views pass | met |
-| power on the workload (typical) | | 58.0 mW | |
+| scan shift, 8 chains | 0 mismatches | see Release 1.2 | |
+| CELL pulse in the mode switch, 8 phases of SMP8 against SMP6 | at least 6.78 ns | see Release 1.2 | |
+| four-state reset simulation | no unknown output after release | see Release 1.2 | |
+| hand-off views against flat timing | 50 ps | see Release 1.2 | |
+| power on the workload (typical) | | 54.7 mW | |
 
 Setup, hold and the electrical limits are sign-off's figures with its own
 extraction, one corner a session. The clock rows come from the project's
 clock figures script (`make clock-figures`, `runs/clock_figures.txt`), which
 also checks the inner pins of the tree.
+
+## Release 1.2
+
+Release 1.2 is run 48. It was built by one `make signoff` in a clean clone
+of commit "ECO window without the 2.3 ns floor, so that the ECO only trims
+the band trees", into an empty build folder, with the locked limits beside
+the clone where CI lays them, so the lock check was judged. The run was not
+taken up again inside its build.
+
+- Runs 43 to 47 were started the same way from earlier commits and stopped
+  on faults that runs 41 and 42, built on run 37's placement ahead of them,
+  found: the hold margin at global route (run 43), the crossing length read
+  on the final layout (run 44), the orientation of the fixed crossing
+  buffers, which left their VDD pins unconnected in the final report (run 45,
+  after it had passed its gate), the pending list, emptied before the record
+  (run 46), and the ECO window's 2.3 ns floor (run 47). Each fix is a commit
+  of its own, and the next run started again from synthesis
+  (`runs/physical_design.rst`).
+- The gate before detailed routing passed on run 48's global route: CORE
+  insertion 2.554 ns at slow (2.6 ns), CORE with CFG skew 0.131 ns, clock-pin
+  slew at typical 0.108 ns (130 ps), no clock net across a row besides the
+  four crossings, setup +0.385 ns overall and +0.578 ns between bands, hold
+  +0.075 ns and +0.112 ns.
+- `signoff run signoff/bicm.toml -j 14 --record` inside `make signoff`:
+  **SIGNOFF FAIL**, 28 checks passed, lock among them, and electrical
+  failed on one pin (`u_ldpc_ctrl.stored[83]` Q, 310.1 fF against 300 fF at
+  slow in every mode; frozen, rebuilt, levels, faults and record not
+  applicable). `runs/signoff.csv` is that run's record. The item was then
+  listed in `signoff/pending`, and sign-off has not been run again with the
+  row. `--release` was not run, since the verdict is not a pass.
+- `make signoff` stops on the failed verdict, so `make own-checks` ran on the
+  same build afterwards (`runs/verification.rst`).
+
+Open:
+
+| Item | Figure (run 48) | Cause |
+|---|---|---|
+| capacitance at slow (sign-off) | `u_ldpc_ctrl.stored[83]` Q drives 310.1 fF against 300 fF, FUNC8, FUNC6 and SHIFT | the register in the row channel drives a repair buffer north of the upper store row, and the net is routed 1,293 um round the row; the ECO upsizes combinational drivers only and adds no buffer on a register output |
+| one uninterrupted `make signoff` with SIGNOFF PASS | run 48: SIGNOFF FAIL on the item above | as above |
 
 ## Release 1.1
 
