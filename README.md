@@ -66,10 +66,10 @@ again on run 48.
 | bench: starved requests, CELL cycles per cell, request latency | 0, at most 8, at most 5 | 0, 8, 2 | met |
 | bench coverage, lines and branches | 90% | 99.3%, 98.2% | met |
 | mutants, all and control | 85%, 70% | 28 of 30, 18 of 20 | met |
-| scan shift, 8 chains | 0 mismatches | see Release 1.2 | |
-| CELL pulse in the mode switch, 8 phases of SMP8 against SMP6 | at least 6.78 ns | see Release 1.2 | |
-| four-state reset simulation | no unknown output after release | see Release 1.2 | |
-| hand-off views against flat timing | 50 ps | see Release 1.2 | |
+| scan shift, 8 chains | 0 mismatches | 0 mismatches over 7,657 flops | met |
+| CELL pulse in the mode switch, 8 phases of SMP8 against SMP6 | at least 6.78 ns | 6.783 ns | met |
+| four-state reset simulation | no unknown output after release | 0 of 13 | met |
+| hand-off views against flat timing | 50 ps | 3 ps worst over the nine models; LEF, pin order and SDC views pass | met |
 | power on the workload (typical) | | 54.7 mW | |
 
 Setup, hold and the electrical limits are sign-off's figures with its own
@@ -107,7 +107,13 @@ taken up again inside its build.
   listed in `signoff/pending`, and sign-off has not been run again with the
   row. `--release` was not run, since the verdict is not a pass.
 - `make signoff` stops on the failed verdict, so `make own-checks` ran on the
-  same build afterwards (`runs/verification.rst`).
+  same build afterwards, and every own check passed: the floorplan check,
+  the clock figures and their failing case, the crossings' and the scan
+  tails' failing cases, scan shift (0 mismatches over 7,657 flops), the
+  four-state simulation, the mode switch at eight phases (6.783 ns), the
+  view check on all nine models (3 ps worst) and the ECO cells' nets (84 hold
+  buffers, worst input slew 0.567 ns and load 83.2 fF at slow) with their
+  failing case (`runs/verification.rst`).
 
 Open:
 
