@@ -321,10 +321,10 @@ Each clock root is a test mux (``clk_mux``) that selects ``scan_clk`` when
    * - ``u_clk_rst.u_core_mux``
      - ``core_clk`` port
      - beside the west pin, by the placer
-     - CORE trunk, its root delay and tree, and the CFG divider
+     - CORE trunk, its root delay and band trees, and the CFG divider
    * - ``u_clk_rst.u_cfg_mux``
      - CFG divider register
-     - near the west edge, by the placer
+     - beside the divider, by script
      - CFG tree
    * - ``u_clk_rst.u_smp8_mux``
      - ``smp8_clk`` port
@@ -337,7 +337,7 @@ Each clock root is a test mux (``clk_mux``) that selects ``scan_clk`` when
    * - ``u_clk_rst.u_cell_mux``
      - rate mux output (``u_cell_or``)
      - east edge, mid-height, by script
-     - CELL north and south branches
+     - CELL band trunks, through one buffer
 
 ``flow/cts.tcl`` builds the trunks and band trunks before the tree builder
 runs, and ``flow/cts_post.tcl`` balances the bands, adds the root delays,
@@ -346,7 +346,9 @@ trunk. The tree builder works with clusters of 8 sinks, buffers 350 um apart
 and ``sg13g2_buf_4``, ``_8`` and ``_16``, and builds only the nets that the
 scripts name, one for each band of CORE and CELL and one for CFG. A clock net
 that the tree builder leaves with more than 8 loads is split by cloning its
-driver beside itself. Clock wires longer than 700 um are buffered again,
+driver beside itself, and so is a net whose loads see more than 0.11 ns at
+the slow corner on the placement estimate, because such a net came to 134 ps
+at typical at global route (run 41). Clock wires longer than 700 um are buffered again,
 because they broke the clock pin slew limit at the typical corner.
 
 The tree builder also hangs a few registers directly on branch nets (36 in
@@ -484,9 +486,11 @@ Scan clock
 
 ``scan_clk`` enters on the west edge and reaches the CORE and CFG test muxes
 there directly. The port buffer is upsized to ``sg13g2_buf_8``, and a trunk of
-``sg13g2_buf_8`` buffers, at most 400 um apart, runs along the channel at
-mid-height to 30 um short of the CELL test mux and feeds the three east test
-muxes. In SHIFT each test mux is a separate root, skew is held within each
+``sg13g2_buf_8`` buffers, at most 400 um apart, runs from beside it along the
+channel at mid-height to 30 um short of the CELL test mux and feeds the three
+east test muxes. The port buffer drives only the two west test muxes, because
+with the trunk's first stretch as well their scan inputs saw 0.12 ns edges
+and the CORE test mux took 0.04 ns longer in SHIFT (run 41). In SHIFT each test mux is a separate root, skew is held within each
 root, and chains pass between roots through lockup latches.
 
 CORE and CFG window on the routed layout
