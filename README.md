@@ -16,8 +16,9 @@ mode.
 
 The block is not signed off. The specification signs it off when one
 `make signoff` from a clean checkout gives SIGNOFF PASS and the project's own
-scripts pass. Run 48, release 1.2, is such a run, with one tree for each band
-between the store rows, and its verdict is **SIGNOFF FAIL** on a single
+scripts pass. Run 48, release 1.2, was built that way, with one tree for each
+band between the store rows. Its own checks all pass, and its verdict is
+**SIGNOFF FAIL** on a single
 item: one register output, `u_ldpc_ctrl.stored[83]`, drives 310.1 fF at the
 slow corner against 300 fF, in FUNC8, FUNC6 and SHIFT. The other 28 checks
 pass, setup and hold among them in every mode and corner, and the item
