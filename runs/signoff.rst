@@ -28,8 +28,10 @@ repair buffer (``place38695``) north of the upper store row, two gates and
 the next flip-flop's scan input. The net is routed 1,293 um, round the row.
 The ECO upsizes combinational drivers only, and adds no buffer on a register
 output, so it left the pin as the placement repair built it. The item stands
-in ``signoff/pending`` since this run; sign-off was not run again with the
-row.
+in ``signoff/pending`` since this run. ``signoff run signoff/bicm.toml -j 14
+--record`` then ran again in full on the same build from the commit that
+holds the row, with the verdict SIGNOFF OPEN (28 checks passed, electrical
+open) and the same figures.
 
 ``make own-checks`` did not run inside ``make signoff``, because the recipe
 stops on the failed verdict, and it was run on the same build afterwards
@@ -85,7 +87,7 @@ stuck at 1, ``cell_reader`` ``start_strip_of`` bit 1, ``time_intlv``
 ``load_go`` and ``ldpc_ctrl`` ``reader_restart`` in ``word_take_b``).
 
 ``signoff run signoff/bicm.toml --release`` was not run on this build, since
-the verdict is not a pass.
+an open item fails it.
 
 The extraction notes that the kit's RC rules are nominal only, and that max
 and min RC are their capacitance times 1.12 and 0.88. The power figure

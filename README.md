@@ -22,7 +22,8 @@ band between the store rows. Its own checks all pass, and its verdict is
 item: one register output, `u_ldpc_ctrl.stored[83]`, drives 310.1 fF at the
 slow corner against 300 fF, in FUNC8, FUNC6 and SHIFT. The other 28 checks
 pass, setup and hold among them in every mode and corner, and the item
-stands in `signoff/pending`. The block is flat, so its timing is flat
+stands in `signoff/pending`, with which sign-off gives SIGNOFF OPEN on the
+same build. The block is flat, so its timing is flat
 timing. Figures below come from run 48 unless a row says otherwise.
 
 RTL freeze was declared at commit "Reader keeps a local copy of the code and
@@ -105,8 +106,12 @@ taken up again inside its build.
   failed on one pin (`u_ldpc_ctrl.stored[83]` Q, 310.1 fF against 300 fF at
   slow in every mode; frozen, rebuilt, levels, faults and record not
   applicable). `runs/signoff.csv` is that run's record. The item was then
-  listed in `signoff/pending`, and sign-off has not been run again with the
-  row. `--release` was not run, since the verdict is not a pass.
+  listed in `signoff/pending`, and `signoff run signoff/bicm.toml -j 14
+  --record` ran again in full on the same build from the commit that holds
+  the row (commit "Run 48, release 1.2: one make signoff from a clean clone
+  gives SIGNOFF FAIL ..."): **SIGNOFF OPEN**, 28 checks passed, electrical
+  open, with the same figures in `runs/signoff.csv`. `--release` was not
+  run, since nothing may be open for it.
 - `make signoff` stops on the failed verdict, so `make own-checks` ran on the
   same build afterwards, and every own check passed: the floorplan check,
   the clock figures and their failing case, the crossings' and the scan
