@@ -29,7 +29,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::env(BICM_CONSTRAINTS) $root/constraints
 set ::clock_tree_built 1
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_dont_use $::bicm_dont_use
 
 # Extracted parasitics of the routed database, at both corners. The
 # extractor rewrites each wire into long paths, and the detailed router
@@ -306,23 +306,7 @@ foreach pass {1 2} {
   puts "bicm eco: pass $pass, [bicm_upsize_drivers $output/eco_limits_$pass.rpt] drivers upsized for slew or capacitance"
 }
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint -skip_buffering -skip_gate_cloning -verbose
-repair_timing -hold -hold_margin 0.06 -match_cell_footprint -verbose
-bicm_legalize
-
-# The hold buffers' nets are estimated too, and a driver over a limit on
-# the estimate is upsized. Hold is not repaired again.
-set changed [bicm_estimate $output/eco_before $output/eco_estimate]
-bicm_report_nets "changed nets after hold repair" $changed
-set upsized 0
-foreach pass {3 4} {
-  set count [bicm_upsize_drivers $output/eco_limits_$pass.rpt]
-  puts "bicm eco: pass $pass, $count drivers upsized for slew or capacitance"
-  incr upsized $count
-}
-if {$upsized} {
-  bicm_report_nets "changed nets after upsizing" $changed
-  bicm_legalize
-}
+bicm_repair_hold FUNC8 $output/eco_before $output/eco_estimate $output/eco_limits_hold
 check_placement -verbose
 bicm_report "FUNC8 on the old routing"
 report_tns -digits 3

@@ -1,3 +1,7 @@
+# cells that the platform keeps out of the design (DONT_USE_CELLS of the
+# ihp-sg13g2 platform), for the repairs and for the upsizing here
+set ::bicm_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
 proc bicm_report {label} {
   foreach side {max min} {
     foreach corner {slow fast} {
@@ -71,7 +75,12 @@ proc bicm_eco_end {} {
 }
 
 # A net that breaks the slew or capacitance limit gets the next size of its
-# driver, of the same function. Returns the number of drivers upsized.
+# driver, of the same function, unless that size is in ::bicm_dont_use.
+# Registers are upsized too: sg13g2_sdfrbpq_2 has the clock pin load of
+# sg13g2_sdfrbpq_1 (2.75 fF at slow) and twice its capacitance limit, and
+# run 48 left one register output at 310 fF against 300 because registers
+# were skipped here. Delay cells are not upsized, since hold repair chose
+# them. Returns the number of drivers upsized.
 proc bicm_upsize_drivers {file} {
   report_check_types -max_slew -max_capacitance -violators -no_line_splits > $file
   set channel [open $file]
@@ -93,9 +102,10 @@ proc bicm_upsize_drivers {file} {
   foreach cell [dict keys $drivers] {
     set inst [sta::sta_to_db_inst $cell]
     if {![regexp {^(sg13g2_\w+?)_(\d+)$} [[$inst getMaster] getName] -> base size]} continue
-    if {[[$inst getMaster] isSequential] || [string match *dly* $base]} continue
+    if {[string match *dly* $base]} continue
     set larger {}
     foreach lib_cell [get_lib_cells -quiet ${base}_*] {
+      if {[get_name $lib_cell] in $::bicm_dont_use} continue
       if {[regexp "^${base}_(\\d+)\$" [get_name $lib_cell] -> other] && $other > $size} {
         lappend larger $other
       }
@@ -108,6 +118,34 @@ proc bicm_upsize_drivers {file} {
     }
   }
   return $upsized
+}
+
+# Hold repair, in up to two rounds. The repair takes its new buffers' nets
+# as free of wire, so after each round those nets are estimated from their
+# global route, a driver over a limit is upsized, and a second round repairs
+# what the estimate leaves under half the margin: in run 48 one round left
+# FUNC8 hold at -0.039 ns at fast on the estimate (u_store[4] A_DIN[3]).
+# The limit reports are named from prefix. Returns the changed nets.
+proc bicm_repair_hold {label extracted estimate prefix} {
+  for {set round 1} {$round <= 2} {incr round} {
+    repair_timing -hold -hold_margin 0.06 -match_cell_footprint -verbose
+    bicm_legalize
+    set changed [bicm_estimate $extracted $estimate]
+    bicm_report_nets "changed nets after hold round $round" $changed
+    set upsized 0
+    foreach pass {1 2} {
+      set count [bicm_upsize_drivers ${prefix}_${round}_$pass.rpt]
+      puts "bicm eco: hold round $round, pass $pass, $count drivers upsized for slew or capacitance"
+      incr upsized $count
+    }
+    if {$upsized} {
+      bicm_legalize
+    }
+    bicm_report "$label after hold round $round"
+    set worst [expr {min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min])}]
+    if {$worst >= 0.03e-9} break
+  }
+  return $changed
 }
 
 # Nets whose pins changed since bicm_eco_start, with the nets of two or more

@@ -32,7 +32,7 @@ set ::env(BICM_CONSTRAINTS) $root/constraints
 set ::clock_tree_built 1
 read_sdc $root/constraints/bicm_shift.sdc
 set_propagated_clock [all_clocks]
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_dont_use $::bicm_dont_use
 
 bicm_report_nets "nets of the ECO" $changed
 bicm_report "SHIFT on the old routing"
@@ -44,22 +44,7 @@ source $root/flow/global_route.tcl
 bicm_eco_start
 
 # hold in SHIFT, with the other cells locked
-repair_timing -hold -hold_margin 0.06 -match_cell_footprint -verbose
-bicm_legalize
-
-# the hold buffers' nets estimated, and drivers over a limit upsized
-set changed [bicm_estimate $output/eco_before $output/eco_route_estimate]
-bicm_report_nets "changed nets after hold repair" $changed
-set upsized 0
-foreach pass {1 2} {
-  set count [bicm_upsize_drivers $reports/eco_route_limits_$pass.rpt]
-  puts "bicm eco: pass $pass, $count drivers upsized for slew or capacitance"
-  incr upsized $count
-}
-if {$upsized} {
-  bicm_report_nets "changed nets after upsizing" $changed
-  bicm_legalize
-}
+bicm_repair_hold SHIFT $output/eco_before $output/eco_route_estimate $reports/eco_route_limits_hold
 check_placement -verbose
 bicm_report "SHIFT after hold repair, on the old routing"
 
