@@ -173,3 +173,29 @@ findings.
      - medium
      - ``flow/clock_crossings.tcl`` counts clock nets with a store row or macro across the whole bounding box of two of their pins, at the tree stage, at global route and on the final layout.
      - ``make check-clock-crossings-case`` (a north register hung on a channel leaf must fail); run 37's tree fails with 31 nets
+
+ECO after the band trees
+------------------------
+
+Run 48, the first clean run with the band trees, failed sign-off on one pin.
+E1 and E2 come from reading its ECO log and its sign-off report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The ECO upsized only combinational drivers, so a register output over its capacitance limit stayed over: ``u_ldpc_ctrl.stored[83]`` Q, 310.1 fF against 300 fF, a net routed 1,293 um round the upper store row (run 48).
+     - high
+     - Registers are upsized as other drivers are, to the next size that is not a don't-use cell (``sg13g2_sdfrbpq_2``: the same clock pin load, a 600 fF limit).
+     - sign-off electrical on run 49 (0 pins over in every mode and corner)
+   * - E2
+     - Hold was repaired once in FUNC8; the estimate of the new buffers' nets then read -0.039 ns at fast, and only SHIFT's repair, which follows, brought those paths back (run 48).
+     - medium
+     - A second hold round runs where the estimate leaves hold under half the margin, in FUNC8 and in SHIFT.
+     - ECO log of run 49 (FUNC8 hold at fast -0.039 ns after round 1, +0.061 ns after round 2); sign-off hold

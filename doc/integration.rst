@@ -192,10 +192,10 @@ also run in STOPPED while the NUC table is loaded, because the NUC loader
 works in the CELL domain.
 
 The insertion of each root at the slow corner, measured from its port by the
-clock figures script on run 48, is the following. The latest sink is taken
+clock figures script on run 49, is the following. The latest sink is taken
 on the late path with its derate, and the spread is that of the sinks'
 arrivals midway between early and late. The mean is sign-off's mean register
-arrival of the clock (``runs/physical_design.rst``, run 48).
+arrival of the clock (``runs/physical_design.rst``, run 49).
 
 .. list-table::
    :header-rows: 1
@@ -241,7 +241,7 @@ At typical the CELL latest sink is 1.389 ns in FUNC8, 1.391 ns in FUNC6 and
 FUNC6 clock every CELL sink within 3 ps of each other at slow. The baseband
 port registers arrive between 2.215 to 2.269 ns at slow.
 
-The three CELL bands and the framer clock pins were measured on run 48 as
+The three CELL bands and the framer clock pins were measured on run 49 as
 well. A band is every register behind its crossing buffer
 (``cell_cross_north``, ``cell_cross_channel`` or ``cell_cross_south``),
 without the interleaver SRAM clock pins. Each figure runs from the earliest

@@ -179,8 +179,16 @@ Runs
      - \-
 
    * - 48
-     - GDS and ECO, one ``make signoff`` in a clean clone with the band trees (release 1.2)
+     - GDS and ECO, one ``make signoff`` in a clean clone with the band trees; SIGNOFF FAIL on one capacitance pin
      - +0.169 (FUNC8 and FUNC6, slow, sign-off)
+     - 0
+     - +0.061 (fast)
+     - 0
+     - 0 (router), 0 antenna nets
+     - 2,465,704 (50%) after the tree
+   * - 49
+     - as run 48, with registers upsized and two hold rounds in the ECO; one ``make signoff`` in a clean clone, SIGNOFF PASS (release 1.2)
+     - +0.172 (FUNC8 and FUNC6, slow, sign-off)
      - 0
      - +0.061 (fast)
      - 0
@@ -1272,15 +1280,58 @@ routed 1,293 um round the row, and the register's output sees 310.1 fF at
 slow, against 300 fF. The placement repair buffered it within its 80% margin
 on the placement estimate, and the ECO upsizes only combinational drivers.
 
+Release 1.2 run (run 49)
+------------------------
+
+Run 48's one miss was a register output over its capacitance limit, which
+the ECO had seen (``eco_limits_1.rpt`` to ``_4``) and skipped, because its
+upsizing took combinational drivers only. ``sg13g2_sdfrbpq_2`` has the clock
+pin load of ``sg13g2_sdfrbpq_1`` (2.75 fF at slow) and twice its capacitance
+limit, and 425 of them were already in the design, so the skip had no
+reason. The ECO now upsizes registers too, to a size that is not a
+don't-use cell of the platform. Its hold repair also runs a second round
+where the estimate of the first round's buffers leaves hold under half the
+margin.
+
+The ECO was first run on run 48's routed database into a folder of its own,
+and its extracted result showed no capacitance or slew pin over the
+library's limits; the register's net was routed again at 0.31 pF. Run 49 was
+then built by one ``make signoff`` in a clean clone of the commit that holds
+the change. Its stages up to the ECO repeat run 48's exactly, gate figures
+included, and its ECO log is line for line the preview's:
+
+.. code-block:: text
+
+   bicm eco: pass 1, 10 drivers upsized for slew or capacitance
+   bicm eco: FUNC8 after hold round 1, hold slow 0.032 ns
+   bicm eco: FUNC8 after hold round 1, hold fast -0.039 ns
+   bicm eco: FUNC8 after hold round 2, hold slow 0.208 ns
+   bicm eco: FUNC8 after hold round 2, hold fast 0.061 ns
+   bicm eco: SHIFT after hold round 1, hold fast 0.061 ns
+   bicm eco: SHIFT after the route, setup slow 11.000 ns
+
+The ECO upsized 10 drivers (9 on SRAM data inputs for slew, and the
+register), added 36 and 5 hold buffers in FUNC8's two rounds and 43 in SHIFT,
+and routed the changed nets with 0 violations. Sign-off gives SIGNOFF PASS
+with 29 checks passed (``runs/signoff.rst``): setup +0.172 ns at slow, hold
++0.061 ns at fast, no pin over a slew or capacitance limit. The clock
+figures on the final layout are run 48's to the picosecond
+(``runs/clock_figures.txt``), and every own check passes.
+
 Open items
 ----------
 
-- Capacitance at ``u_ldpc_ctrl.stored[83]`` Q, 310.1 fF against 300 fF at
-  slow in every mode (run 48, ``signoff/pending``). A register output whose
-  net crosses a store row needs a buffer at the row's edge, at placement or
-  in the ECO, which upsizes combinational drivers only.
-- After FUNC8's hold repair the ECO estimates the new nets but does not
-  repair hold in FUNC8 again. In run 48 the SHIFT repair covered the paths
-  that the estimate showed short.
+- Nothing stands in ``signoff/pending`` after run 49.
+- The ECO upsizes a driver over a limit but adds no buffer: a register that
+  is already at its largest size, or a net that even the larger size can't
+  drive, would stay over. Run 49's worst capacitance pin is an SRAM data
+  output at 60.6 fF against 64 fF.
+- The second hold round in the ECO takes the first round's buffers from
+  their global-route estimate. Sign-off read hold at +0.061 ns at fast, 1 ps
+  above the ECO's margin of 0.06 ns.
 - The wider, double-spaced rule on the trunk nets did not route and is not
   used.
+- The estimate-and-upsize steps of ``flow/eco.tcl`` and
+  ``flow/eco_route.tcl`` now share one procedure; the Liberty loading that
+  ``scripts/route_gate.tcl`` and ``scripts/clock_figures.tcl`` each repeat is
+  not shared.

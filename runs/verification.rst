@@ -85,17 +85,19 @@ and 0 mismatches, the mode-switch simulation passes with a shortest CELL
 pulse of 6.782 ns, and the four-state simulation of the RTL passes with 0 of
 13 outputs unknown after release.
 
-On run 48's final netlist ``make own-checks`` passes every own check. The
-scan shift simulation passes with 8 chains, 7,657 flops and 0 mismatches, the
-mode-switch simulation with a shortest CELL pulse of 6.783 ns at all eight
-phases, and the four-state simulation of the RTL with 0 of 13 outputs unknown
-after release. The view check compares 788 port checks in FUNC8 and FUNC6
-and 808 in SHIFT at each corner, 3 ps apart at worst. The ECO cells' nets (84
-hold buffers, no window buffer) see at most 0.567 ns of input slew and 83.2 fF
-of load at slow. The failing cases of the clock figures (a cut CELL crossing
-buffer), of the crossing check (a north register on a channel leaf), of the
-scan tails (a missing tail register) and of the ECO nets report (a 1 ps slew
-limit) fail as they must.
+On run 49's final netlist ``make own-checks``, inside the release run's
+``make signoff``, passes every own check. The scan shift simulation passes
+with 8 chains, 7,657 flops and 0 mismatches, the mode-switch simulation with
+a shortest CELL pulse of 6.783 ns at all eight phases, and the four-state
+simulation of the RTL with 0 of 13 outputs unknown after release. The view
+check compares 788 port checks in FUNC8 and FUNC6 and 808 in SHIFT at each
+corner, 3 ps apart at worst. The ECO cells' nets (84 hold buffers, no window
+buffer) see at most 0.565 ns of input slew and 83.8 fF of load at slow. The
+failing cases of the clock figures (a cut CELL crossing buffer), of the
+crossing check (a north register on a channel leaf), of the scan tails (a
+missing tail register) and of the ECO nets report (a 1 ps slew limit) fail
+as they must. Run 48's own checks, run on its build after its failed
+verdict, had passed with the same figures (ECO nets 0.567 ns and 83.2 fF).
 
 NUC points across a CELL reset
 ------------------------------

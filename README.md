@@ -14,17 +14,14 @@ mode.
 
 ![layout](runs/layout.png)
 
-The block is not signed off. The specification signs it off when one
+The block is signed off. The specification signs it off when one
 `make signoff` from a clean checkout gives SIGNOFF PASS and the project's own
-scripts pass. Run 48, release 1.2, was built that way, with one tree for each
-band between the store rows. Its own checks all pass, and its verdict is
-**SIGNOFF FAIL** on a single
-item: one register output, `u_ldpc_ctrl.stored[83]`, drives 310.1 fF at the
-slow corner against 300 fF, in FUNC8, FUNC6 and SHIFT. The other 28 checks
-pass, setup and hold among them in every mode and corner, and the item
-stands in `signoff/pending`, with which sign-off gives SIGNOFF OPEN on the
-same build. The block is flat, so its timing is flat
-timing. Figures below come from run 48 unless a row says otherwise.
+scripts pass. Run 49, release 1.2, was built that way, with one tree for each
+band between the store rows: its verdict is **SIGNOFF PASS** (29 checks
+passed, `signoff/pending` empty), every own check passes, and `signoff run
+signoff/bicm.toml --release` on the same build gives **SIGNOFF PASS** as
+well. The block is flat, so its timing is flat timing. Figures below come
+from run 49 unless a row says otherwise.
 
 RTL freeze was declared at commit "Reader keeps a local copy of the code and
 modulation", with a die of 2,755.20 x 1,837.08 um (5,061,523 um2) and a core
@@ -32,7 +29,7 @@ of 2,710.08 x 1,806.84 um from 47% utilization of cells and macros at 1.5:1.
 The outline is now set as numbers in `flow/floorplan.tcl`. Four RTL changes
 came after freeze, each for a written reason. None adds a cycle, and the
 bench, coverage, mutants, gate simulation and both equivalence checks passed
-again on run 48.
+again on run 49.
 
 | Change | Reason |
 |---|---|
@@ -43,9 +40,9 @@ again on run 48.
 
 ## Targets and results
 
-| Target | Limit | Measured (run 48) | Verdict |
+| Target | Limit | Measured (run 49) | Verdict |
 |---|---|---|---|
-| setup at slow with 5% OCV, FUNC8 and FUNC6 | slack >= 0 at 8.6956 ns | +0.169 ns; +1.897 ns at typical, +2.217 ns at fast | met |
+| setup at slow with 5% OCV, FUNC8 and FUNC6 | slack >= 0 at 8.6956 ns | +0.172 ns; +1.897 ns at typical, +2.217 ns at fast | met |
 | hold, FUNC8 and FUNC6 | >= 0 | +0.208 ns slow, +0.119 ns typical, +0.061 ns fast | met |
 | SHIFT setup and hold | >= 0 | setup +11.006 ns at slow, hold +0.061 ns at fast | met |
 | CORE insertion at slow, latest sink | 2.7 ns | 2.461 ns in FUNC8 and FUNC6, 2.470 ns in SHIFT | met |
@@ -58,7 +55,7 @@ again on run 48.
 | clock-pin slew at typical, register pins (sign-off) | 150 ps | 91.3 ps | met |
 | clock nets across a store row or macro, besides the four crossings (own script) | 0 | 0; the crossings routed at 1.00 to 1.01 of their pins' distance | met |
 | slew limits (sign-off) | Liberty | no pin over, in every mode and corner | met |
-| capacitance limits (sign-off) | Liberty | one pin over: `u_ldpc_ctrl.stored[83]` Q, 310.1 fF against 300 fF at slow, in every mode | open |
+| capacitance limits (sign-off) | Liberty | no pin over, in every mode and corner; the one register output over in run 48 (310.1 fF against 300 fF) is now a `sg13g2_sdfrbpq_2`, whose limit is 600 fF | met |
 | static IR drop per rail | 3% | 0.061% (0.731 mV) on the worse rail | met |
 | utilization at floorplan, outline | 47% start, frozen die | 47.21% on the frozen die at the floorplan step, 47.44% in the floorplan check of the final database | met |
 | routing layers | Metal1 to TopMetal1 | nothing on TopMetal2 | met |
@@ -81,12 +78,24 @@ also checks the inner pins of the tree.
 
 ## Release 1.2
 
-Release 1.2 is run 48. It was built by one `make signoff` in a clean clone
-of commit "ECO window without the 2.3 ns floor, so that the ECO only trims
-the band trees", into an empty build folder, with the locked limits beside
-the clone where CI lays them, so the lock check was judged. The run was not
-taken up again inside its build.
+Release 1.2 is run 49. It was built by one `make signoff` in a clean clone
+of commit "ECO: register outputs over a limit get the next register size
+...", into an empty build folder, with the locked limits beside the clone
+where CI lays them, so the lock check was judged. The run was not taken up
+again inside its build, and `make signoff` exited 0.
 
+- Run 48 had been built the same way from commit "ECO window without the
+  2.3 ns floor, so that the ECO only trims the band trees" and gave SIGNOFF
+  FAIL on one pin: `u_ldpc_ctrl.stored[83]` Q drove 310.1 fF against 300 fF
+  at slow in every mode, because the register in the row channel drives a
+  repair buffer north of the upper store row over a net routed 1,293 um
+  round the row, and the ECO upsized combinational drivers only. With the
+  item in `signoff/pending`, sign-off on that build gave SIGNOFF OPEN. The
+  ECO now upsizes registers as well (`sg13g2_sdfrbpq_1` to `_2`, with the
+  same clock pin load and a limit of 600 fF), and repairs hold in a second
+  round where the estimate of the first round's buffers leaves it under half
+  the margin (run 48's FUNC8 estimate read -0.039 ns at fast after one
+  round). The pending list is empty again.
 - Runs 43 to 47 were started the same way from earlier commits and stopped
   on faults that runs 41 and 42, built on run 37's placement ahead of them,
   found: the hold margin at global route (run 43), the crossing length read
@@ -96,37 +105,30 @@ taken up again inside its build.
   (run 46), and the ECO window's 2.3 ns floor (run 47). Each fix is a commit
   of its own, and the next run started again from synthesis
   (`runs/physical_design.rst`).
-- The gate before detailed routing passed on run 48's global route: CORE
-  insertion 2.554 ns at slow (2.6 ns), CORE with CFG skew 0.131 ns, clock-pin
-  slew at typical 0.108 ns (130 ps), no clock net across a row besides the
-  four crossings, setup +0.385 ns overall and +0.578 ns between bands, hold
-  +0.075 ns and +0.112 ns.
+- Run 49's stages up to the ECO repeat run 48's exactly (same inputs, 8
+  threads). The gate before detailed routing passed on its global route:
+  CORE insertion 2.554 ns at slow (2.6 ns), CORE with CFG skew 0.131 ns,
+  clock-pin slew at typical 0.108 ns (130 ps), no clock net across a row
+  besides the four crossings, setup +0.385 ns overall and +0.578 ns between
+  bands, hold +0.075 ns and +0.112 ns.
 - `signoff run signoff/bicm.toml -j 14 --record` inside `make signoff`:
-  **SIGNOFF FAIL**, 28 checks passed, lock among them, and electrical
-  failed on one pin (`u_ldpc_ctrl.stored[83]` Q, 310.1 fF against 300 fF at
-  slow in every mode; frozen, rebuilt, levels, faults and record not
-  applicable). `runs/signoff.csv` is that run's record. The item was then
-  listed in `signoff/pending`, and `signoff run signoff/bicm.toml -j 14
-  --record` ran again in full on the same build from the commit that holds
-  the row (commit "Run 48, release 1.2: one make signoff from a clean clone
-  gives SIGNOFF FAIL ..."): **SIGNOFF OPEN**, 28 checks passed, electrical
-  open, with the same figures in `runs/signoff.csv`. `--release` was not
-  run, since nothing may be open for it.
-- `make signoff` stops on the failed verdict, so `make own-checks` ran on the
-  same build afterwards, and every own check passed: the floorplan check,
-  the clock figures and their failing case, the crossings' and the scan
-  tails' failing cases, scan shift (0 mismatches over 7,657 flops), the
-  four-state simulation, the mode switch at eight phases (6.783 ns), the
-  view check on all nine models (3 ps worst) and the ECO cells' nets (84 hold
-  buffers, worst input slew 0.567 ns and load 83.2 fF at slow) with their
-  failing case (`runs/verification.rst`).
+  **SIGNOFF PASS**, 29 checks passed, lock among them (frozen, rebuilt,
+  levels, faults and record not applicable). `runs/signoff.csv` is that
+  run's record.
+- `make own-checks`, inside `make signoff` after the verdict: every own check
+  passed, the floorplan check, the clock figures and their failing case, the
+  crossings' and the scan tails' failing cases, scan shift (0 mismatches
+  over 7,657 flops), the four-state simulation, the mode switch at eight
+  phases (6.783 ns), the view check on all nine models (3 ps worst) and the
+  ECO cells' nets (84 hold buffers, worst input slew 0.565 ns and load 83.8
+  fF at slow) with their failing case (`runs/verification.rst`).
+- `signoff run signoff/bicm.toml -j 10 --release --out ...` on the same
+  build after the record: **SIGNOFF PASS**, 30 checks passed, record among
+  them with 18 of 18 figures (frozen, rebuilt, levels and faults not
+  applicable).
 
-Open:
-
-| Item | Figure (run 48) | Cause |
-|---|---|---|
-| capacitance at slow (sign-off) | `u_ldpc_ctrl.stored[83]` Q drives 310.1 fF against 300 fF, FUNC8, FUNC6 and SHIFT | the register in the row channel drives a repair buffer north of the upper store row, and the net is routed 1,293 um round the row; the ECO upsizes combinational drivers only and adds no buffer on a register output |
-| one uninterrupted `make signoff` with SIGNOFF PASS | run 48: SIGNOFF FAIL on the item above | as above |
+Open: nothing in `signoff/pending`. Weaknesses that stay listed are in
+`runs/physical_design.rst` (open items).
 
 ## Release 1.1
 
