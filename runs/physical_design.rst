@@ -1278,7 +1278,7 @@ row channel whose output drives a repair buffer north of the upper store row
 (``place38695``) as well as two gates and the next scan input. Its net is
 routed 1,293 um round the row, and the register's output sees 310.1 fF at
 slow, against 300 fF. The placement repair buffered it within its 80% margin
-on the placement estimate, and the ECO upsizes only combinational drivers.
+on the placement estimate, and the ECO of run 48 upsized only combinational drivers.
 
 Release 1.2 run (run 49)
 ------------------------
