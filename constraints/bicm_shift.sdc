@@ -1,4 +1,4 @@
-source /opt/signoff/sdc.tcl
+source [file join [expr {[info exists ::env(BICM_CONSTRAINTS)] ? $::env(BICM_CONSTRAINTS) : "constraints"}] signoff_sdc.tcl]
 
 # scan clock on every root
 create_clock -name scan_clk -period 40.0 [get_ports scan_clk]

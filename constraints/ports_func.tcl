@@ -1,4 +1,4 @@
-source /opt/signoff/sdc.tcl
+source [file join [expr {[info exists ::env(BICM_CONSTRAINTS)] ? $::env(BICM_CONSTRAINTS) : "constraints"}] signoff_sdc.tcl]
 
 # derates and port electricals, ahead of the mean clock arrivals
 set_timing_derate -early 0.95 -cell_delay

@@ -79,7 +79,7 @@ if {![info exists ::env(ECO_NETS_CORNER)]} {
 
 # one corner
 set corner $::env(ECO_NETS_CORNER)
-set platform /opt/orfs/flow/platforms/ihp-sg13g2/lib
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set views {slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
 lassign [dict get $views $corner] cell_view sram_view

@@ -7,10 +7,10 @@ import subprocess
 import sys
 
 root = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
-cache = "/var/cache/bicm-build/rc"
+cache = os.path.join(root, "build", "rc")
 layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 cuts = ["Via1", "Via2", "Via3", "Via4", "TopVia1"]
-platform_rc = "/opt/orfs/flow/platforms/ihp-sg13g2/setRC.tcl"
+platform_rc = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "setRC.tcl")
 
 
 # wire dump, run under openroad -python

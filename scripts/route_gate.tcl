@@ -87,7 +87,7 @@ if {![info exists ::env(ROUTE_GATE_CORNER)]} {
 }
 
 set corner $::env(ROUTE_GATE_CORNER)
-set platform /opt/orfs/flow/platforms/ihp-sg13g2/lib
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set views {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
 lassign [dict get $views $corner] cell_view sram_view

@@ -197,7 +197,7 @@ if {$::env(VIEW_STEP) eq "model"} {
 
 # The mode is read as sign-off reads it: clocks propagated, and port budgets
 # against the mean register arrival of the built tree.
-source /opt/signoff/sdc.tcl
+source $root/constraints/signoff_sdc.tcl
 set ::clock_tree_built 1
 set ::env(BICM_CONSTRAINTS) $root/constraints
 source $root/constraints/bicm_$sdc.sdc
