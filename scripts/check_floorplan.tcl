@@ -345,7 +345,7 @@ proc next_stage {net} {
 
 proc trace_chain {block port} {
   set net [[$block findBTerm $port] getNet]
-  set length 0
+  set flops {}
   set visited {}
   while {$net ne "NULL" && $net ni $visited} {
     lappend visited $net
@@ -355,10 +355,10 @@ proc trace_chain {block port} {
     }
     lassign $stage kind item
     if {$kind eq "port"} {
-      return [list $length $item]
+      return [list $flops $item]
     }
     if {$kind eq "flop"} {
-      incr length
+      lappend flops [$item getName]
     }
     set net "NULL"
     foreach output [$item getITerms] {
@@ -368,7 +368,17 @@ proc trace_chain {block port} {
       }
     }
   }
-  return [list $length ""]
+  return [list $flops ""]
+}
+
+# A spare flop has its clock pin on a tie cell and is no chain member.
+proc tied_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  expr {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}
 }
 
 set stitched 0
@@ -381,21 +391,81 @@ foreach inst [$block getInsts] {
 }
 if {$stitched} {
   set lengths {}
+  set members {}
   for {set chain 0} {$chain < 8} {incr chain} {
     set port "scan_in\[$chain\]"
     if {[$block findBTerm $port] eq "NULL"} {
       violation "no port $port"
       continue
     }
-    lassign [trace_chain $block $port] length end
+    lassign [trace_chain $block $port] flops end
     if {$end eq ""} {
-      violation "chain from $port ends after $length flops without reaching a scan_out port"
+      violation "chain from $port ends after [llength $flops] flops without reaching a scan_out port"
     }
-    lappend lengths $length
+    dict set members $chain $flops
+    lappend lengths [llength $flops]
   }
   puts "floorplan check: scan chain lengths $lengths"
   if {[llength $lengths] == 8 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
     violation "scan chain lengths $lengths differ by more than one"
+  }
+
+  # every scan flop on a chain, but for the tied spare flops
+  set on_chain {}
+  dict for {chain flops} $members {
+    foreach name $flops {
+      dict set on_chain $name $chain
+    }
+  }
+  set scan_flops 0
+  set spares 0
+  set off_chain {}
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    if {[tied_clock $inst]} {
+      incr spares
+      if {[dict exists $on_chain [$inst getName]]} {
+        violation "tied spare flop [$inst getName] is on chain [dict get $on_chain [$inst getName]]"
+      }
+      continue
+    }
+    incr scan_flops
+    if {![dict exists $on_chain [$inst getName]]} {
+      lappend off_chain [$inst getName]
+    }
+  }
+  puts "floorplan check: $scan_flops scan flops, [dict size $on_chain] on the chains, $spares tied spare flops left out"
+  if {[llength $off_chain]} {
+    violation "[llength $off_chain] scan flops on no chain, first [lrange $off_chain 0 2]"
+  }
+
+  # The chain file beside the database must list the chains as traced.
+  set chain_file [expr {[info exists ::env(SCAN_CHAINS)] ? $::env(SCAN_CHAINS) : "[file dirname $placed_odb]/bicm_scan_chains.txt"}]
+  if {![file exists $chain_file]} {
+    violation "no chain file $chain_file"
+  } else {
+    set listed {}
+    set channel [open $chain_file]
+    set lines [lrange [split [string trimright [read $channel] \n] \n] 1 end]
+    close $channel
+    foreach line $lines {
+      set fields [split $line \t]
+      if {[llength $fields] != 5 || ![string is integer -strict [lindex $fields 0]]} {
+        violation "unparsed line in $chain_file: '$line'"
+        continue
+      }
+      if {[lindex $fields 2] eq "flop"} {
+        dict lappend listed [lindex $fields 0] [lindex $fields 3]
+      }
+    }
+    for {set chain 0} {$chain < 8} {incr chain} {
+      set file_flops [expr {[dict exists $listed $chain] ? [dict get $listed $chain] : {}}]
+      set traced [expr {[dict exists $members $chain] ? [dict get $members $chain] : {}}]
+      if {$file_flops ne $traced} {
+        violation "chain $chain in [file tail $chain_file] lists [llength $file_flops] flops, the database has [llength $traced] in another order or set"
+      }
+    }
+    puts "floorplan check: chain file [file tail $chain_file] lists [lmap chain {0 1 2 3 4 5 6 7} {expr {[dict exists $listed $chain] ? [llength [dict get $listed $chain]] : 0}}] flops"
   }
 } else {
   puts "floorplan check: no scan chains stitched yet, chains not checked"

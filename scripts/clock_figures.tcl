@@ -127,7 +127,7 @@ if {![info exists ::env(CLOCK_FIGURES_MODE)]} {
 file mkdir $work
 set mode $::env(CLOCK_FIGURES_MODE)
 set corner $::env(CLOCK_FIGURES_CORNER)
-set platform /opt/orfs/flow/platforms/ihp-sg13g2/lib
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set views {slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
 lassign [dict get $views $corner] cell_view sram_view
@@ -144,11 +144,13 @@ read_sdc $sdc
 
 # parasitics
 #
-# Sign-off's extraction for this corner comes first, then the flow's own
+# Sign-off's extraction for this corner (CLOCK_FIGURES_PARASITICS for another
+# configuration's) comes first, then the flow's own
 # SPEF of the final database. A database before routing can be judged on
 # the placement estimate only when asked for by CLOCK_FIGURES_ESTIMATE.
 set spef ""
-foreach candidate [list $root/build/signoff/bicm/parasitics/$corner.spef [file rootname $odb].spef] {
+set signoff_parasitics [expr {[info exists ::env(CLOCK_FIGURES_PARASITICS)] ? $::env(CLOCK_FIGURES_PARASITICS) : "$root/build/signoff/bicm/parasitics"}]
+foreach candidate [list $signoff_parasitics/$corner.spef [file rootname $odb].spef] {
   if {[file exists $candidate] && [file mtime $candidate] >= [file mtime $odb]} {
     set spef $candidate
     break
@@ -329,9 +331,22 @@ if {[llength $roots] != 5} {
 }
 
 # every register and SRAM clock pin must be reached from a clock port
+#
+# CLOCK_FIGURES_EXCLUDE names instances to leave out, such as spare_* for
+# spare flops whose clock pins are tied because they came after the tree.
+set exclude [expr {[info exists ::env(CLOCK_FIGURES_EXCLUDE)] ? $::env(CLOCK_FIGURES_EXCLUDE) : ""}]
+set excluded 0
 set expected {}
 foreach pin [all_registers -clock_pins] {
-  dict set expected [get_full_name $pin] 1
+  set name [get_full_name $pin]
+  if {$exclude ne "" && [string match $exclude [string range $name 0 [string last / $name]-1]]} {
+    incr excluded
+    continue
+  }
+  dict set expected $name 1
+}
+if {$exclude ne ""} {
+  puts "clock network: $excluded register clock pins of instances matching $exclude left out"
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [$inst findITerm A_CLK] ne "NULL"} {
@@ -348,7 +363,8 @@ foreach name [dict keys $expected] {
     lappend missing $name
   }
 }
-figure unreached_sinks [llength $missing] 0 "[dict size $expected] clock pins, first [lrange $missing 0 2]" [expr {![llength $missing]}]
+set left_out [expr {$exclude eq "" ? "" : ", $excluded matching $exclude left out"}]
+figure unreached_sinks [llength $missing] 0 "[dict size $expected] clock pins$left_out, first [lrange $missing 0 2]" [expr {![llength $missing]}]
 
 # sinks of each root
 set root_sinks {}

@@ -41,6 +41,12 @@ module fourstate_sim;
   localparam real ScanPeriod = 40.0;
   localparam real ResetLength = 200.0;
   localparam real Window = 3000.0;
+  localparam real ReadDelay = 1500.0;
+  localparam integer ReadLimit = 100;
+  localparam [7:0] StatusAddress = 8'h10;
+
+  // STOPPED with the FUNC8 gate open, nothing late and no length errors
+  localparam [31:0] StatusAfterReset = 32'h0000_0010;
 
   reg core_clk = 1'b0;
   reg smp8_clk = 1'b0;
@@ -49,6 +55,9 @@ module fourstate_sim;
   reg core_rst_n = 1'b0;
   reg cell_rst_n = 1'b0;
   reg judging = 1'b0;
+  reg [7:0] axil_araddr = 8'h00;
+  reg axil_arvalid = 1'b0;
+  reg axil_rready = 1'b0;
 
   wire [7:0]  scan_out;
   wire        bb_tready;
@@ -94,13 +103,13 @@ module fourstate_sim;
     .axil_bresp   (axil_bresp),
     .axil_bvalid  (axil_bvalid),
     .axil_bready  (1'b0),
-    .axil_araddr  (8'h00),
-    .axil_arvalid (1'b0),
+    .axil_araddr  (axil_araddr),
+    .axil_arvalid (axil_arvalid),
     .axil_arready (axil_arready),
     .axil_rdata   (axil_rdata),
     .axil_rresp   (axil_rresp),
     .axil_rvalid  (axil_rvalid),
-    .axil_rready  (1'b0),
+    .axil_rready  (axil_rready),
     .smp8_clk     (smp8_clk),
     .smp6_clk     (smp6_clk),
     .cell_rst_n   (cell_rst_n),
@@ -156,6 +165,52 @@ module fourstate_sim;
   end
 
   integer unknown;
+  integer read_cycles;
+  reg status_read;
+  reg [31:0] status;
+  real status_time;
+  real release_time;
+
+  // STATUS read. The inputs change on falling core_clk edges only, so they
+  // are steady at whichever rising edge is the cfg_clk edge. The handshakes are
+  // judged by arready and rvalid falling, not by cfg_phase, because a
+  // zero-delay netlist shows cfg_phase one CORE cycle late (the divider flop
+  // is clocked from the root, the cfg_phase flop from a leaf).
+  task read_status;
+    begin
+      read_cycles = 0;
+      status_read = 1'b0;
+      status = 32'hx;
+      @(negedge core_clk);
+      while (axil_arready !== 1'b1 && read_cycles < ReadLimit) begin
+        @(negedge core_clk);
+        read_cycles = read_cycles + 1;
+      end
+      axil_araddr = StatusAddress;
+      axil_arvalid = 1'b1;
+      axil_rready = 1'b1;
+
+      while ((axil_arvalid || axil_rready) && read_cycles < ReadLimit) begin
+        @(negedge core_clk);
+        read_cycles = read_cycles + 1;
+        if (axil_arvalid) begin
+          if (axil_arready === 1'b0) axil_arvalid = 1'b0;
+        end else if (!status_read) begin
+          if (axil_rvalid === 1'b1) begin
+            status = axil_rdata;
+            status_time = $realtime;
+            status_read = 1'b1;
+          end
+        end else if (axil_rvalid === 1'b0) begin
+          axil_rready = 1'b0;
+        end
+      end
+
+      if (axil_rready) status_read = 1'b0;
+      axil_arvalid = 1'b0;
+      axil_rready = 1'b0;
+    end
+  endtask
 
   initial begin
     #1.0;
@@ -168,17 +223,28 @@ module fourstate_sim;
     core_rst_n = 1'b1;
     cell_rst_n = 1'b1;
     judging = 1'b1;
+    release_time = $realtime;
     $display("fourstate: resets released at %0.3f ns, judged for %0.0f ns", $realtime, Window);
-    #(Window);
+    #(ReadDelay);
+    read_status;
+    #(release_time + Window - $realtime);
 
     unknown = w0.report(0) + w1.report(0) + w2.report(0) + w3.report(0) + w4.report(0) + w5.report(0) +
               w6.report(0) + w7.report(0) + w8.report(0) + w9.report(0) + w10.report(0) + w11.report(0) +
               w12.report(0);
     $display("fourstate: %0d of 13 outputs unknown after release", unknown);
+    if (status_read)
+      $display("fourstate: STATUS read at %0.3f ns as %h, late_a %b, late_b %b, state %b, cell_running %b, rate_active %b, length_errors %h",
+               status_time, status, status[6], status[7], status[1:0], status[4], status[5], status[31:16]);
+    else
+      $display("fourstate: STATUS read not completed in %0d CORE cycles", ReadLimit);
 
     // a stopped cell clock would pass as known
     if (w11.changes < 100 || w12.changes < 100) $fatal(1, "fourstate: FAIL, fa_clk or fb_clk does not run");
     if (unknown > 0) $fatal(1, "fourstate: FAIL");
+    if (!status_read) $fatal(1, "fourstate: FAIL, STATUS not read");
+    if (status[7:6] !== 2'b00) $fatal(1, "fourstate: FAIL, late_a or late_b not known 0 after reset");
+    if (status !== StatusAfterReset) $fatal(1, "fourstate: FAIL, STATUS reads %h after reset, expected %h", status, StatusAfterReset);
     $display("fourstate: PASS");
     $finish;
   end

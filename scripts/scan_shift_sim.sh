@@ -47,8 +47,46 @@ yosys -q -p "read_liberty -ignore_miss_func $stdcell_lib; $srams
   delete sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dllrq_1;
   write_verilog -noattr cells.v; write_verilog -noattr -blackboxes srams.v" > cells.log 2>&1
 
-# chain lengths in flops
+# chain lengths in flops, within one of each other
 lengths=$(awk -F'\t' '$3 == "flop" { count[$1]++ } END { for (chain = 0; chain < 8; chain++) printf " +length%d=%d", chain, count[chain] }' "$chains")
+echo "scan shift: chain lengths$lengths"
+echo "$lengths" | tr ' ' '\n' | awk -F= 'NF == 2 { if (first == "" || $2 < low) low = $2; if (first == "" || $2 > high) high = $2; first = 1 }
+  END { if (high - low > 1) { print "scan shift: FAIL chain lengths differ by " high - low; exit 1 } }' || failed=1
+
+# Every scan flop of the netlist must be in the chain file, except spare
+# flops whose clock pin is on a tie cell. Names are compared without the
+# escapes, which differ between the database and Verilog.
+awk -F'\t' 'FNR == NR { if ($3 == "flop") { name = $4; gsub(/\\/, "", name); listed[name] = 1; count++ } next }
+  { statement = statement " " $0 }
+  /;[ \t]*$/ {
+    split(statement, words, " ")
+    cell = words[1]
+    name = words[2]
+    gsub(/\\/, "", name)
+    if (cell ~ /^sg13g2_tie(lo|hi)$/ && match(statement, /\.L_(LO|HI)\([^)]*\)/)) {
+      tie[substr(statement, RSTART + 6, RLENGTH - 7)] = 1
+    } else if (cell ~ /^sg13g2_sdfrbpq/ && match(statement, /\.CLK\([^)]*\)/)) {
+      clock[name] = substr(statement, RSTART + 5, RLENGTH - 6)
+    }
+    statement = ""
+  }
+  END {
+    for (name in clock) {
+      if (clock[name] in tie || clock[name] ~ /^1.b[01]$/) {
+        spares++
+        if (name in listed) { print "scan shift: FAIL tied spare flop " name " is in the chain file"; failed++ }
+      } else {
+        flops++
+        if (!(name in listed)) { if (missing++ < 5) print "scan shift: FAIL scan flop " name " is in no chain"; failed++ }
+        seen[name] = 1
+      }
+    }
+    for (name in listed) {
+      if (!(name in seen)) { print "scan shift: FAIL " name " of the chain file is no scan flop of the netlist"; failed++ }
+    }
+    printf "scan shift: %d scan flops in the netlist, %d tied spare flops left out, %d flops in the chain file\n", flops, spares, count
+    exit (failed > 0)
+  }' "$chains" "$netlist" || failed=1
 
 verilator --binary --timing -j 2 --top-module scan_shift_sim -Wno-fatal -Wno-lint -Wno-style \
   -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -Wno-PINMISSING -Wno-COMBDLY -Wno-LATCH \
@@ -61,4 +99,4 @@ verilator --binary --timing -j 2 --top-module scan_shift_sim -Wno-fatal -Wno-lin
 
 ./obj_dir/scan_shift_sim $lengths > run.log 2>&1 || true
 cat run.log
-grep -q "^scan shift: 8 chains, [0-9]* flops, 0 mismatches" run.log
+grep -q "^scan shift: 8 chains, [0-9]* flops, 0 mismatches" run.log && [ -z "${failed:-}" ]
