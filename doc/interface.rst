@@ -275,7 +275,7 @@ Byte addresses, 32-bit registers. Fields not listed read as zero.
    * - 0x10
      - ``STATUS``
      - RO
-     - bits 1:0 ``state`` (0 STOPPED, 1 START, 2 RUN, 3 DRAIN), bit 4 ``cell_running`` (the mux reports a gate open), bit 5 ``rate_active`` (the open gate, 0 SMP8, 1 SMP6) and bits 31:16 ``length_errors`` (saturating count of baseband length errors, cleared by ``core_rst_n``)
+     - bits 1:0 ``state`` (0 STOPPED, 1 START, 2 RUN, 3 DRAIN, see States below), bit 4 ``cell_running`` (the mux reports a gate open), bit 5 ``rate_active`` (the open gate, 0 SMP8, 1 SMP6), bit 6 ``late_a`` and bit 7 ``late_b`` (1 when channel A or B has answered a request more than 5 CELL cycles after it, held until the next START or a reset, see Late answers in doc/specification.rst) and bits 31:16 ``length_errors`` (saturating count of baseband length errors, cleared by ``core_rst_n``)
      - 0
    * - 0x14
      - ``FRAMES``
@@ -305,6 +305,37 @@ Byte addresses, 32-bit registers. Fields not listed read as zero.
 
 A write that ends with SLVERR changes no register and does not increment an
 address register.
+
+States
+------
+
+``STATUS.state`` reports the operating state of doc/specification.rst. The
+stopped-only registers (``RATE``, ``CODE``, ``CELL``, ``TABLE_DATA`` and
+``NUC_DATA``) accept writes only while it reads STOPPED.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``state``
+     - State
+     - Stopped-only writes
+     - Next state
+   * - 0
+     - STOPPED
+     - accepted
+     - START when ``CTRL.enable`` is 1
+   * - 1
+     - START
+     - SLVERR
+     - RUN once the CELL side has acknowledged its release, or DRAIN if a CELL reset in DRAIN led to this START
+   * - 2
+     - RUN
+     - SLVERR
+     - DRAIN when ``CTRL.enable`` is 0, START on a CELL reset
+   * - 3
+     - DRAIN
+     - SLVERR
+     - STOPPED once the block is drained and the CELL side has acknowledged the hold, START on a CELL reset
 
 Address table layout
 --------------------
@@ -354,6 +385,8 @@ Where requests meet
      - the second entry reads the row after the first one's write-back, in the next store frame
    * - ``CTRL.enable`` cleared and set again within DRAIN
      - DRAIN completes, STOPPED is passed through, START follows
+   * - Stopped-only writes issued back to back from the end of DRAIN
+     - SLVERR while the state reads DRAIN, including the wait for the CELL side's acknowledge of the hold. The first write accepted meets a held CELL datapath.
    * - NUC write and a CELL reset
      - the write ends with SLVERR, the point may or may not have been written
    * - Framer request while the previous answer is pending

@@ -219,6 +219,26 @@ requested at that rate. The CELL clock is driven out beside each framer port
 on ``fa_clk`` (north) and ``fb_clk`` (south), so that the framers run on the
 clock their ports are timed against.
 
+Late answers
+------------
+
+``STATUS`` has a late flag for each channel, ``late_a`` and ``late_b``, so that
+software can see whether a channel has ever answered late in operation. A
+channel's flag is set when the channel answers a request more than 5 CELL
+cycles after it (latency 6 or more), for example while it is starved or when
+its framer requests faster than one cell every 8 CELL cycles. The wait is
+judged only once the channel has given its first answer since its CELL
+datapath left reset, so the first cells after a start never set the flag.
+
+A flag holds through RUN, DRAIN and STOPPED, so it can be read after a stop.
+It is cleared with the NUC loader by ``cell_rst_n`` or ``core_rst_n``, and by
+the next START, two CELL cycles after START releases the CELL datapath and
+before the channel can answer. Both flags read 0 after either reset.
+
+Each flag is kept in its channel's CELL domain and reaches CFG through a
+two-flip-flop synchronizer. A ``STATUS`` read therefore shows a change of a
+flag two or three CFG cycles after it has happened in CELL.
+
 Framer drift
 ------------
 
@@ -286,7 +306,15 @@ The block has four states, reported in ``STATUS``.
      - Normal operation.
    * - DRAIN
      - ``CTRL.enable`` cleared while RUN
-     - The input stops at the next frame boundary (``bb_tready`` low after the ``bb_tlast`` beat). The encoder finishes its codeword and the readers read out every stored codeword. DRAIN ends when the encoder is idle, the store is empty and both FIFOs are empty.
+     - The input stops at the next frame boundary (``bb_tready`` low after the ``bb_tlast`` beat). The encoder finishes its codeword and the readers read out every stored codeword. When the encoder is idle, the store is empty and both FIFOs are empty, the readers stop and the CELL datapath is put on hold. DRAIN ends when the CELL side has acknowledged the hold.
+
+The CELL datapath keeps running for two or three CELL cycles after the hold
+is raised (up to about 54 ns in FUNC6), and it can still answer a request in
+that time. STOPPED is therefore entered only once the CELL side has
+acknowledged the hold, so that a write that is accepted only in STOPPED always
+meets a held CELL datapath. Until the acknowledge the state reads DRAIN and
+such writes end with SLVERR. A CELL reset during this wait leads to START and
+back to DRAIN, as a CELL reset does elsewhere in DRAIN.
 
 Writes to the table, the NUC table, ``CODE``, ``CELL`` or ``RATE`` outside
 STOPPED end with SLVERR and change nothing. A code or table change therefore

@@ -96,6 +96,11 @@ Sequencer
      - 0
      - 0
      - 0
+   * - DRAIN after ``drain_done``
+     - 0
+     - 1
+     - 1
+     - 0
 
 In START, ``cell_hold`` is released only after ``cell_ack`` has been seen
 low, so an acknowledge left over from before the hold cannot end START early.
@@ -105,7 +110,20 @@ in RUN or DRAIN, the sequencer drops ``readers_run``, pulses
 ``reader_restart``, sets ``fifo_wr_rst`` and ``cell_hold``, keeps
 ``input_enable`` as it was, waits until ``cell_rst_seen`` is 0, and then
 continues as START does (reporting START) before returning to the state it
-left. DRAIN ends in STOPPED when ``drain_done`` is 1 for one cycle.
+left.
+
+When ``drain_done`` is 1 in DRAIN, the sequencer drops ``readers_run`` and
+sets ``fifo_wr_rst``, ``cell_hold`` and its register ``stop_wait``. The state
+reads DRAIN while ``stop_wait`` is 1. At the end of the first cycle in which
+``cell_ack`` is 0, the sequencer clears ``stop_wait`` and enters STOPPED.
+The hold passes the two ``clk_cell`` flip-flops of its synchronizer and the
+datapath release register before the datapath is in reset, and ``cell_ack``
+returns through two ``clk_core`` flip-flops. STOPPED therefore follows the
+``drain_done`` cycle by at most three CELL and three CORE cycles (about 80 ns
+in FUNC6). ``cell_ack`` samples channel A's release register only. Channel
+B's register loads the same value on the same CELL edge, so the acknowledge
+stands for both channels. A ``cell_rst_seen`` during the wait clears
+``stop_wait`` and leads to START as from DRAIN.
 
 Baseband path
 -------------
@@ -209,6 +227,61 @@ The request toggle in ``cfg_regs`` has no reset. It flips on each accepted
 edges after it clears ``cfg_regs``, so a toggle cleared by the CORE reset
 would look like a new request to a loader that is still running, and it
 would write point 0 with the reset data.
+
+Late answer flags
+-----------------
+
+Each ``time_intlv`` drives ``late``, the flag of its channel (``late_a`` from
+``u_intlv_a``, ``late_b`` from ``u_intlv_b``), and ``cfg_regs`` brings both
+flags into CFG for ``STATUS`` bits 6 and 7. In the table the datapath reset is
+the channel's ``rst_cell_dp_a_n`` or ``rst_cell_dp_b_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Unit
+     - Clock, reset
+     - Function
+   * - ``released``
+     - ``time_intlv``
+     - ``clk_cell``, datapath reset
+     - 1 from the first CELL edge after the datapath leaves reset
+   * - ``answered``
+     - ``time_intlv``
+     - ``clk_cell``, datapath reset
+     - set by ``ack``, so 1 after the first answer since the datapath left reset
+   * - ``wait_count[2:0]``
+     - ``time_intlv``
+     - ``clk_cell``, datapath reset
+     - loaded with 1 by ``req``, then counted up in every cycle with ``req_pending``, stopping at 7
+   * - ``release_seen``
+     - ``time_intlv``
+     - ``clk_cell``, ``rst_cell_ld_n``
+     - ``released``, one cycle later
+   * - ``late``
+     - ``time_intlv``
+     - ``clk_cell``, ``rst_cell_ld_n``
+     - the flag
+   * - ``u_late_a``, ``u_late_b``
+     - ``cfg_regs``
+     - ``clk_cfg``, ``rst_core_n``
+     - ``sync_2ff`` of ``late_a`` and ``late_b``, read as ``STATUS`` bits 6 and 7
+
+An answer is late when ``answer_go`` is 1 with ``answered`` set, ``req`` low
+and ``wait_count`` at least 5, which is an ``ack`` six or more cycles after
+its ``req``. ``late`` rises at the same edge as that ``ack``.
+
+``late`` and ``release_seen`` take the loader reset instead of the datapath
+reset, so the flag holds while ``cell_hold`` keeps the datapath in reset.
+``released`` is 1 with ``release_seen`` still 0 only in the second cycle after
+the datapath release, and that cycle clears ``late``. The clear takes priority
+over a late answer, which cannot occur so early because ``answered`` is still
+0.
+
+The flags cross to CFG as levels. Each flag rises at most once between two
+clears and is read as a bit of its own, so a two-flip-flop synchronizer for
+each is enough and no handshake is needed.
 
 Wrappers
 --------

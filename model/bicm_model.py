@@ -466,3 +466,109 @@ def write_case(path, *, long, rate, mod, ti_rows, rate_mode, frames, table, nuc,
     write_hex(os.path.join(path, "cells_b.hex"), generator, 6, channel_cells[1])
     write_hex(os.path.join(path, "cw_cells.hex"), generator, 6, codeword_cells)
     write_hex(os.path.join(path, "info.hex"), generator, 8, info)
+
+
+# register access by state
+
+STOPPED, START, RUN, DRAIN = range(4)
+
+STOPPED_ONLY = (REGISTER_RATE, REGISTER_CODE, REGISTER_CELL,
+                REGISTER_TABLE_DATA, REGISTER_NUC_DATA)
+
+
+def write_response(address, state, strobe=0xF):
+    if strobe != 0xF or ((address & 0xFC) in STOPPED_ONLY and state != STOPPED):
+        return "SLVERR"
+    return "OKAY"
+
+
+# late answer flag
+
+LATE_WAIT = 5
+WAIT_LIMIT = 7
+
+
+def late_flag_trace(cycles, requests, answers, datapath_reset=(), loader_reset=()):
+    # flag in every CELL cycle. answers are the cycles with ack high, and the
+    # reset cycles those in which that reset is low. The loader reset holds
+    # the datapath too, as it does on the block.
+    requests = set(requests)
+    answers = set(answers)
+    loader_reset = set(loader_reset)
+    held = set(datapath_reset) | loader_reset
+    if 0 in answers:
+        raise ValueError("answer in cycle 0 without a request")
+
+    released = answered = pending = False
+    wait = 0
+    release_seen = late = False
+    flags = []
+    for cycle in range(cycles):
+        if cycle in held:
+            released = answered = pending = False
+            wait = 0
+        if cycle in loader_reset:
+            release_seen = late = False
+        flags.append(late)
+
+        request = cycle in requests
+        answer_go = cycle + 1 in answers
+        if answer_go and (cycle in held or cycle + 1 in held):
+            raise ValueError(f"answer in cycle {cycle + 1} while the datapath is held")
+        if answer_go and not (request or pending):
+            raise ValueError(f"answer in cycle {cycle + 1} without a request")
+        if request and pending:
+            raise ValueError(f"request in cycle {cycle} before the previous answer")
+
+        late_answer = answer_go and answered and not request and wait >= LATE_WAIT
+        if cycle not in loader_reset:
+            if released and not release_seen:
+                late = False
+            elif late_answer:
+                late = True
+            release_seen = released
+
+        if cycle not in held:
+            answered = answered or cycle in answers
+            if request:
+                wait = 1
+            elif pending and wait != WAIT_LIMIT:
+                wait += 1
+            pending = (request or pending) and not answer_go
+            released = True
+    return flags
+
+
+def late_flag(requests, answers):
+    return late_flag_trace(max(answers, default=0) + 1, requests, answers)[-1]
+
+
+# restart sequencer, drain to stopped
+
+def drain_stop_trace(cycles, drain_done, cell_ack, cell_rst_seen=()):
+    # (state, cell_hold) in every CORE cycle from DRAIN with the hold low, and
+    # cell_ack in every cycle. The step ends in START or STOPPED, so the trace
+    # stays there.
+    drain_done = set(drain_done)
+    cell_rst_seen = set(cell_rst_seen)
+    state = DRAIN
+    stop_wait = False
+    cell_hold = False
+    trace = []
+    for cycle in range(cycles):
+        trace.append((state, cell_hold))
+        if state != DRAIN:
+            continue
+
+        if cycle in cell_rst_seen:
+            state = START
+            stop_wait = False
+            cell_hold = True
+        elif stop_wait:
+            if not cell_ack[cycle]:
+                state = STOPPED
+                stop_wait = False
+        elif cycle in drain_done:
+            stop_wait = True
+            cell_hold = True
+    return trace

@@ -330,3 +330,127 @@ def test_write_case(tmp_path):
     assert contents["cells_a"][0] == cw_cells[0]
     assert contents["cells_a"][1] == 0 and contents["cells_b"][1] == 0
     assert contents["cells_a"][ti_rows + 1] == cw_cells[2]
+
+
+# late answer flag
+
+def framer_run(latencies, gaps, start=0):
+    requests, answers = [], []
+    cycle = start
+    for latency, gap in zip(latencies, gaps):
+        requests.append(cycle)
+        answers.append(cycle + latency)
+        cycle += latency + gap
+    return requests, answers
+
+
+@pytest.mark.parametrize("latency", range(1, 10))
+def test_late_flag_threshold(latency):
+    requests, answers = framer_run([1, latency, 1], [3, 3, 0])
+    assert model.late_flag(requests, answers) == (latency > 5)
+
+
+def test_first_answer_never_late():
+    requests, answers = framer_run([20, 5, 1], [1, 1, 0])
+    assert not model.late_flag(requests, answers)
+
+    # the exemption starts again after every hold of the datapath
+    requests, answers = framer_run([1, 1], [2, 0])
+    again, again_answers = framer_run([30, 2], [1, 0], start=answers[-1] + 10)
+    held = range(answers[-1] + 2, answers[-1] + 8)
+    flags = model.late_flag_trace(again_answers[-1] + 1, requests + again, answers + again_answers,
+                                  datapath_reset=held)
+    assert not any(flags)
+
+
+def test_late_flag_rises_with_the_answer():
+    requests, answers = framer_run([1, 6], [2, 0])
+    flags = model.late_flag_trace(answers[-1] + 3, requests, answers)
+    assert flags.index(True) == answers[-1]
+    assert all(flags[answers[-1]:])
+
+
+def test_late_flag_holds_while_held_and_clears_on_release():
+    requests, answers = framer_run([1, 7], [2, 0])
+    hold_start = answers[-1] + 4
+    released = hold_start + 40
+    flags = model.late_flag_trace(released + 6, requests, answers,
+                                  datapath_reset=range(hold_start, released))
+    assert all(flags[answers[-1]:released + 2])
+    assert not any(flags[released + 2:])
+
+
+def test_late_flag_cleared_by_loader_reset():
+    requests, answers = framer_run([1, 7], [2, 0])
+    reset = answers[-1] + 5
+    flags = model.late_flag_trace(reset + 20, requests, answers, loader_reset=[reset])
+    assert all(flags[answers[-1]:reset])
+    assert not any(flags[reset:])
+
+
+def test_late_flag_wait_saturates():
+    requests, answers = framer_run([1, 40], [2, 0])
+    assert model.late_flag(requests, answers)
+
+
+def test_late_flag_rejects_framer_errors():
+    with pytest.raises(ValueError):
+        model.late_flag([0], [0])
+    with pytest.raises(ValueError):
+        model.late_flag([0, 2], [5, 6])
+    with pytest.raises(ValueError):
+        model.late_flag_trace(10, [0], [4], datapath_reset=[2])
+
+
+@pytest.mark.parametrize("seed", range(20))
+def test_late_flag_against_answer_rule(seed):
+    generator = random.Random(seed)
+    count = generator.randint(1, 12)
+    latencies = [generator.choice([1, 1, 2, 3, 4, 5, 6, 7, 12]) for _ in range(count)]
+    gaps = [generator.randint(1, 9) for _ in range(count)]
+    requests, answers = framer_run(latencies, gaps)
+    assert model.late_flag(requests, answers) == any(latency > 5 for latency in latencies[1:])
+
+
+# restart sequencer
+
+@pytest.mark.parametrize("ack_delay", [1, 2, 5, 9])
+def test_drain_waits_for_cell_ack(ack_delay):
+    done = 3
+    ack_low = done + 1 + ack_delay
+    cell_ack = [cycle < ack_low for cycle in range(ack_low + 4)]
+    trace = model.drain_stop_trace(len(cell_ack), [done], cell_ack)
+
+    states = [state for state, _ in trace]
+    assert states == [model.DRAIN] * (ack_low + 1) + [model.STOPPED] * 3
+    assert [hold for _, hold in trace] == [cycle > done for cycle in range(len(trace))]
+
+    for state in states:
+        accepted = state == model.STOPPED
+        for address in model.STOPPED_ONLY:
+            assert (model.write_response(address, state) == "OKAY") == accepted
+
+
+def test_drain_needs_drain_done():
+    trace = model.drain_stop_trace(10, [], [False] * 10)
+    assert trace == [(model.DRAIN, False)] * 10
+
+
+def test_cell_reset_in_stop_wait_goes_to_start():
+    cell_ack = [True] * 12
+    trace = model.drain_stop_trace(12, [2], cell_ack, cell_rst_seen=[6])
+    assert [state for state, _ in trace[:7]] == [model.DRAIN] * 7
+    assert trace[7:] == [(model.START, True)] * 5
+
+    cell_ack[6] = False
+    assert model.drain_stop_trace(12, [2], cell_ack, cell_rst_seen=[6])[7] == (model.START, True)
+
+
+def test_write_response():
+    for state in (model.START, model.RUN, model.DRAIN):
+        assert model.write_response(0x0D, state) == "SLVERR"
+        assert model.write_response(0x0A, state) == "SLVERR"
+        for address in (0x00, 0x10, 0x14, 0x20, 0x28, 0x30):
+            assert model.write_response(address, state) == "OKAY"
+    assert model.write_response(0x0C, model.STOPPED) == "OKAY"
+    assert model.write_response(0x00, model.STOPPED, strobe=0x7) == "SLVERR"
