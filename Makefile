@@ -412,3 +412,12 @@ check-clock-spares-case:
 	else \
 	  echo "the clock figures without the spare exclusion did not fail on the spare flops"; tail -n 5 $(CLOCK_SPARES_WORK)/func8_slow.log; exit 1; \
 	fi
+
+# close-up of the ECO's cells (new cells red, spares blue) beside the layout picture
+ECO_CELLS_LIST = $(PATCH_RESULTS)/eco_cells.txt
+
+eco-closeup:
+	ECO_START=$(PATCH_RESULTS)/0_start.odb ECO_FINAL=$(PATCH_RESULTS)/6_final.odb ECO_CELLS=$(ECO_CELLS_LIST) \
+	  openroad -no_init -exit -threads 1 scripts/eco_cells.tcl
+	$(PYTHON_EXE) scripts/eco_closeup.py $(PATCH_RESULTS)/6_final.gds $(ECO_CELLS_LIST) runs/eco_closeup.png \
+	  $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp 'u_intlv_a.*'

@@ -189,7 +189,8 @@ proc with_start_locked {body} {
 # built them. A net over the slew or capacitance limit gets the next size of
 # its driver when that is a new cell. A start cell keeps its size, so that
 # none moves, and its net gets a buffer beside the driver that takes over
-# the new loads. A new driver already at its largest size gets a buffer
+# the loads that the ECO joined to it (new cells, and start pins such as a
+# scan input moved by the chain balance). A new driver already at its largest size gets a buffer
 # beside it for all its loads. A net over 8 loads gets a buffer that takes
 # all loads but seven, new loads first and then the start loads farthest
 # from the driver. repair_design can't do this, because it stops (RSZ-3006)
@@ -197,6 +198,14 @@ proc with_start_locked {body} {
 estimate_parasitics -placement
 set open_nets [lsearch -all -inline -not -glob $changed spare_*]
 bicm_report_nets "changed nets at placement" $open_nets
+# connections of the start, by net and pin, to tell a load that the ECO
+# joined to a start net from one that was there before
+set start_connections {}
+dict for {name pins} $start_pins {
+  foreach pin $pins {
+    dict set start_connections "$name [lindex $pin 0]" 1
+  }
+}
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -217,7 +226,7 @@ foreach pass {1 2 3 4} {
     foreach iterm [real_loads [$block findNet $name]] {
       set inst [$iterm getInst]
       lassign [$inst getLocation] load_x load_y
-      set start_load [dict exists $start_places [$inst getName]]
+      set start_load [dict exists $start_connections "$name [$inst getName]/[[$iterm getMTerm] getName]"]
       lappend ranked [list $start_load [expr {-abs($load_x - $x) - abs($load_y - $y)}] \
         [sta::find_pin [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]]
     }
