@@ -304,7 +304,7 @@ PATCH_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/bicm/patch
 PATCH_DIRS = $(foreach kind,results logs reports objects,$(FLOW_WORK)/$(kind)/ihp-sg13g2/bicm/patch)
 PATCH_ENV = ECO_RESULTS=$(PATCH_RESULTS) ECO_REPORTS=$(PATCH_REPORTS) ECO_START=$(PATCH_RESULTS)/0_start.odb \
   FLOW_HOME=$(FLOW_HOME) FLOW_RESULTS=$(FLOW_RESULTS)
-PATCH_STEPS = spares scan place route
+PATCH_STEPS = spares scan place route fix
 VIEWS_PATCH = $(CURDIR)/build/views-patch
 
 .PHONY: patch-src patch-start patch-synth patch views-patch own-checks-patch signoff-base check-scan-chains-case check-clock-spares-case check-fourstate-case

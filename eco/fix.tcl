@@ -1,0 +1,169 @@
+set root [file normalize [file join [file dirname [info script]] ..]]
+set results $::env(ECO_RESULTS)
+set reports [expr {[info exists ::env(ECO_REPORTS)] ? $::env(ECO_REPORTS) : $results}]
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set srams {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
+
+# start cells and their places
+set start [odb::dbDatabase_create]
+odb::read_db $start $::env(ECO_START)
+set start_places {}
+foreach inst [[[$start getChip] getBlock] getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+  dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
+odb::dbDatabase_destroy $start
+
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach sram $srams {
+  read_liberty -corner slow $sram_lib/${sram}_slow_1p08V_125C.lib
+  read_liberty -corner fast $sram_lib/${sram}_fast_1p32V_m55C.lib
+}
+read_db $results/6_1_fill.odb
+source $root/flow/eco_common.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_dont_use $::bicm_dont_use
+set ::env(BICM_CONSTRAINTS) $root/constraints
+set ::clock_tree_built 1
+read_sdc $root/constraints/bicm_func8.sdc
+set_propagated_clock [all_clocks]
+
+# pins over a limit, from a session of their own
+proc pins_over {odb out} {
+  global root
+  set ::env(FIX_CHECK_ODB) $odb
+  set ::env(FIX_CHECK_OUT) $out
+  exec openroad -no_init -exit -threads 1 $root/eco/fix_check.tcl >& [file rootname $out].log
+  set pins {}
+  set channel [open $out]
+  foreach line [split [read $channel] \n] {
+    if {[llength $line] == 2} {
+      lappend pins $line
+    }
+  }
+  close $channel
+  return $pins
+}
+
+set pins [pins_over $results/6_1_fill.odb $reports/7_6_fix_before.txt]
+puts "bicm fix: [llength $pins] pins over a limit after the route"
+
+# A load pin over its limit gets a buffer beside it, so that the wire ends
+# at the buffer's input. A driver over its limit is left for the report.
+set changed {}
+set buffers 0
+foreach item $pins {
+  lassign $item name direction
+  set pin [sta::find_pin $name]
+  if {$direction ne "input"} {
+    puts "bicm fix: $name is a driver, left as it is"
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  lassign [$inst getLocation] x y
+  set buffer eco_fix_$buffers
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+    -buffer_name $buffer -net_name ${buffer}_out -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  puts "bicm fix: $name taken from [$net getName] by $buffer"
+  lappend changed [$net getName]
+  incr buffers
+}
+
+if {$buffers} {
+  set ::bicm_start_places $start_places
+  remove_fillers
+  set statuses {}
+  foreach inst [$block getInsts] {
+    dict set statuses [$inst getName] [$inst getPlacementStatus]
+    if {[dict exists $start_places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[dict exists $statuses [$inst getName]]} {
+      $inst setPlacementStatus [dict get $statuses [$inst getName]]
+    }
+  }
+  check_placement -verbose
+
+  # The changed nets are made again under their own names, with no wire, so
+  # that the incremental global route gives each a guide (as in
+  # eco/route.tcl). insert_buffer appends a number to the names it is given.
+  set names $changed
+  foreach inst [$block getInsts] {
+    if {[string match eco_fix_* [$inst getName]]} {
+      lappend names [[[$inst findITerm X] getNet] getName]
+    }
+  }
+  set ::env(MIN_ROUTING_LAYER) Metal2
+  set ::env(MAX_ROUTING_LAYER) TopMetal1
+  source $root/flow/global_route.tcl
+  global_route -start_incremental
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set sig_type [$net getSigType]
+    set rule [$net getNonDefaultRule]
+    $net rename ${name}_was
+    set copy [odb::dbNet_create $block $name]
+    $copy setSigType $sig_type
+    if {$rule ne "NULL"} {
+      $copy setNonDefaultRule $rule
+    }
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $copy
+    }
+    odb::dbNet_destroy $net
+  }
+  global_route -end_incremental
+  write_db $results/7_6_1_grt.odb
+
+  set route_args [list -output_drc $reports/7_6_route_drc.rpt -droute_end_iter 15 -verbose 1 -drc_report_iter_step 5]
+  detailed_route {*}$route_args
+  for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+  set antenna_nets [check_antennas -report_file $reports/7_6_antennas.log]
+  if {![design_is_routed -verbose]} {
+    error "bicm fix: nets are left unrouted"
+  }
+  set channel [open $reports/7_6_route_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+  puts "bicm fix: $antenna_nets nets over the antenna ratio, $markers routing markers"
+
+  filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+  check_placement
+  suppress_message ODB 383
+  global_connect
+
+  # start cells that moved
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_places $name] && [dict get $start_places $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+      incr moved
+    }
+  }
+  puts "bicm fix: $moved start cells moved"
+  if {$moved || $markers} {
+    error "bicm fix: $moved start cells moved, $markers routing markers"
+  }
+
+  write_db $results/7_6_fix.odb
+  write_db $results/6_1_fill.odb
+  set left [pins_over $results/6_1_fill.odb $reports/7_6_fix_after.txt]
+  puts "bicm fix: [llength $left] pins over a limit after the fix"
+} else {
+  write_db $results/7_6_fix.odb
+}
