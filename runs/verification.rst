@@ -196,3 +196,93 @@ RTL. The bench's ``power_on`` now raises ``core_rst_n`` for three
 ``clk_core`` edges before asserting it, and ``resets`` and
 ``nuc_core_reset`` pass with start-state seeds 1 to 12. Sign-off's bench runs
 every listed run with start-state seed 1.
+
+Release 1.3 bench
+-----------------
+
+The bench of release 1.3 is ``tb/`` with ``eco/tb.patch`` applied, run on
+the patched RTL through ``eco/design.json`` (``make patch-src`` builds the
+copy). It keeps the twelve runs. The workload run is unchanged apart from one
+``STATUS`` read after the stop, and its figures stay at 0 starved requests,
+8 cycles per cell and a worst latency of 2. The runs together take 25.8 to
+30.1 s of simulation under a machine load of about 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks added
+   * - ``workload``
+     - neither flag set after the stop
+   * - ``codes``
+     - framers request at the rated rate (one cell every 8 CELL cycles), neither flag set after each of the 8 cases
+   * - ``drift``
+     - neither flag while A waits on the store, ``late_a`` alone once A's waiting request is answered, both at the end
+   * - ``nuc_keep``
+     - flags 0 after reset; B back to back after 16 answers sets ``late_b`` alone; the flag held in DRAIN and STOPPED; cleared by the next START; answers that wait only for the first cells after a start set neither flag; A back to back sets ``late_a`` alone, held in STOPPED; a CELL reset in STOPPED clears it
+   * - ``nuc_core_reset``
+     - both flags set after each case at a gap of 2, and 0 after every CORE, CELL or combined reset
+   * - ``resets`` (two seeds)
+     - flags 0 after both resets and after each CORE reset
+   * - ``rate_switch``
+     - every stop in FUNC8, FUNC6 and FUNC8 through the STOPPED window check
+
+The STOPPED window check stops A one cell short and B two cells short, so
+that A holds a ready cell when B's last cell empties the FIFO. CELL writes are
+then issued back to back from the CFG edge on which release 1.2 enters
+STOPPED until one is accepted, and from the accepted write (or the first
+``STATUS`` read of STOPPED) until the next START any answer on either port
+fails the run. On release 1.2's RTL with the patched bench the check fails:
+
+.. code-block:: text
+
+   FAIL  bench        14 of 18 items passed, 54 s
+         fail run/test=rate_switch: BENCH FAIL rate_switch: framer A answered 14.8 ns after the CELL write was taken at 318592.528 ns
+
+The other three failures on release 1.2 (``drift``, ``nuc_keep``,
+``nuc_core_reset``) are flag checks, since release 1.2 has no flags. On the
+patched RTL every write placed in the window is refused (``STATUS`` reads
+DRAIN), A is answered in DRAIN, and the first write is accepted 80 to 96 ns
+after that answer.
+
+Coverage on the patched design is 99.36% of lines (1,398 of 1,407) and
+98.12% of branches (573 of 584). The mutants draw 28 of 30 over all modules
+and 18 of 20 in control logic; the four survivors are those of release 1.2,
+and none of the 50 drawn mutants falls in the new logic. Five mutants of the
+new logic were therefore simulated by hand on a copy of the patched RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Caught by
+   * - late when the wait is 6 or more, not 5
+     - ``nuc_keep``
+   * - ``!req`` dropped from the late condition
+     - ``nuc_keep``, after a check of a ready cell answered after a pause was added (it survived before)
+   * - saturation of ``wait_count`` dropped
+     - ``drift``
+   * - the first answer after a start counted
+     - ``workload``, ``codes``, ``drift``, ``nuc_keep``
+   * - STOPPED one CORE cycle after the hold instead of after ``cell_ack`` falls
+     - ``rate_switch``, ``nuc_keep``
+
+Listed weaknesses of the release 1.3 bench:
+
+- The drift run cannot show the flags never set. By construction it makes
+  each channel wait on the store in turn, so its answers are late by the
+  flag's definition (more than 5 CELL cycles after the request), and the run
+  checks that both flags are then set.
+- A request rate faster than one cell every 8 CELL cycles does not by itself
+  set a flag. With one interleaver row, back-to-back requests are answered
+  within 4 cycles, and the ``resets`` runs at a gap of 2 never set a flag.
+  The specification states the rule as a latency.
+- The ``codes`` run now requests at the rated rate. Back-to-back requests
+  are still exercised in ``tables``, ``nuc_drain``, ``nuc_core_reset``,
+  ``rate_switch``, ``deep_interleaver`` and ``test_mode``.
+- The window stimulus is placed on release 1.2's exact entry into STOPPED. A
+  design that entered STOPPED later, but still before the hold arrived, is
+  caught only where a write lands in that gap. The hand-made mutant of that
+  kind was caught, but not in every window.
+- In the ``resets`` runs the flags are never set before the CORE reset, so
+  those checks only show the flags at 0 after reset.
