@@ -194,6 +194,30 @@ Runs
      - 0
      - 0 (router), 0 antenna nets
      - 2,465,704 (50%) after the tree
+   * - 50
+     - release 1.2 rebuilt with release 1.3's ECO; stopped at global placement, because a sign-off of the same scripts on a copy of run 49's database failed capacitance on a start register whose scan output the chain balance had moved 1.2 mm
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 51
+     - as run 50, with loads joined to start nets buffered beside their driver; stopped in detailed routing, because a sign-off of the same scripts on a copy of run 49's database failed slew on one SRAM input that the ECO's wires pushed over its limit
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 52
+     - as run 51, with the ECO's fix stage after its route; one ``make signoff`` in a clean clone, SIGNOFF PASS for the ECO configuration (release 1.3) and for release 1.2's configuration on its base
+     - +0.154 (FUNC8 and FUNC6, slow, sign-off)
+     - 0
+     - +0.051 (fast)
+     - 0
+     - 0 (router), 0 antenna nets
+     - 2,488,747 (50.8%, cells and SRAMs) after the ECO
 
 Run 24 took 4 min 46 s in global placement, 3 min 56 s for the tree and
 its repair, 3 min 54 s for global routing with repair and antenna repair,

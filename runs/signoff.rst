@@ -1,5 +1,146 @@
-Sign-off of run 49
-==================
+Sign-off
+========
+
+Two configurations are signed off on the same build. ``signoff/bicm_eco.toml``
+judges release 1.3, the ECO's database, and ``signoff/bicm.toml`` judges
+release 1.2, the base database under it. The worst paths of each mode below
+are written by ``scripts/worst_paths.py`` from sign-off's timing reports
+(``build/signoff/NAME/timing``): the worst setup path at slow and the worst
+hold path at fast, with the data path's first and last lines.
+
+Release 1.3 (run 52)
+--------------------
+
+Run 52 is one ``make signoff`` in a clean clone of commit "ECO fix stage
+after the route ..." into an empty build folder, with the locked limits
+beside the clone. Its recipe ran ``signoff run signoff/bicm_eco.toml -j 14
+--record`` on the ECO's database, with FUNC8, FUNC6 and SHIFT at
+slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C on sign-off's own
+extraction.
+
+The verdict is SIGNOFF PASS: 30 checks pass, lock and frozen among them,
+with ``signoff/pending`` empty. Rebuilt, levels, faults and record are not
+applicable (nothing rebuilt, no hardened block, no fault listed, and the
+record written rather than compared). ``runs/signoff.csv`` holds this run's
+record as the ``bicm_eco`` rows. ``--release`` was not run on this build.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 232 s
+   PASS  electrical   28 of 28 items passed, 156 s
+   PASS  slack        63 of 63 items passed, 163 s
+   PASS  drc          3 of 3 items passed, 2399 s
+   SIGNOFF PASS bicm_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+[frozen] compares the ECO's final database with its start, release 1.2's
+final database as run 52 rebuilt it (``runs/eco_release13.rst``). The ECO's
+goals hold ``cells_moved`` at 0 and ``cells_removed`` at the 23 listed
+removals, and record ``nets_rerouted`` as ``eco_nets_rerouted``.
+
+Release 1.2's own configuration ran on the same build's base database
+(``signoff run signoff/bicm.toml -j 4 --record``):
+
+.. code-block:: text
+
+   SIGNOFF PASS bicm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every figure of that run equals run 49's, the bench's simulation time aside,
+and so do its worst paths (below).
+
+Worst paths of release 1.3 (run 52)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+FUNC8, setup at slow: slack +0.154 ns, path group core_clk
+
+- from ``u_ldpc_ctrl.op_shift[8]$_DFFE_PN0P_``
+- to ``u_ldpc_ctrl.u_row_shift.g_level[5].bits_in[53]$_DFF_PN0_``
+
+::
+
+    0.0930    0.0104    2.3962 ^ u_ldpc_ctrl.op_shift[8]$_DFFE_PN0P_/CLK (sg13g2_sdfrbpq_1)
+    8   65.0564    0.4190    0.6436    3.0398 ^ u_ldpc_ctrl.op_shift[8]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+    7   77.9517    0.4965    0.5810    3.6208 ^ place39314/X (sg13g2_buf_1)
+    ...
+    1   34.8814    0.6755    0.3297    9.9584 ^ _55454_/Y (sg13g2_o21ai_1)
+    0.6755    0.0035    9.9618 ^ u_ldpc_ctrl.u_row_shift.g_level[5].bits_in[53]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+    9.9618
+
+FUNC8, hold at fast: slack +0.051 ns, path group core_clk
+
+- from ``u_ldpc_ctrl.store_addr[5]$_SDFF_PN0_``
+- to ``u_store[0].u_ram.u_sram``
+
+::
+
+    0.0249    0.0016    0.9477 ^ u_ldpc_ctrl.store_addr[5]$_SDFF_PN0_/CLK (sg13g2_sdfrbpq_2)
+    2   11.5027    0.0350    0.1441    1.0917 ^ u_ldpc_ctrl.store_addr[5]$_SDFF_PN0_/Q (sg13g2_sdfrbpq_2)
+    1   10.6447    0.0405    0.2558    1.3476 ^ hold41802/X (sg13g2_dlygate4sd3_1)
+    6   82.8970    0.0351    0.0604    1.4079 ^ wire41576/X (sg13g2_buf_8)
+    0.0559    0.0107    1.4186 ^ u_store[0].u_ram.u_sram/A_ADDR[5] (RM_IHPSG13_1P_512x64_c2_bm_bist)
+    1.4186
+
+FUNC6, setup at slow: slack +0.154 ns, path group core_clk
+
+- from ``u_ldpc_ctrl.op_shift[8]$_DFFE_PN0P_``
+- to ``u_ldpc_ctrl.u_row_shift.g_level[5].bits_in[53]$_DFF_PN0_``
+
+::
+
+    0.0930    0.0104    2.3962 ^ u_ldpc_ctrl.op_shift[8]$_DFFE_PN0P_/CLK (sg13g2_sdfrbpq_1)
+    8   65.0564    0.4190    0.6436    3.0398 ^ u_ldpc_ctrl.op_shift[8]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+    7   77.9517    0.4965    0.5810    3.6208 ^ place39314/X (sg13g2_buf_1)
+    ...
+    1   34.8814    0.6755    0.3297    9.9584 ^ _55454_/Y (sg13g2_o21ai_1)
+    0.6755    0.0035    9.9618 ^ u_ldpc_ctrl.u_row_shift.g_level[5].bits_in[53]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+    9.9618
+
+FUNC6, hold at fast: slack +0.051 ns, path group core_clk
+
+- from ``u_ldpc_ctrl.store_addr[5]$_SDFF_PN0_``
+- to ``u_store[0].u_ram.u_sram``
+
+::
+
+    0.0249    0.0016    0.9477 ^ u_ldpc_ctrl.store_addr[5]$_SDFF_PN0_/CLK (sg13g2_sdfrbpq_2)
+    2   11.5027    0.0350    0.1441    1.0917 ^ u_ldpc_ctrl.store_addr[5]$_SDFF_PN0_/Q (sg13g2_sdfrbpq_2)
+    1   10.6447    0.0405    0.2558    1.3476 ^ hold41802/X (sg13g2_dlygate4sd3_1)
+    6   82.8970    0.0351    0.0604    1.4079 ^ wire41576/X (sg13g2_buf_8)
+    0.0559    0.0107    1.4186 ^ u_store[0].u_ram.u_sram/A_ADDR[5] (RM_IHPSG13_1P_512x64_c2_bm_bist)
+    1.4186
+
+SHIFT, setup at slow: slack +10.984 ns, path group asynchronous
+
+- from ``cell_rst_n``
+- to ``u_intlv_a.g_row[46].g_count.count[2]$_DFFE_PN0P_``
+
+::
+
+    1    7.9970    0.0397    0.0109   22.6768 ^ cell_rst_n (in)
+    1  227.6225    0.3675    0.3339   23.0107 ^ input10686/X (sg13g2_buf_4)
+    3  156.6949    0.5025    0.7074   23.7181 ^ place41410/X (sg13g2_buf_2)
+    ...
+    8   57.8207    0.3717    0.4594   30.3368 ^ place35235/X (sg13g2_buf_1)
+    0.3718    0.0065   30.3434 ^ u_intlv_a.g_row[46].g_count.count[2]$_DFFE_PN0P_/RESET_B (sg13g2_sdfrbpq_1)
+    30.3434
+
+SHIFT, hold at fast: slack +0.051 ns, path group scan_clk
+
+- from ``u_ldpc_ctrl.store_addr[5]$_SDFF_PN0_``
+- to ``u_store[0].u_ram.u_sram``
+
+::
+
+    0.0249    0.0016    1.0101 ^ u_ldpc_ctrl.store_addr[5]$_SDFF_PN0_/CLK (sg13g2_sdfrbpq_2)
+    2   11.5027    0.0350    0.1441    1.1541 ^ u_ldpc_ctrl.store_addr[5]$_SDFF_PN0_/Q (sg13g2_sdfrbpq_2)
+    1   10.6447    0.0405    0.2558    1.4100 ^ hold41802/X (sg13g2_dlygate4sd3_1)
+    6   82.8970    0.0351    0.0604    1.4704 ^ wire41576/X (sg13g2_buf_8)
+    0.0559    0.0107    1.4810 ^ u_store[0].u_ram.u_sram/A_ADDR[5] (RM_IHPSG13_1P_512x64_c2_bm_bist)
+    1.4810
+
+
+
+Release 1.2 (run 49)
+--------------------
 
 Run 49 is the release 1.2 run. It was built by one ``make signoff`` in a
 clean clone of commit "ECO: register outputs over a limit get the next
@@ -101,3 +242,91 @@ and min RC are their capacitance times 1.12 and 0.88. The power figure
 comes from the workload run without cell delays, so glitch power is left out.
 The netlist is compared with the RTL with ``scan_en`` at 0 only, and the
 scan outputs are left out of that comparison.
+
+Worst paths of release 1.2 (run 49)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+FUNC8, setup at slow: slack +0.172 ns, path group core_clk
+
+- from ``u_ldpc_ctrl.op_shift[8]$_DFFE_PN0P_``
+- to ``u_ldpc_ctrl.u_row_shift.g_level[5].bits_in[53]$_DFF_PN0_``
+
+::
+
+    0.0930    0.0104    2.3916 ^ u_ldpc_ctrl.op_shift[8]$_DFFE_PN0P_/CLK (sg13g2_sdfrbpq_1)
+    8   65.0568    0.4190    0.6436    3.0351 ^ u_ldpc_ctrl.op_shift[8]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+    7   76.1971    0.4856    0.5731    3.6083 ^ place39314/X (sg13g2_buf_1)
+    ...
+    1   34.8814    0.6754    0.3296    9.9356 ^ _55454_/Y (sg13g2_o21ai_1)
+    0.6754    0.0035    9.9391 ^ u_ldpc_ctrl.u_row_shift.g_level[5].bits_in[53]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+    9.9391
+
+FUNC8, hold at fast: slack +0.061 ns, path group core_clk
+
+- from ``u_ldpc_ctrl.table_din[8]$_SDFF_PN0_``
+- to ``u_table.u_sram``
+
+::
+
+    0.0208    0.0016    0.9433 ^ u_ldpc_ctrl.table_din[8]$_SDFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+    2   16.0556    0.0541    0.1447    1.0880 ^ u_ldpc_ctrl.table_din[8]$_SDFF_PN0_/Q (sg13g2_sdfrbpq_1)
+    1   16.5345    0.0557    0.2763    1.3643 ^ hold42006/X (sg13g2_dlygate4sd3_1)
+    0.0743    0.0010    1.3653 ^ u_table.u_sram/A_DIN[8] (RM_IHPSG13_1P_512x32_c2_bm_bist)
+    1.3653
+
+FUNC6, setup at slow: slack +0.172 ns, path group core_clk
+
+- from ``u_ldpc_ctrl.op_shift[8]$_DFFE_PN0P_``
+- to ``u_ldpc_ctrl.u_row_shift.g_level[5].bits_in[53]$_DFF_PN0_``
+
+::
+
+    0.0930    0.0104    2.3916 ^ u_ldpc_ctrl.op_shift[8]$_DFFE_PN0P_/CLK (sg13g2_sdfrbpq_1)
+    8   65.0568    0.4190    0.6436    3.0351 ^ u_ldpc_ctrl.op_shift[8]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+    7   76.1971    0.4856    0.5731    3.6083 ^ place39314/X (sg13g2_buf_1)
+    ...
+    1   34.8814    0.6754    0.3296    9.9356 ^ _55454_/Y (sg13g2_o21ai_1)
+    0.6754    0.0035    9.9391 ^ u_ldpc_ctrl.u_row_shift.g_level[5].bits_in[53]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+    9.9391
+
+FUNC6, hold at fast: slack +0.061 ns, path group core_clk
+
+- from ``u_ldpc_ctrl.table_din[8]$_SDFF_PN0_``
+- to ``u_table.u_sram``
+
+::
+
+    0.0208    0.0016    0.9433 ^ u_ldpc_ctrl.table_din[8]$_SDFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+    2   16.0556    0.0541    0.1447    1.0880 ^ u_ldpc_ctrl.table_din[8]$_SDFF_PN0_/Q (sg13g2_sdfrbpq_1)
+    1   16.5345    0.0557    0.2763    1.3643 ^ hold42006/X (sg13g2_dlygate4sd3_1)
+    0.0743    0.0010    1.3653 ^ u_table.u_sram/A_DIN[8] (RM_IHPSG13_1P_512x32_c2_bm_bist)
+    1.3653
+
+SHIFT, setup at slow: slack +11.006 ns, path group asynchronous
+
+- from ``cell_rst_n``
+- to ``u_intlv_a.g_row[46].g_count.count[2]$_DFFE_PN0P_``
+
+::
+
+    1    7.9970    0.0397    0.0109   22.6725 ^ cell_rst_n (in)
+    1  227.4986    0.3673    0.3338   23.0062 ^ input10686/X (sg13g2_buf_4)
+    3  151.6631    0.4867    0.6970   23.7032 ^ place41410/X (sg13g2_buf_2)
+    ...
+    8   57.8207    0.3717    0.4594   30.3172 ^ place35235/X (sg13g2_buf_1)
+    0.3718    0.0065   30.3238 ^ u_intlv_a.g_row[46].g_count.count[2]$_DFFE_PN0P_/RESET_B (sg13g2_sdfrbpq_1)
+    30.3238
+
+SHIFT, hold at fast: slack +0.061 ns, path group scan_clk
+
+- from ``u_ldpc_ctrl.table_din[8]$_SDFF_PN0_``
+- to ``u_table.u_sram``
+
+::
+
+    0.0208    0.0016    1.0067 ^ u_ldpc_ctrl.table_din[8]$_SDFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+    2   16.0556    0.0541    0.1447    1.1514 ^ u_ldpc_ctrl.table_din[8]$_SDFF_PN0_/Q (sg13g2_sdfrbpq_1)
+    1   16.5345    0.0557    0.2763    1.4277 ^ hold42006/X (sg13g2_dlygate4sd3_1)
+    0.0743    0.0010    1.4287 ^ u_table.u_sram/A_DIN[8] (RM_IHPSG13_1P_512x32_c2_bm_bist)
+    1.4287
+

@@ -14,22 +14,18 @@ mode.
 
 ![layout](runs/layout.png)
 
-The block is signed off. The specification signs it off when one
-`make signoff` from a clean checkout gives SIGNOFF PASS and the project's own
-scripts pass. Run 49, release 1.2, was built that way, with one tree for each
-band between the store rows: its verdict is **SIGNOFF PASS** (29 checks
-passed, `signoff/pending` empty), every own check passes, and `signoff run
-signoff/bicm.toml --release` on the same build gives **SIGNOFF PASS** as
-well. The block is flat, so its timing is flat timing. Figures below come
-from run 49 unless a row says otherwise.
+Release 1.3 adds a late-answer flag for each framer port (`STATUS` bits 6
+and 7) and holds the state at DRAIN until the CELL side has acknowledged the
+hold, as an ECO on release 1.2's routed layout. `rtl/` and `tb/` stay as
+release 1.2; the changes are patches in `eco/` that `make patch-src` applies
+to a copy. Release 1.3 is signed off: run 52, one `make signoff` from a clean clone, gives **SIGNOFF PASS** for the ECO configuration (`signoff/bicm_eco.toml`, 30 checks, [frozen] among them with no start cell moved), every own check passes on the ECO database, and release 1.2's configuration gives **SIGNOFF PASS** on the same base build. `--release` was not run on that build (see Release 1.3). The block is flat, so its timing is flat timing. Figures below come from run 52 unless a row says otherwise.
 
 RTL freeze was declared at commit "Reader keeps a local copy of the code and
 modulation", with a die of 2,755.20 x 1,837.08 um (5,061,523 um2) and a core
 of 2,710.08 x 1,806.84 um from 47% utilization of cells and macros at 1.5:1.
 The outline is now set as numbers in `flow/floorplan.tcl`. Four RTL changes
-came after freeze, each for a written reason. None adds a cycle, and the
-bench, coverage, mutants, gate simulation and both equivalence checks passed
-again on run 49.
+came after freeze, each for a written reason, and release 1.3's patch (below)
+is the fifth. None adds a cycle.
 
 | Change | Reason |
 |---|---|
@@ -37,44 +33,80 @@ again on run 49.
 | the NUC request, its point and its data are handed to the loader in flip-flops without a CORE reset (`cfg_regs`) | the failing run `+test=nuc_core_reset`: a CORE reset after an odd number of NUC writes, or during one, made the loader write point 0 with 0 (`runs/verification.rst`) |
 | one datapath release register for each channel (`clk_rst`) | sign-off of run 33: 544 of 614 setup misses started at the one `dp_release` register that drove both interleavers |
 | the LDPC lane controls and their frame phase copied for each group of 30 lanes (`ldpc_ctrl`) | sign-off of run 33: 46 misses started at `op_prefix`, which drove all 120 lanes along both store rows |
+| `STATUS.late_a` and `late_b`, and DRAIN held until `cell_ack` falls (`time_intlv`, `cfg_regs`, `restart_seq`; `eco/rtl.patch`, release 1.3) | software could not see that a channel answered late; a stopped-only write accepted in the two or three CELL cycles after DRAIN could change `cell_mod` or `ti_rows` while the CELL datapath still ran (doc/design_review.rst, R22 and R28) |
 
 ## Targets and results
 
-| Target | Limit | Measured (run 49) | Verdict |
+The targets are the specification's, judged on the ECO's database of
+release 1.3. Release 1.2's figures (run 49) are in its section below, and
+run 52's base sign-off repeats them.
+
+| Target | Limit | Measured (run 52, release 1.3) | Verdict |
 |---|---|---|---|
-| setup at slow with 5% OCV, FUNC8 and FUNC6 | slack >= 0 at 8.6956 ns | +0.172 ns; +1.897 ns at typical, +2.217 ns at fast | met |
-| hold, FUNC8 and FUNC6 | >= 0 | +0.208 ns slow, +0.119 ns typical, +0.061 ns fast | met |
-| SHIFT setup and hold | >= 0 | setup +11.006 ns at slow, hold +0.061 ns at fast | met |
-| CORE insertion at slow, latest sink | 2.7 ns | 2.461 ns in FUNC8 and FUNC6, 2.470 ns in SHIFT | met |
+| setup at slow with 5% OCV, FUNC8 and FUNC6 | slack >= 0 at 8.6956 ns | +0.154 ns; +1.890 ns at typical, +2.216 ns at fast | met |
+| hold, FUNC8 and FUNC6 | >= 0 | +0.138 ns slow, +0.079 ns typical, +0.051 ns fast | met |
+| SHIFT setup and hold | >= 0 | setup +10.984 ns at slow, hold +0.051 ns at fast | met |
+| CORE insertion at slow, latest sink | 2.7 ns | 2.467 ns in FUNC8 and FUNC6, 2.476 ns in SHIFT | met |
 | CFG insertion at slow | 2.7 ns | 2.372 ns | met |
-| CELL insertion at slow | 2.7 ns | 2.152 ns FUNC8, 2.155 ns FUNC6, 1.667 ns SHIFT | met |
+| CELL insertion at slow | 2.7 ns | 2.157 ns FUNC8, 2.160 ns FUNC6, 1.671 ns SHIFT | met |
 | CELL insertion, FUNC8 against FUNC6 at every sink | 150 ps | 3 ps | met |
-| skew at slow, CORE with CFG and CELL | 0.6 ns | 0.242 ns, 0.168 ns | met |
-| baseband port registers at slow | 2.1 to 2.7 ns | 2.215 to 2.269 ns | met |
-| clock-pin slew at typical, every pin of the tree (own script) | 150 ps | 0.121 ns at the input of one tree buffer | met |
-| clock-pin slew at typical, register pins (sign-off) | 150 ps | 91.3 ps | met |
+| skew at slow, CORE with CFG and CELL | 0.6 ns | 0.244 ns, 0.173 ns | met |
+| baseband port registers at slow | 2.1 to 2.7 ns | 2.220 to 2.274 ns | met |
+| clock-pin slew at typical, every pin of the tree (own script) | 150 ps | 0.121 ns | met |
+| clock-pin slew at typical, register pins (sign-off) | 150 ps | 99.9 ps | met |
 | clock nets across a store row or macro, besides the four crossings (own script) | 0 | 0; the crossings routed at 1.00 to 1.01 of their pins' distance | met |
-| slew limits (sign-off) | Liberty | no pin over, in every mode and corner | met |
-| capacitance limits (sign-off) | Liberty | no pin over, in every mode and corner; the one register output over in run 48 (310.1 fF against 300 fF) is now a `sg13g2_sdfrbpq_2`, whose limit is 600 fF | met |
+| clock-net fanout, registers only on leaf nets (own script) | 8, 0 | 8, 0 with the 19 new sinks | met |
+| slew limits (sign-off) | Liberty | no pin over in every mode and corner; worst `u_store[0]` A_DIN[22] at 0.5948 ns (0.5952 ns) | met |
+| capacitance limits (sign-off) | Liberty | no pin over in every mode and corner; worst an SRAM data output at 60.6 fF (64 fF) | met |
 | static IR drop per rail | 3% | 0.061% (0.731 mV) on the worse rail | met |
-| utilization at floorplan, outline | 47% start, frozen die | 47.21% on the frozen die at the floorplan step, 47.44% in the floorplan check of the final database | met |
+| utilization, outline | 47% start, frozen die | the die and core of release 1.2, 50.8% of the core with the ECO's cells and SRAMs | met |
+| ECO: start cells moved, removed (frozen) | 0, the 23 listed | 0, 23; 1,153 cells added, 0 resized, 1,042 nets rerouted | met |
 | routing layers | Metal1 to TopMetal1 | nothing on TopMetal2 | met |
 | router markers, antennas | 0 | 0 markers, 0 antenna nets | met |
 | DRC (kit deck) and LVS | clean | 0 violations (SRAMs as black boxes, density not checked); 12 of 12 LVS items | met |
-| logic cells | 62,000 planned | 42,846, 7,657 registers | met |
+| logic cells | 62,000 planned | 42,727, 7,676 registers | met |
 | bench: starved requests, CELL cycles per cell, request latency | 0, at most 8, at most 5 | 0, 8, 2 | met |
-| bench coverage, lines and branches | 90% | 99.3%, 98.2% | met |
+| bench coverage, lines and branches | 90% | 99.4%, 98.1% | met |
 | mutants, all and control | 85%, 70% | 28 of 30, 18 of 20 | met |
-| scan shift, 8 chains | 0 mismatches | 0 mismatches over 7,657 flops | met |
+| scan shift, 8 chains | 0 mismatches | 0 mismatches over 7,676 flops | met |
 | CELL pulse in the mode switch, 8 phases of SMP8 against SMP6 | at least 6.78 ns | 6.783 ns | met |
-| four-state reset simulation | no unknown output after release | 0 of 13 | met |
-| hand-off views against flat timing | 50 ps | 3 ps worst over the nine models; LEF, pin order and SDC views pass | met |
-| power on the workload (typical) | | 54.7 mW | |
+| four-state reset simulation | no unknown output after release, `STATUS` known | 0 of 13 on the patched RTL; `STATUS` reads 00000010 after reset on the RTL and on the ECO's netlist | met |
+| hand-off views against flat timing | 50 ps | 3 ps worst over the nine models of the ECO's views; LEF, pin order and SDC views pass | met |
+| power on the workload (typical) | | 54.8 mW | |
 
 Setup, hold and the electrical limits are sign-off's figures with its own
 extraction, one corner a session. The clock rows come from the project's
-clock figures script (`make clock-figures`, `runs/clock_figures.txt`), which
-also checks the inner pins of the tree.
+clock figures script (`runs/clock_figures_eco.txt` for release 1.3,
+`runs/clock_figures.txt` for release 1.2), which also checks the inner pins
+of the tree.
+
+## Release 1.3
+
+Release 1.3 is run 52, one `make signoff` in a clean clone of commit "ECO
+fix stage after the route ..." into an empty build folder, with the locked
+limits beside the clone where CI lays them. The recipe rebuilt release 1.2's
+database from `rtl/` with release 1.2's scripts, copied its final database as
+the ECO's start, built the patched copy and its synthesis, ran the ECO
+(`make patch`: patch, spares, scan and clock, placement, route, fix, report
+and GDS), wrote the ECO's views, and ran `signoff run signoff/bicm_eco.toml
+-j 14 --record` and `make own-checks-patch`. `make signoff` ran through without a stop and without an error line in its log.
+
+- ECO sign-off: **SIGNOFF PASS**, 30 checks passed, lock and frozen among them (rebuilt, levels, faults and record not applicable: nothing rebuilt, no hardened block, no fault listed, the record written rather than compared). `runs/signoff.csv` holds its rows as `bicm_eco`.
+- [frozen] against the start database: ports, pins, pin order, outline, placement and clock tree pass, with 120 listed changes; `cells_added` 1,153, `cells_removed` 23 (the listed removals), `cells_resized` 0, `cells_moved` 0, `nets_rerouted` 1,042 (the patch and the spare ties touch 500 nets).
+- Own checks on the ECO database: all pass: the floorplan check (47.44%, chains 959 to 960, every scan flop on a chain), the clock figures with the 63 spare flops left out and their failing cases (cut tree, and the spares without the exclusion), the crossings' and scan tails' failing cases, scan shift (0 mismatches over 7,676 flops), the four-state simulation on the patched RTL and on the ECO's netlist with its failing case (late flag without reset), the mode switch (6.783 ns at eight phases), the view check (3 ps), the ECO nets (397 cells, worst input slew 1.231 ns at slow, every pin within its limit) with its failing case, and the chain checks' failing case.
+- Release 1.2's configuration on the same base build (`signoff run
+  signoff/bicm.toml -j 4 --record` and `make own-checks`, the steps of `make
+  signoff-base` with fewer jobs so that they ran beside the ECO): **SIGNOFF PASS**, 29 checks, every figure equal to run 49's, and every own check of release 1.2 passes.
+- `signoff run signoff/bicm_eco.toml --release` was not run on run 52's
+  build. It needs the record that run 52 writes, so it can only start after
+  the hour of sign-off inside `make signoff`, and a second hour did not fit
+  in the session that built run 52.
+
+Runs 50 and 51, started from earlier commits, were stopped early, each after
+a sign-off of the same scripts on a copy of run 49's database found a fault
+that the run would have met (`runs/eco_release13.rst`). The ECO itself, its
+figures and what stays open are recorded in `runs/eco_release13.rst`, and its
+close-up is `runs/eco_closeup.png`.
 
 ## Release 1.2
 
@@ -220,28 +252,46 @@ clocks in SHIFT too, so no limit of the lock is in question now.
 ## Building and testing
 
 The test command is `.ci/run`, which installs pytest and runs `make ci`:
-the model tests, sign-off of the lock, design, bench and mutants, the flow
-through detailed placement, early sign-off of the placed database and the
-floorplan check. It ends with a line `ci: N passed, N failed`.
+the model tests, `make patch-src`, sign-off of the lock, design, bench,
+coverage and mutants of the ECO configuration (`signoff/bicm_eco.toml`) on
+the patched copy, the flow through detailed placement, early sign-off of the
+placed database and the floorplan check. It ends with a line
+`ci: N passed, N failed`. CI needs `FLOW_HOME` and `PDK_ROOT` in its
+environment. Release 1.2's bench and mutants no longer run in CI, because
+`rtl/` and `tb/` are frozen and CI took 29.3 min with them (23.6 min
+without, on 4 CPUs); they run in `make signoff-base`.
+
+Release 1.3 is built from release 1.2. `make signoff` rebuilds release 1.2's
+database from `rtl/` with the release 1.2 scripts, then the ECO of release
+1.3 on it, and signs off the ECO configuration. `make signoff-base`, run
+after it on the same build, signs off release 1.2's own configuration
+(`signoff/bicm.toml`) on the base database, with release 1.2's bench and
+mutants. Release 1.2 alone is `make eco views` followed by
+`make signoff-base`.
 
 | Target | What it does |
 |---|---|
 | `make model-test` | tests of the reference model (`model/`) |
 | `make cases` | regenerates the bench's vectors in `tests/cases/` from the model |
-| `make bench` | `signoff run` of lock, design, bench and mutants |
+| `make bench` | `signoff run` of release 1.2's lock, design, bench, coverage and mutants |
 | `make synth`, `make place`, `make placed` | the flow to synthesis, global and detailed placement |
 | `make check-floorplan` | holds the placed database and the flow settings to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-sim` | shifts patterns through all eight scan chains of a netlist |
-| `make fourstate-sim`, `make modeswitch-sim` | reset simulation with unknowns, and the zero-delay rate switch on a netlist at eight phases of SMP8 against SMP6 |
+| `make fourstate-sim`, `make modeswitch-sim` | reset simulation with unknowns (with a `STATUS` read after reset), and the zero-delay rate switch on a netlist at eight phases of SMP8 against SMP6 |
 | `make strip-crossings` | counts the nets with cells on both sides of each store row in a placed database |
 | `make cts`, `make route`, `make gds` | the tree with its SHIFT hold repair, routing, and the finished GDS |
-| `make eco` | the ECO stage on the routed database: clock trims, driver upsizing, setup by sizing and hold repair on sign-off's extraction, then an incremental route of the changed nets and the GDS (`build/flow/results/ihp-sg13g2/bicm/eco`) |
-| `make views`, `make check-views` | the hand-off views of the ECO database (`build/views`), and their check against the database and flat timing |
+| `make eco` | release 1.2's ECO stage on the routed database: clock trims, driver upsizing, setup by sizing and hold repair on sign-off's extraction, then an incremental route of the changed nets and the GDS (`build/flow/results/ihp-sg13g2/bicm/eco`) |
+| `make views`, `make check-views` | the hand-off views of release 1.2's database (`build/views`), and their check against the database and flat timing |
 | `make check-views-cases` | the view check on each bad input in `tests/cases/views`, each of which must fail |
 | `make clock-figures` | insertion, skew, port-register window, CELL match and clock-pin slew at every corner and mode |
 | `make check-clock-figures-case` | the clock figures on a copy of the final database with a cut tree, which must fail |
-| `make signoff` | rebuilds everything from a clean checkout to GDS and views, runs sign-off with `--record`, then the project's own checks (`make own-checks`) |
+| `make patch-src` | the patched copy of `rtl/` and `tb/` in `build/patch/src` (`eco/rtl.patch`, `eco/tb.patch`) |
+| `make patch` | release 1.3's ECO on release 1.2's final database, in `build/flow/results/ihp-sg13g2/bicm/patch`: the start database copied, the patched RTL synthesized with the flow's settings, the changed registers' cones copied (`eco/patch.py`), spares, scan and clock hook-up, placement of the new cells, an incremental route, and the flow's report and GDS |
+| `make views-patch`, `make own-checks-patch` | the hand-off views of the ECO database (`build/views-patch`) and the own checks on it, with the failing cases of the checks that the ECO added or changed |
+| `make eco-closeup` | `runs/eco_closeup.png`, the ECO's cells over the layout near channel A's output registers |
+| `make signoff` | release 1.2's database, the ECO, its views, `signoff run signoff/bicm_eco.toml --record` and `make own-checks-patch` |
+| `make signoff-base` | `signoff run signoff/bicm.toml --record` and `make own-checks` on the base build that `make signoff` leaves |
 
 Tools: the installed `signoff` command is the project's sign-off and is
 required; so are OpenROAD-flow-scripts with OpenROAD, Yosys (with its built-in
