@@ -256,8 +256,8 @@ the model tests, `make patch-src`, sign-off of the lock, design, bench,
 coverage and mutants of the ECO configuration (`signoff/bicm_eco.toml`) on
 the patched copy, the flow through detailed placement, early sign-off of the
 placed database and the floorplan check. It ends with a line
-`ci: N passed, N failed`. CI needs `FLOW_HOME` and `PDK_ROOT` in its
-environment. Release 1.2's bench and mutants no longer run in CI, because
+`ci: N passed, N failed`. CI takes `FLOW_HOME` and `PDK_ROOT` from its
+environment, else the machine's install folders. Release 1.2's bench and mutants no longer run in CI, because
 `rtl/` and `tb/` are frozen and CI took 29.3 min with them (23.6 min
 without, on 4 CPUs); they run in `make signoff-base`.
 
