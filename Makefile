@@ -421,3 +421,17 @@ eco-closeup:
 	  openroad -no_init -exit -threads 1 scripts/eco_cells.tcl
 	$(PYTHON_EXE) scripts/eco_closeup.py $(PATCH_RESULTS)/6_final.gds $(ECO_CELLS_LIST) runs/eco_closeup.png \
 	  $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp 'u_intlv_a.*'
+
+# one path in full on a sign-off run's layout and extraction, for comparing the
+# same endpoint in release 1.2's and release 1.3's configurations
+PATH_CONFIG ?= bicm_eco
+PATH_DELAY ?= max
+PATH_CORNER ?= slow
+PATH_MODE ?= FUNC8
+PATH_TO ?=
+
+.PHONY: path-compare
+path-compare:
+	PATH_RUN=$(CURDIR)/build/signoff/$(PATH_CONFIG) PATH_TO='$(PATH_TO)' PATH_DELAY=$(PATH_DELAY) PATH_CORNER=$(PATH_CORNER) \
+	  PATH_MODE=$(PATH_MODE) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
+	  openroad -no_init -no_splash -exit -threads 2 scripts/path_compare.tcl

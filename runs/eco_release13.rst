@@ -216,8 +216,39 @@ The worst paths of release 1.3 are start paths (runs/signoff.rst): at slow
 the same setup path as release 1.2, ``u_ldpc_ctrl.op_shift[8]`` to the row
 shifter's ``bits_in[53]``, 18 ps closer to its limit, and at fast a hold path
 from ``u_ldpc_ctrl.store_addr[5]`` into ``u_store[0]``, at +0.051 ns against
-release 1.2's worst of +0.061 ns into the table SRAM. Why these start paths
-moved was not analysed.
+release 1.2's worst of +0.061 ns into the table SRAM.
+
+Why the two start paths moved was read on run 52's sign-off databases and
+extraction with ``make path-compare`` (``scripts/path_compare.tcl``, which
+reproduces sign-off's slacks of both paths to 0.3 ps), once with
+``PATH_CONFIG=bicm`` (the base) and once with ``PATH_CONFIG=bicm_eco``, and
+by comparing the nets' routes in the two databases:
+
+- Hold at fast, ``store_addr[5]`` to ``u_store[0]`` ``A_ADDR[5]``
+  (``PATH_DELAY=min PATH_CORNER=fast``): +0.254 ns in the base, +0.051 ns
+  after the ECO. The cells of the path are those of release 1.2
+  (``hold41802``, ``wire41576``). The net from ``wire41576`` to ``u_store[0]``
+  and ``u_store[3]`` (``net41574``) is not one of the ECO's changed nets, but
+  the ECO's incremental global route took it up again with its neighbours
+  (527 nets routed again globally, 275 of them changed) and the detailed
+  route made it shorter: 1,155 um in the base, 522 um and three new antenna
+  diodes after the ECO. Its capacitance fell from 231 fF to 75 fF and the
+  slew at the SRAM pin from 0.224 ns to 0.056 ns. The SRAM's hold time on
+  ``A_ADDR`` rises as the input slew falls: 0.179 ns at 0.224 ns, 0.318 ns at
+  0.056 ns. The data arrive 61 ps earlier, the hold time is 139 ps longer
+  and the SRAM's clock 3 ps later, 203 ps in all.
+- Setup at slow, ``op_shift[8]`` to ``bits_in[53]`` (``PATH_DELAY=max
+  PATH_CORNER=slow``): -18 ps. The launch clock arrives 4.6 ps later and the
+  capture clock 4.9 ps later, through the trunk and branch buffers that the
+  three split leaves and the new sinks load. The data take 18.1 ps longer:
+  the first two buffered nets of ``op_shift[8]`` (``net39312``, ``net39311``)
+  are routed exactly as in release 1.2 (same length and shapes), but carry
+  1.8 fF and 0.6 fF more on sign-off's extraction, the coupling of wires
+  routed beside them, which slows those two buffers by 7.9 and 5.3 ps and
+  the following stages by their slower input slews.
+
+No start cell of either path was changed; both moved through wiring around
+them, which the [frozen] check allows and records as ``nets_rerouted``.
 
 What failed or went unchecked
 -----------------------------

@@ -290,6 +290,7 @@ mutants. Release 1.2 alone is `make eco views` followed by
 | `make patch` | release 1.3's ECO on release 1.2's final database, in `build/flow/results/ihp-sg13g2/bicm/patch`: the start database copied, the patched RTL synthesized with the flow's settings, the changed registers' cones copied (`eco/patch.py`), spares, scan and clock hook-up, placement of the new cells, an incremental route, and the flow's report and GDS |
 | `make views-patch`, `make own-checks-patch` | the hand-off views of the ECO database (`build/views-patch`) and the own checks on it, with the failing cases of the checks that the ECO added or changed |
 | `make eco-closeup` | `runs/eco_closeup.png`, the ECO's cells over the layout near channel A's output registers |
+| `make path-compare` | one path in full (`PATH_TO`, `PATH_DELAY`, `PATH_CORNER`, `PATH_MODE`) on the database and extraction of a sign-off run of `PATH_CONFIG` (`bicm` or `bicm_eco`); it judges nothing |
 | `make signoff` | release 1.2's database, the ECO, its views, `signoff run signoff/bicm_eco.toml --record` and `make own-checks-patch` |
 | `make signoff-base` | `signoff run signoff/bicm.toml --record` and `make own-checks` on the base build that `make signoff` leaves |
 
