@@ -211,7 +211,7 @@ Runs
      - -
      - -
    * - 52
-     - as run 51, with the ECO's fix stage after its route; one ``make signoff`` in a clean clone, SIGNOFF PASS for the ECO configuration (release 1.3) and for release 1.2's configuration on its base
+     - as run 51, with the ECO's fix stage after its route; one ``make signoff`` in a clean clone, SIGNOFF PASS for the ECO configuration (release 1.3) and for release 1.2's configuration on its base; ``--release`` of the ECO configuration on the same build passes (31 checks)
      - +0.154 (FUNC8 and FUNC6, slow, sign-off)
      - 0
      - +0.051 (fast)

@@ -22,7 +22,18 @@ The verdict is SIGNOFF PASS: 30 checks pass, lock and frozen among them,
 with ``signoff/pending`` empty. Rebuilt, levels, faults and record are not
 applicable (nothing rebuilt, no hardened block, no fault listed, and the
 record written rather than compared). ``runs/signoff.csv`` holds this run's
-record as the ``bicm_eco`` rows. ``--release`` was not run on this build.
+record as the ``bicm_eco`` rows.
+
+``signoff run signoff/bicm_eco.toml -j 12 --release`` then ran in the same
+clone on run 52's build, with its own output folder, and compared the record
+that run 52 wrote:
+
+.. code-block:: text
+
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... power_mw=54.814 period_ns=8.6956 setup_slack_ns=0.15419 hold_slack_ns=0.050793 ... eco_nets_rerouted=1042
+   SIGNOFF PASS bicm_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 .. code-block:: text
 

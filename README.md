@@ -18,7 +18,7 @@ Release 1.3 adds a late-answer flag for each framer port (`STATUS` bits 6
 and 7) and holds the state at DRAIN until the CELL side has acknowledged the
 hold, as an ECO on release 1.2's routed layout. `rtl/` and `tb/` stay as
 release 1.2; the changes are patches in `eco/` that `make patch-src` applies
-to a copy. Release 1.3 is signed off: run 52, one `make signoff` from a clean clone, gives **SIGNOFF PASS** for the ECO configuration (`signoff/bicm_eco.toml`, 30 checks, [frozen] among them with no start cell moved), every own check passes on the ECO database, and release 1.2's configuration gives **SIGNOFF PASS** on the same base build. `--release` was not run on that build (see Release 1.3). The block is flat, so its timing is flat timing. Figures below come from run 52 unless a row says otherwise.
+to a copy. Release 1.3 is signed off: run 52, one `make signoff` from a clean clone, gives **SIGNOFF PASS** for the ECO configuration (`signoff/bicm_eco.toml`, 30 checks, [frozen] among them with no start cell moved), every own check passes on the ECO database, and release 1.2's configuration gives **SIGNOFF PASS** on the same base build. `signoff run signoff/bicm_eco.toml --release` then passed on that build (31 checks, record among them). The block is flat, so its timing is flat timing. Figures below come from run 52 unless a row says otherwise.
 
 RTL freeze was declared at commit "Reader keeps a local copy of the code and
 modulation", with a die of 2,755.20 x 1,837.08 um (5,061,523 um2) and a core
@@ -97,10 +97,15 @@ and GDS), wrote the ECO's views, and ran `signoff run signoff/bicm_eco.toml
 - Release 1.2's configuration on the same base build (`signoff run
   signoff/bicm.toml -j 4 --record` and `make own-checks`, the steps of `make
   signoff-base` with fewer jobs so that they ran beside the ECO): **SIGNOFF PASS**, 29 checks, every figure equal to run 49's, and every own check of release 1.2 passes.
-- `signoff run signoff/bicm_eco.toml --release` was not run on run 52's
-  build. It needs the record that run 52 writes, so it can only start after
-  the hour of sign-off inside `make signoff`, and a second hour did not fit
-  in the session that built run 52.
+- `signoff run signoff/bicm_eco.toml -j 12 --release` ran afterwards in the
+  same clone on run 52's build, in a folder of its own: **SIGNOFF PASS**, 31
+  checks passed, record (19 of 19 items against the `bicm_eco` rows that
+  run 52 wrote) and goals (8 of 8) among them; rebuilt, levels and faults not
+  applicable. Its figures equal run 52's: setup +0.154 ns, hold +0.051 ns,
+  power 54.814 mW, `eco_nets_rerouted` 1,042. The clone was at commit "ECO
+  fix stage after the route ..."; the commits after it change records, the
+  README, CI's fallback folders and a reading aid (`make path-compare`), and
+  no input of `make signoff`.
 
 Runs 50 and 51, started from earlier commits, were stopped early, each after
 a sign-off of the same scripts on a copy of run 49's database found a fault
