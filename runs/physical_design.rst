@@ -218,6 +218,14 @@ Runs
      - 0
      - 0 (router), 0 antenna nets
      - 2,488,747 (50.8%, cells and SRAMs) after the ECO
+   * - 53
+     - run 52's recipe from a clean clone of a later commit with the same inputs; ``make signoff``, ``--release`` and release 1.2's configuration on its base all pass, with every figure equal to run 52's
+     - +0.154 (FUNC8 and FUNC6, slow, sign-off)
+     - 0
+     - +0.051 (fast)
+     - 0
+     - 0 (router), 0 antenna nets
+     - 2,488,747 (50.8%, cells and SRAMs) after the ECO
 
 Run 24 took 4 min 46 s in global placement, 3 min 56 s for the tree and
 its repair, 3 min 54 s for global routing with repair and antenna repair,

@@ -35,6 +35,13 @@ that run 52 wrote:
    figures: ... power_mw=54.814 period_ns=8.6956 setup_slack_ns=0.15419 hold_slack_ns=0.050793 ... eco_nets_rerouted=1042
    SIGNOFF PASS bicm_eco: 31 passed; not applicable: rebuilt, levels, faults
 
+Run 53 repeated run 52's recipe from a clean clone of commit "Why release
+1.3's worst start paths moved ...", whose inputs to ``make signoff`` are run
+52's. Its ECO sign-off (SIGNOFF PASS, 30 checks), its ``--release`` run
+(SIGNOFF PASS, 31 checks, record 19 of 19) and release 1.2's configuration
+on its base (SIGNOFF PASS, 29 checks) gave the figures above, and wrote the
+record rows of ``runs/signoff.csv`` again unchanged.
+
 .. code-block:: text
 
    PASS  frozen       7 of 7 items passed, 232 s

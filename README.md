@@ -18,7 +18,7 @@ Release 1.3 adds a late-answer flag for each framer port (`STATUS` bits 6
 and 7) and holds the state at DRAIN until the CELL side has acknowledged the
 hold, as an ECO on release 1.2's routed layout. `rtl/` and `tb/` stay as
 release 1.2; the changes are patches in `eco/` that `make patch-src` applies
-to a copy. Release 1.3 is signed off: run 52, one `make signoff` from a clean clone, gives **SIGNOFF PASS** for the ECO configuration (`signoff/bicm_eco.toml`, 30 checks, [frozen] among them with no start cell moved), every own check passes on the ECO database, and release 1.2's configuration gives **SIGNOFF PASS** on the same base build. `signoff run signoff/bicm_eco.toml --release` then passed on that build (31 checks, record among them). The block is flat, so its timing is flat timing. Figures below come from run 52 unless a row says otherwise.
+to a copy. Release 1.3 is signed off: run 52, one `make signoff` from a clean clone, gives **SIGNOFF PASS** for the ECO configuration (`signoff/bicm_eco.toml`, 30 checks, [frozen] among them with no start cell moved), every own check passes on the ECO database, and release 1.2's configuration gives **SIGNOFF PASS** on the same base build. `signoff run signoff/bicm_eco.toml --release` then passed on that build (31 checks, record among them). Run 53 repeated the whole recipe from a clean clone of a later commit ("Why release 1.3's worst start paths moved ...") and gave the same figures, the same record rows and the same verdicts. The block is flat, so its timing is flat timing. Figures below come from run 52 unless a row says otherwise.
 
 RTL freeze was declared at commit "Reader keeps a local copy of the code and
 modulation", with a die of 2,755.20 x 1,837.08 um (5,061,523 um2) and a core
@@ -106,6 +106,18 @@ and GDS), wrote the ECO's views, and ran `signoff run signoff/bicm_eco.toml
   fix stage after the route ..."; the commits after it change records, the
   README, CI's fallback folders and a reading aid (`make path-compare`), and
   no input of `make signoff`.
+
+Run 53 repeated the recipe: one `make signoff` in a clean clone of commit
+"Why release 1.3's worst start paths moved ..." into an empty build folder,
+then `signoff run signoff/bicm_eco.toml -j 12 --release` on its build, and
+release 1.2's configuration on its base (`make views`, `signoff run
+signoff/bicm.toml -j 4 --record`, `make own-checks`, beside the release
+run). Between run 52's commit and run 53's, no input of `make signoff`
+changed.
+
+- `make signoff` ran through without a stop and without an error line: ECO sign-off **SIGNOFF PASS**, 30 checks, and every own check on the ECO database passes. Every figure equals run 52's: the record rows in `runs/signoff.csv` were written again unchanged, and `runs/clock_figures_eco.txt` differs only in the run number in its heading.
+- `--release`: **SIGNOFF PASS**, 31 checks, record 19 of 19 and goals 8 of 8.
+- Release 1.2's configuration on run 53's base: **SIGNOFF PASS**, 29 checks, with run 49's figures (setup +0.172 ns, hold +0.061 ns, power 54.709 mW); its record rows were written again unchanged. OWN_RESULT
 
 Runs 50 and 51, started from earlier commits, were stopped early, each after
 a sign-off of the same scripts on a copy of run 49's database found a fault
