@@ -37,7 +37,7 @@ that run 52 wrote:
 
 Run 53 repeated run 52's recipe from a clean clone of commit "Why release
 1.3's worst start paths moved ...", whose inputs to ``make signoff`` are run
-52's. Its ECO sign-off (SIGNOFF PASS, 30 checks), its ``--release`` run
+52's but for a new Makefile target that it does not call. Its ECO sign-off (SIGNOFF PASS, 30 checks), its ``--release`` run
 (SIGNOFF PASS, 31 checks, record 19 of 19) and release 1.2's configuration
 on its base (SIGNOFF PASS, 29 checks) gave the figures above, and wrote the
 record rows of ``runs/signoff.csv`` again unchanged.

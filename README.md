@@ -104,20 +104,21 @@ and GDS), wrote the ECO's views, and ran `signoff run signoff/bicm_eco.toml
   applicable. Its figures equal run 52's: setup +0.154 ns, hold +0.051 ns,
   power 54.814 mW, `eco_nets_rerouted` 1,042. The clone was at commit "ECO
   fix stage after the route ..."; the commits after it change records, the
-  README, CI's fallback folders and a reading aid (`make path-compare`), and
-  no input of `make signoff`.
+  README, CI's fallback folders and add a reading aid (`make path-compare`,
+  a new Makefile target and script that `make signoff` does not call).
 
 Run 53 repeated the recipe: one `make signoff` in a clean clone of commit
 "Why release 1.3's worst start paths moved ..." into an empty build folder,
 then `signoff run signoff/bicm_eco.toml -j 12 --release` on its build, and
 release 1.2's configuration on its base (`make views`, `signoff run
 signoff/bicm.toml -j 4 --record`, `make own-checks`, beside the release
-run). Between run 52's commit and run 53's, no input of `make signoff`
-changed.
+run). Between run 52's commit and run 53's, the only change to what
+`make signoff` reads is the Makefile's new `path-compare` target, which it
+does not call.
 
 - `make signoff` ran through without a stop and without an error line: ECO sign-off **SIGNOFF PASS**, 30 checks, and every own check on the ECO database passes. Every figure equals run 52's: the record rows in `runs/signoff.csv` were written again unchanged, and `runs/clock_figures_eco.txt` differs only in the run number in its heading.
 - `--release`: **SIGNOFF PASS**, 31 checks, record 19 of 19 and goals 8 of 8.
-- Release 1.2's configuration on run 53's base: **SIGNOFF PASS**, 29 checks, with run 49's figures (setup +0.172 ns, hold +0.061 ns, power 54.709 mW); its record rows were written again unchanged. OWN_RESULT
+- Release 1.2's configuration on run 53's base: **SIGNOFF PASS**, 29 checks, with run 49's figures (setup +0.172 ns, hold +0.061 ns, power 54.709 mW); its record rows were written again unchanged. `make own-checks` on the base passes.
 
 Runs 50 and 51, started from earlier commits, were stopped early, each after
 a sign-off of the same scripts on a copy of run 49's database found a fault
