@@ -61,6 +61,8 @@ module bicm #(
   logic rst_cell_dp_b_n;
   logic rst_cell_ld_n;
   logic cell_ack;
+  logic late_a;
+  logic late_b;
   logic cell_ld_in_reset;
   logic mux_running;
   logic rate_active;
@@ -268,6 +270,8 @@ module bicm #(
     .cell_ld_in_reset (cell_ld_in_reset),
     .nuc_ack_a_toggle (nuc_ack_a_toggle),
     .nuc_ack_b_toggle (nuc_ack_b_toggle),
+    .late_a           (late_a),
+    .late_b           (late_b),
     .ctrl_enable      (ctrl_enable),
     .rate_wr          (rate_wr),
     .rate_wdata       (rate_wdata),
@@ -533,6 +537,7 @@ module bicm #(
     .ack            (fa_ack),
     .i_out          (fa_i),
     .q_out          (fa_q),
+    .late           (late_a),
     .nuc_req_toggle (nuc_req_toggle),
     .nuc_addr       (nuc_addr),
     .nuc_data       (nuc_data),
@@ -559,6 +564,7 @@ module bicm #(
     .ack            (fb_ack),
     .i_out          (fb_i),
     .q_out          (fb_q),
+    .late           (late_b),
     .nuc_req_toggle (nuc_req_toggle),
     .nuc_addr       (nuc_addr),
     .nuc_data       (nuc_data),

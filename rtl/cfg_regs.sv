@@ -27,6 +27,8 @@ module cfg_regs (
   input  logic        cell_ld_in_reset,
   input  logic        nuc_ack_a_toggle,
   input  logic        nuc_ack_b_toggle,
+  input  logic        late_a,
+  input  logic        late_b,
   output logic        ctrl_enable,
   output logic        rate_wr,
   output logic        rate_wdata,
@@ -76,6 +78,8 @@ module cfg_regs (
   logic [31:0] read_value;
   logic        ack_a_seen;
   logic        ack_b_seen;
+  logic        late_a_seen;
+  logic        late_b_seen;
 
   // a write goes first as soon as either half of it has arrived
   assign write_go = (access == IDLE) && write_addr_held && write_data_held;
@@ -135,7 +139,7 @@ module cfg_regs (
       8'b0000_01??: read_value = {31'd0, rate_sel};
       8'b0000_10??: read_value = {6'd0, type_a, code_long, 2'd0, q2, q1, k_groups};
       8'b0000_11??: read_value = {17'd0, ti_rows, 6'd0, cell_mod};
-      8'b0001_00??: read_value = {length_errors, 10'd0, rate_active, cell_running, 2'd0, run_state};
+      8'b0001_00??: read_value = {length_errors, 8'd0, late_b_seen, late_a_seen, rate_active, cell_running, 2'd0, run_state};
       8'b0001_01??: read_value = frame_count;
       8'b0010_00??: read_value = {23'd0, table_addr};
       8'b0010_10??: read_value = {26'd0, nuc_point};
@@ -156,6 +160,21 @@ module cfg_regs (
     .rst_n (rst_n),
     .d     (nuc_ack_b_toggle),
     .q     (ack_b_seen)
+  );
+
+  // late answer flags from both cell channels
+  sync_2ff u_late_a (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (late_a),
+    .q     (late_a_seen)
+  );
+
+  sync_2ff u_late_b (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (late_b),
+    .q     (late_b_seen)
   );
 
   // nuc request

@@ -23,6 +23,7 @@ module restart_seq (
 
   logic reset_wait;
   logic resume_drain;
+  logic stop_wait;
   logic mux_ready;
 
   assign mux_ready = mux_running && (rate_active == rate_sel);
@@ -32,6 +33,7 @@ module restart_seq (
       state          <= STOPPED;
       reset_wait     <= 1'b0;
       resume_drain   <= 1'b0;
+      stop_wait      <= 1'b0;
       readers_run    <= 1'b0;
       reader_restart <= 1'b0;
       fifo_wr_rst    <= 1'b1;
@@ -82,17 +84,26 @@ module restart_seq (
           end
         end
 
+        // STOPPED follows only once the CELL side has acknowledged the
+        // hold, because the stopped-only writes change what the CELL
+        // datapath reads while it still runs
         default: begin
           if (cell_rst_seen) begin
             state          <= START;
             reset_wait     <= 1'b1;
             resume_drain   <= 1'b1;
+            stop_wait      <= 1'b0;
             readers_run    <= 1'b0;
             reader_restart <= 1'b1;
             fifo_wr_rst    <= 1'b1;
             cell_hold      <= 1'b1;
+          end else if (stop_wait) begin
+            if (!cell_ack) begin
+              state     <= STOPPED;
+              stop_wait <= 1'b0;
+            end
           end else if (drain_done) begin
-            state       <= STOPPED;
+            stop_wait   <= 1'b1;
             readers_run <= 1'b0;
             fifo_wr_rst <= 1'b1;
             cell_hold   <= 1'b1;

@@ -11,6 +11,7 @@ module time_intlv (
   output logic        ack,
   output logic [11:0] i_out,
   output logic [11:0] q_out,
+  output logic        late,
   input  logic        nuc_req_toggle,
   input  logic [5:0]  nuc_addr,
   input  logic [23:0] nuc_data,
@@ -49,6 +50,11 @@ module time_intlv (
   logic        map_go;
   logic        answer_go;
   logic        req_pending;
+  logic        answered;
+  logic [2:0]  wait_count;
+  logic        released;
+  logic        release_seen;
+  logic        late_answer;
 
   logic [6:0]  row;
   logic [6:0]  row_last;
@@ -357,6 +363,46 @@ module time_intlv (
       if (answer_go) begin
         i_out <= cell_i;
         q_out <= cell_q;
+      end
+    end
+  end
+
+  // late answer flag
+  // The wait is counted from the request, and only after the first answer
+  // since the datapath left reset, so that the first cells after a start
+  // never set the flag.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      released   <= 1'b0;
+      answered   <= 1'b0;
+      wait_count <= 3'd0;
+    end else begin
+      released <= 1'b1;
+      if (ack) begin
+        answered <= 1'b1;
+      end
+      if (req) begin
+        wait_count <= 3'd1;
+      end else if (req_pending && wait_count != 3'd7) begin
+        wait_count <= wait_count + 3'd1;
+      end
+    end
+  end
+
+  assign late_answer = answer_go && answered && !req && (wait_count >= 3'd5);
+
+  // The flag is on the loader reset, so that it holds while the datapath is
+  // held in STOPPED, and clears on the first cycle after the datapath release.
+  always_ff @(posedge clk or negedge ld_rst_n) begin
+    if (!ld_rst_n) begin
+      release_seen <= 1'b0;
+      late         <= 1'b0;
+    end else begin
+      release_seen <= released;
+      if (released && !release_seen) begin
+        late <= 1'b0;
+      end else if (late_answer) begin
+        late <= 1'b1;
       end
     end
   end
