@@ -208,7 +208,7 @@ VIEW_ENV = FLOW_HOME=$(FLOW_HOME) FINAL_RESULTS=$(FINAL_RESULTS) VIEWS=$(VIEWS) 
 VIEW_MODES = FUNC8 FUNC6 SHIFT
 VIEW_CORNERS = slow typ fast
 
-.PHONY: views check-views check-views-cases eco-nets check-eco-nets-case signoff own-checks
+.PHONY: views check-views check-views-cases eco-nets check-eco-nets-case signoff own-checks check-fourstate-case layout-picture
 
 # The final database is a prerequisite without a rule here, so that a present
 # database is taken as it is and a missing one stops make instead of starting
@@ -273,98 +273,31 @@ own-checks:
 	$(MAKE) check-scan-tail-case || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
 	$(MAKE) fourstate-sim || status=1; \
+	$(MAKE) fourstate-sim NETLIST=$(FINAL_RESULTS)/6_final.v SIM_WORK=$(SIM_WORK)/netlist || status=1; \
 	$(MAKE) modeswitch-sim NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
 	$(MAKE) check-views || status=1; \
 	$(MAKE) eco-nets || status=1; \
 	$(MAKE) check-eco-nets-case || status=1; \
+	$(MAKE) check-fourstate-case || status=1; \
 	exit $$status
 
-# Release 1.2 on its own configuration, on the base build that make signoff
-# leaves, with its bench and mutants, which CI no longer runs
-signoff-base: views
+# everything from a clean checkout: the layout, its ECO stage, the views,
+# sign-off with the record, and the own checks
+signoff: eco views
 	signoff run $(SIGNOFF_CONFIG) -j 14 --record
 	$(MAKE) own-checks
-
-# everything from a clean checkout to release 1.2's layout, the ECO of
-# release 1.3 on it, and the ECO's sign-off and own checks
-signoff: eco patch views-patch
-	signoff run $(PATCH_CONFIG) -j 14 --record
-	$(MAKE) own-checks-patch
 
 layout-picture:
 	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL_RESULTS)/6_final.gds runs/layout.png $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
 
-# release 1.3: the patched copy of the RTL and bench, its synthesis with the
-# flow's own settings, and the ECO on release 1.2's final database
-PATCH_SRC = build/patch/src
-PATCH_CONFIG = signoff/bicm_eco.toml
-PATCH_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/bicm/patch
-PATCH_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/bicm/patch
-PATCH_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/bicm/patch
-PATCH_DIRS = $(foreach kind,results logs reports objects,$(FLOW_WORK)/$(kind)/ihp-sg13g2/bicm/patch)
-PATCH_ENV = ECO_RESULTS=$(PATCH_RESULTS) ECO_REPORTS=$(PATCH_REPORTS) ECO_START=$(PATCH_RESULTS)/0_start.odb \
-  FLOW_HOME=$(FLOW_HOME) FLOW_RESULTS=$(FLOW_RESULTS)
-PATCH_STEPS = spares scan place route fix
-VIEWS_PATCH = $(CURDIR)/build/views-patch
-
-.PHONY: patch-src patch-start patch-synth patch views-patch own-checks-patch signoff-base check-scan-chains-case check-clock-spares-case check-fourstate-case
-
-patch-src:
-	rm -rf $(PATCH_SRC)
-	mkdir -p $(PATCH_SRC)
-	cp -r rtl tb $(PATCH_SRC)/
-	cd $(PATCH_SRC) && patch -p1 --quiet < $(CURDIR)/eco/rtl.patch
-	test ! -s eco/tb.patch || (cd $(PATCH_SRC) && patch -p1 --quiet < $(CURDIR)/eco/tb.patch)
-
-# The start database is copied before anything reads it, and the patched RTL
-# is synthesized into the ECO's own folder. Release 1.2's final database is a
-# prerequisite without a rule, as for the views.
-patch-start: $(FINAL_RESULTS)/6_final.odb
-	rm -rf $(PATCH_DIRS)
-	mkdir -p $(PATCH_DIRS)
-	cp $(FINAL_RESULTS)/6_final.odb $(PATCH_RESULTS)/0_start.odb
-
-patch-synth: patch-start patch-src
-	$(ORFS) FLOW_VARIANT=patch VERILOG_FILES="$$(ls $(CURDIR)/$(PATCH_SRC)/rtl/*.sv | sort | tr '\n' ' ')" synth
-
-patch: patch-synth
-	RTL_DIR=rtl RTL_JSON=$(PATCH_RESULTS)/rtl_start.json FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
-	  yosys -q -l $(PATCH_LOGS)/7_0_rtl_start.log -c eco/rtl_json.tcl > /dev/null
-	RTL_DIR=$(PATCH_SRC)/rtl RTL_JSON=$(PATCH_RESULTS)/rtl_patch.json FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
-	  yosys -q -l $(PATCH_LOGS)/7_0_rtl_patch.log -c eco/rtl_json.tcl > /dev/null
-	$(PATCH_ENV) ECO_START_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v ECO_START_VERILOG=$(FINAL_RESULTS)/6_final.v PDK_ROOT=$(PDK_ROOT) \
-	  openroad -python -exit eco/patch.py > $(PATCH_LOGS)/7_1_patch.log 2>&1 || (tail -n 20 $(PATCH_LOGS)/7_1_patch.log; exit 1)
-	for step in $(PATCH_STEPS); do \
-	  $(PATCH_ENV) openroad -no_init -exit -threads 8 eco/$$step.tcl > $(PATCH_LOGS)/7_$$step.log 2>&1 \
-	    || (tail -n 20 $(PATCH_LOGS)/7_$$step.log; exit 1) || exit 1; \
-	done
-	cp $(FLOW_RESULTS)/bicm_pin_order.txt $(PATCH_RESULTS)/
-	$(ORFS) FLOW_VARIANT=patch do-6_report do-gds
-
-views-patch:
-	$(MAKE) views FINAL_RESULTS=$(PATCH_RESULTS) VIEWS=$(VIEWS_PATCH)
-
-# the own checks on the ECO's database; the tied spare flops are no sinks
-own-checks-patch:
-	status=0; \
-	CLOCK_FIGURES_EXCLUDE='spare_*' CLOCK_FIGURES_PARASITICS=$(CURDIR)/build/signoff/bicm_eco/parasitics \
-	  CLOCK_FIGURES_SUMMARY=$(CURDIR)/runs/clock_figures_eco.txt \
-	  ECO_NETS_PARASITICS=$(CURDIR)/build/signoff/bicm_eco/parasitics RTL_DIR=$(CURDIR)/$(PATCH_SRC)/rtl \
-	  $(MAKE) own-checks FINAL_RESULTS=$(PATCH_RESULTS) VIEWS=$(VIEWS_PATCH) ECO_NETS_BASE_ODB=$(PATCH_RESULTS)/0_start.odb || status=1; \
-	RTL_DIR=$(CURDIR)/$(PATCH_SRC)/rtl $(MAKE) fourstate-sim NETLIST=$(PATCH_RESULTS)/6_final.v SIM_WORK=$(SIM_WORK)/patch_netlist || status=1; \
-	$(MAKE) check-fourstate-case || status=1; \
-	$(MAKE) check-scan-chains-case || status=1; \
-	$(MAKE) check-clock-spares-case || status=1; \
-	exit $$status
-
-# The four-state simulation must fail on the patched RTL with the late flag
-# left out of its reset.
+# The four-state simulation must fail on the RTL with the late flag left out
+# of its reset.
 FOURSTATE_CASE_WORK ?= $(SIM_WORK)/fourstate_case
 
-check-fourstate-case: patch-src
+check-fourstate-case:
 	rm -rf $(FOURSTATE_CASE_WORK)
 	mkdir -p $(FOURSTATE_CASE_WORK)
-	cp -r $(PATCH_SRC)/rtl $(FOURSTATE_CASE_WORK)/
+	cp -r rtl $(FOURSTATE_CASE_WORK)/
 	patch -d $(FOURSTATE_CASE_WORK) -p1 --quiet < tests/cases/fourstate/late_no_reset.patch
 	@if RTL_DIR=$(FOURSTATE_CASE_WORK)/rtl scripts/fourstate_sim.sh $(FOURSTATE_CASE_WORK)/sim > $(FOURSTATE_CASE_WORK)/late_no_reset.log 2>&1; then \
 	  echo "tests/cases/fourstate/late_no_reset.patch passed, but must fail"; exit 1; \
@@ -374,57 +307,8 @@ check-fourstate-case: patch-src
 	  echo "tests/cases/fourstate/late_no_reset.patch failed, but not on the late flags"; tail -n 5 $(FOURSTATE_CASE_WORK)/late_no_reset.log; exit 1; \
 	fi
 
-# The chain checks must fail on the ECO's scan database with the seven new
-# registers of u_intlv_a taken out of their chain and the chain file.
-SCAN_CASE_WORK ?= $(FLOW_WORK)/scan_chains_case
-
-check-scan-chains-case:
-	mkdir -p $(SCAN_CASE_WORK)
-	GOOD_ODB=$(PATCH_RESULTS)/7_3_scan.odb BAD_DIR=$(SCAN_CASE_WORK) \
-	  openroad -no_init -exit -threads 1 tests/cases/scan_chains/unstitched.tcl > $(SCAN_CASE_WORK)/unstitched.log 2>&1
-	@if PLACED_ODB=$(SCAN_CASE_WORK)/7_3_scan.odb FLOW_RESULTS=$(FLOW_RESULTS) openroad -no_init -exit -threads 2 scripts/check_floorplan.tcl \
-	    > $(SCAN_CASE_WORK)/floorplan.log 2>&1; then \
-	  echo "tests/cases/scan_chains/unstitched.tcl passed the floorplan check, but must fail"; exit 1; \
-	elif grep -q "FAIL scan chain lengths .* differ by more than one" $(SCAN_CASE_WORK)/floorplan.log; then \
-	  echo "tests/cases/scan_chains/unstitched.tcl fails the floorplan check as it must:"; grep "FAIL scan" $(SCAN_CASE_WORK)/floorplan.log | head -n 3; \
-	else \
-	  echo "tests/cases/scan_chains/unstitched.tcl failed the floorplan check, but not on the chains"; tail -n 5 $(SCAN_CASE_WORK)/floorplan.log; exit 1; \
-	fi
-	@if FLOW_HOME=$(FLOW_HOME) scripts/scan_shift_sim.sh $(SCAN_CASE_WORK)/7_3_scan.odb $(SCAN_CASE_WORK)/sim > $(SCAN_CASE_WORK)/sim.log 2>&1; then \
-	  echo "tests/cases/scan_chains/unstitched.tcl passed the scan shift, but must fail"; exit 1; \
-	elif grep -q "scan shift: FAIL chain lengths differ" $(SCAN_CASE_WORK)/sim.log; then \
-	  echo "tests/cases/scan_chains/unstitched.tcl fails the scan shift as it must:"; grep FAIL $(SCAN_CASE_WORK)/sim.log | head -n 3; \
-	else \
-	  echo "tests/cases/scan_chains/unstitched.tcl failed the scan shift, but not on the chains"; tail -n 5 $(SCAN_CASE_WORK)/sim.log; exit 1; \
-	fi
-
-# Without the exclusion, the tied spare flops of the ECO's database must fail
-# the clock figures as unreached sinks.
-CLOCK_SPARES_WORK ?= $(FLOW_WORK)/clock_spares_case
-
-check-clock-spares-case:
-	mkdir -p $(CLOCK_SPARES_WORK)
-	CLOCK_FIGURES_ODB=$(PATCH_RESULTS)/6_final.odb CLOCK_FIGURES_WORK=$(CLOCK_SPARES_WORK) CLOCK_FIGURES_EXCLUDE= \
-	  CLOCK_FIGURES_PARASITICS=$(CURDIR)/build/signoff/bicm_eco/parasitics CLOCK_FIGURES_MODE=FUNC8 CLOCK_FIGURES_CORNER=slow \
-	  openroad -no_init -exit -threads 2 scripts/clock_figures.tcl > $(CLOCK_SPARES_WORK)/func8_slow.log 2>&1 || true
-	@if grep -q "unreached_sinks .*FAIL" $(CLOCK_SPARES_WORK)/func8_slow.log && grep -q "spare_" $(CLOCK_SPARES_WORK)/func8_slow.log; then \
-	  echo "the clock figures without the spare exclusion fail as they must:"; grep "unreached_sinks" $(CLOCK_SPARES_WORK)/func8_slow.log | head -n 2; \
-	else \
-	  echo "the clock figures without the spare exclusion did not fail on the spare flops"; tail -n 5 $(CLOCK_SPARES_WORK)/func8_slow.log; exit 1; \
-	fi
-
-# close-up of the ECO's cells (new cells red, spares blue) beside the layout picture
-ECO_CELLS_LIST = $(PATCH_RESULTS)/eco_cells.txt
-
-eco-closeup:
-	ECO_START=$(PATCH_RESULTS)/0_start.odb ECO_FINAL=$(PATCH_RESULTS)/6_final.odb ECO_CELLS=$(ECO_CELLS_LIST) \
-	  openroad -no_init -exit -threads 1 scripts/eco_cells.tcl
-	$(PYTHON_EXE) scripts/eco_closeup.py $(PATCH_RESULTS)/6_final.gds $(ECO_CELLS_LIST) runs/eco_closeup.png \
-	  $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp 'u_intlv_a.*'
-
-# one path in full on a sign-off run's layout and extraction, for comparing the
-# same endpoint in release 1.2's and release 1.3's configurations
-PATH_CONFIG ?= bicm_eco
+# one path in full on a sign-off run's layout and extraction
+PATH_CONFIG ?= bicm
 PATH_DELAY ?= max
 PATH_CORNER ?= slow
 PATH_MODE ?= FUNC8

@@ -6,7 +6,8 @@
 set_max_delay 8.6956 -ignore_clock_latency -from [get_clocks {core_clk cfg_clk}] -to [get_clocks cell_clk]
 set_false_path -hold -from [get_clocks {core_clk cfg_clk}] -to [get_clocks cell_clk]
 
-# CELL into CORE and CFG: FIFO read pointers, reset releases, NUC acknowledge toggles
+# CELL into CORE and CFG: FIFO read pointers and answer counts, reset releases,
+# NUC acknowledge toggles, late-answer flags
 set_max_delay 8.6956 -ignore_clock_latency -from [get_clocks cell_clk] -to [get_clocks {core_clk cfg_clk}]
 set_false_path -hold -from [get_clocks cell_clk] -to [get_clocks {core_clk cfg_clk}]
 

@@ -329,8 +329,13 @@ def bits_per_cell(mod):
 
 def block_cells(v_bits, mod):
     eta = bits_per_cell(mod)
-    cells = len(v_bits) // eta
-    columns = [v_bits[column * cells:(column + 1) * cells] for column in range(eta)]
+    groups = len(v_bits) // 360
+    rows1 = (groups // eta) * 360
+    rows2 = (len(v_bits) - eta * rows1) // eta
+    part2 = eta * rows1
+    columns = [v_bits[column * rows1:(column + 1) * rows1]
+               + v_bits[part2 + column * rows2:part2 + (column + 1) * rows2]
+               for column in range(eta)]
     labels = []
     for cell_bits in zip(*columns):
         label = 0

@@ -224,12 +224,33 @@ def test_group_interleave_is_permutation(long):
     assert sources != list(range(count))
 
 
+@pytest.mark.parametrize("count", [16200, 64800])
 @pytest.mark.parametrize("mod", range(4))
-def test_block_cells_is_permutation(mod):
+def test_block_cells_is_permutation(count, mod):
     eta = 2 * (mod + 1)
-    sources = trace_positions(lambda bits: label_bits(model.block_cells(bits, mod), eta), 16200)
-    assert sorted(sources) == list(range(16200))
-    assert sources[:eta] == [16200 // eta * column for column in range(eta)]
+    sources = trace_positions(lambda bits: label_bits(model.block_cells(bits, mod), eta), count)
+    assert sorted(sources) == list(range(count))
+
+
+# A/322 section 6.2.3, Type A: rows of part 1 and part 2 for each length and modulation
+@pytest.mark.parametrize("count, mod, rows1, rows2", [
+    (16200, 0, 7920, 180), (16200, 1, 3960, 90), (16200, 2, 2520, 180), (16200, 3, 1800, 225),
+    (64800, 0, 32400, 0), (64800, 1, 16200, 0), (64800, 2, 10800, 0), (64800, 3, 7920, 180),
+])
+def test_block_cells_parts(count, mod, rows1, rows2):
+    eta = 2 * (mod + 1)
+    sources = trace_positions(lambda bits: label_bits(model.block_cells(bits, mod), eta), count)
+    for cell in (0, rows1 - 1):
+        assert sources[cell * eta:(cell + 1) * eta] == [column * rows1 + cell for column in range(eta)]
+    for row in range(rows2):
+        cell = rows1 + row
+        assert sources[cell * eta:(cell + 1) * eta] == [eta * rows1 + column * rows2 + row for column in range(eta)]
+
+
+def test_block_cells_short_qpsk():
+    sources = trace_positions(lambda bits: label_bits(model.block_cells(bits, 0), 2), 16200)
+    assert sources[2 * 7919:2 * 7921] == [7919, 15839, 15840, 16020]
+    assert sources[-2:] == [16019, 16199]
 
 
 # channels

@@ -164,11 +164,11 @@ module bicm #(
   logic       push_a;
   logic [7:0] label_a;
   logic       full_a;
-  logic       wr_empty_a;
+  logic       wr_drained_a;
   logic       push_b;
   logic [7:0] label_b;
   logic       full_b;
-  logic       wr_empty_b;
+  logic       wr_drained_b;
   logic       fifo_wr_rst_q;
   logic       fifo_wr_rst_n;
   logic       fifo_a_empty;
@@ -239,7 +239,7 @@ module bicm #(
     .input_enable   (input_enable)
   );
 
-  assign drain_done = enc_idle & store_empty & wr_empty_a & wr_empty_b & rx_idle;
+  assign drain_done = enc_idle & store_empty & wr_drained_a & wr_drained_b & rx_idle;
 
   cfg_regs u_cfg_regs (
     .clk              (clk_cfg),
@@ -497,31 +497,33 @@ module bicm #(
   );
 
   cell_fifo u_fifo_a (
-    .wr_clk   (clk_core),
-    .wr_rst_n (fifo_wr_rst_n),
-    .push     (push_a),
-    .wr_data  (label_a),
-    .full     (full_a),
-    .wr_empty (wr_empty_a),
-    .rd_clk   (clk_cell),
-    .rd_rst_n (rst_cell_dp_a_n),
-    .pop      (fifo_a_pop),
-    .rd_data  (fifo_a_label),
-    .empty    (fifo_a_empty)
+    .wr_clk     (clk_core),
+    .wr_rst_n   (fifo_wr_rst_n),
+    .push       (push_a),
+    .wr_data    (label_a),
+    .full       (full_a),
+    .rd_clk     (clk_cell),
+    .rd_rst_n   (rst_cell_dp_a_n),
+    .pop        (fifo_a_pop),
+    .done       (fa_ack),
+    .rd_data    (fifo_a_label),
+    .empty      (fifo_a_empty),
+    .wr_drained (wr_drained_a)
   );
 
   cell_fifo u_fifo_b (
-    .wr_clk   (clk_core),
-    .wr_rst_n (fifo_wr_rst_n),
-    .push     (push_b),
-    .wr_data  (label_b),
-    .full     (full_b),
-    .wr_empty (wr_empty_b),
-    .rd_clk   (clk_cell),
-    .rd_rst_n (rst_cell_dp_b_n),
-    .pop      (fifo_b_pop),
-    .rd_data  (fifo_b_label),
-    .empty    (fifo_b_empty)
+    .wr_clk     (clk_core),
+    .wr_rst_n   (fifo_wr_rst_n),
+    .push       (push_b),
+    .wr_data    (label_b),
+    .full       (full_b),
+    .rd_clk     (clk_cell),
+    .rd_rst_n   (rst_cell_dp_b_n),
+    .pop        (fifo_b_pop),
+    .done       (fb_ack),
+    .rd_data    (fifo_b_label),
+    .empty      (fifo_b_empty),
+    .wr_drained (wr_drained_b)
   );
 
   time_intlv u_intlv_a (

@@ -41,37 +41,65 @@ module cell_reader #(
     end
   end
 
-  // column start and end positions
+  // column segments
+  // Part 1 of the block interleaver holds floor(groups / eta) whole groups
+  // per column and part 2 the rest of the codeword, so column b reads a
+  // group-aligned run of part 1 and then its own run of part 2.
   logic [7:0] start_group [8];
-  logic [2:0] start_strip [8];
-  logic [5:0] start_bit [8];
   logic [7:0] end_group [8];
-  logic [2:0] end_strip [8];
+  logic [7:0] part2_group [8];
+  logic [2:0] part2_strip [8];
+  logic [5:0] part2_bit [8];
+  logic [7:0] part2_end_group [8];
+  logic [2:0] part2_end_strip [8];
+  logic       part2_used;
   logic [7:0] active;
+
+  logic       part2_used_of [8];
+
+  for (genvar k = 0; k < 8; k++) begin : u_part2_mode
+    localparam int unsigned GROUPS = (k >= 4) ? 180 : 45;
+    localparam int unsigned ETA    = 2 * ((k % 4) + 1);
+    localparam int unsigned ROWS1  = (GROUPS / ETA) * 360;
+
+    assign part2_used_of[k] = (ETA * ROWS1 != GROUPS * 360);
+  end
+
+  assign part2_used = part2_used_of[code_mode];
 
   for (genvar b = 0; b < 8; b++) begin : u_column
     logic [7:0] start_group_of [8];
-    logic [2:0] start_strip_of [8];
-    logic [5:0] start_bit_of [8];
     logic [7:0] end_group_of [8];
-    logic [2:0] end_strip_of [8];
+    logic [7:0] part2_group_of [8];
+    logic [2:0] part2_strip_of [8];
+    logic [5:0] part2_bit_of [8];
+    logic [7:0] part2_end_group_of [8];
+    logic [2:0] part2_end_strip_of [8];
 
     for (genvar k = 0; k < 8; k++) begin : u_mode
-      localparam int unsigned FIRST = b * CELLS[k];
-      localparam int unsigned LIMIT = (b + 1) * CELLS[k];
+      localparam int unsigned GROUPS = (k >= 4) ? 180 : 45;
+      localparam int unsigned ETA    = 2 * ((k % 4) + 1);
+      localparam int unsigned WIDTH1 = GROUPS / ETA;
+      localparam int unsigned ROWS2  = (GROUPS * 360 - ETA * WIDTH1 * 360) / ETA;
+      localparam int unsigned FIRST2 = ETA * WIDTH1 * 360 + b * ROWS2;
+      localparam int unsigned LIMIT2 = FIRST2 + ROWS2;
 
-      assign start_group_of[k] = 8'(FIRST / 360);
-      assign start_strip_of[k] = 3'((FIRST % 360) / 64);
-      assign start_bit_of[k]   = 6'((FIRST % 360) % 64);
-      assign end_group_of[k]   = 8'(LIMIT / 360);
-      assign end_strip_of[k]   = 3'(((LIMIT % 360) + 63) / 64);
+      assign start_group_of[k]     = 8'(b * WIDTH1);
+      assign end_group_of[k]       = 8'((b + 1) * WIDTH1);
+      assign part2_group_of[k]     = 8'(FIRST2 / 360);
+      assign part2_strip_of[k]     = 3'((FIRST2 % 360) / 64);
+      assign part2_bit_of[k]       = 6'((FIRST2 % 360) % 64);
+      assign part2_end_group_of[k] = 8'(LIMIT2 / 360);
+      assign part2_end_strip_of[k] = 3'(((LIMIT2 % 360) + 63) / 64);
     end
 
-    assign start_group[b] = start_group_of[code_mode];
-    assign start_strip[b] = start_strip_of[code_mode];
-    assign start_bit[b]   = start_bit_of[code_mode];
-    assign end_group[b]   = end_group_of[code_mode];
-    assign end_strip[b]   = end_strip_of[code_mode];
+    assign start_group[b]     = start_group_of[code_mode];
+    assign end_group[b]       = end_group_of[code_mode];
+    assign part2_group[b]     = part2_group_of[code_mode];
+    assign part2_strip[b]     = part2_strip_of[code_mode];
+    assign part2_bit[b]       = part2_bit_of[code_mode];
+    assign part2_end_group[b] = part2_end_group_of[code_mode];
+    assign part2_end_strip[b] = part2_end_strip_of[code_mode];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -106,6 +134,9 @@ module cell_reader #(
   logic [63:0] next_word [8];
   logic [7:0]  next_valid;
   logic [7:0]  next_short;
+  logic [5:0]  next_first [8];
+  logic [7:0]  in_part2;
+  logic [7:0]  part2_next;
   logic [7:0]  pi [8];
   logic [7:0]  pi_valid;
   logic [7:0]  fetch_group [8];
@@ -121,6 +152,8 @@ module cell_reader #(
   logic [7:0]  word_urgent;
   logic [7:0]  perm_wanted;
   logic [7:0]  formed;
+  logic [7:0]  fetch_end_group [8];
+  logic [2:0]  fetch_end_strip [8];
 
   // request selection
   logic [2:0]  word_column;
@@ -143,6 +176,8 @@ module cell_reader #(
       word_wanted[b]  = walking & fetching[b] & pi_valid[b] & ~next_valid[b] & ~word_arrival[b];
       word_urgent[b]  = word_wanted[b] & ~current_valid[b];
       perm_wanted[b]  = walking & fetching[b] & ~pi_valid[b] & ~perm_arrival[b];
+      fetch_end_group[b] = in_part2[b] ? part2_end_group[b] : end_group[b];
+      fetch_end_strip[b] = in_part2[b] ? part2_end_strip[b] : 3'd0;
     end
   end
 
@@ -268,10 +303,13 @@ module cell_reader #(
       next_short    <= 8'd0;
       pi_valid      <= 8'd0;
       fetching      <= 8'd0;
+      in_part2      <= 8'd0;
+      part2_next    <= 8'd0;
       for (int b = 0; b < 8; b++) begin
         current_word[b] <= 64'd0;
         offset[b]       <= 6'd0;
         next_word[b]    <= 64'd0;
+        next_first[b]   <= 6'd0;
         pi[b]           <= 8'd0;
         fetch_group[b]  <= 8'd0;
         fetch_strip[b]  <= 3'd0;
@@ -281,10 +319,11 @@ module cell_reader #(
       next_valid    <= 8'd0;
       pi_valid      <= 8'd0;
       fetching      <= active;
+      in_part2      <= 8'd0;
+      part2_next    <= 8'd0;
       for (int b = 0; b < 8; b++) begin
-        offset[b]      <= start_bit[b];
         fetch_group[b] <= start_group[b];
-        fetch_strip[b] <= start_strip[b];
+        fetch_strip[b] <= 3'd0;
       end
     end else begin
       for (int b = 0; b < 8; b++) begin
@@ -293,19 +332,30 @@ module cell_reader #(
           pi_valid[b] <= 1'b1;
         end
 
-        // fetch pointer steps one word per arrival
+        // fetch pointer steps one word per arrival, and from the end of
+        // part 1 to the column's start in part 2
         if (word_arrival[b]) begin
           next_word[b]  <= word_data;
           next_valid[b] <= 1'b1;
           next_short[b] <= (fetch_strip[b] == 3'd5);
+          next_first[b] <= part2_next[b] ? part2_bit[b] : 6'd0;
+          part2_next[b] <= 1'b0;
           if (fetch_strip[b] == 3'd5) begin
-            fetch_group[b] <= fetch_group[b] + 8'd1;
-            fetch_strip[b] <= 3'd0;
-            pi_valid[b]    <= 1'b0;
-            fetching[b]    <= (fetch_group[b] + 8'd1 != end_group[b]) || (end_strip[b] != 3'd0);
+            pi_valid[b] <= 1'b0;
+            if (fetch_group[b] + 8'd1 != fetch_end_group[b] || fetch_end_strip[b] != 3'd0) begin
+              fetch_group[b] <= fetch_group[b] + 8'd1;
+              fetch_strip[b] <= 3'd0;
+            end else if (!in_part2[b] && part2_used) begin
+              fetch_group[b] <= part2_group[b];
+              fetch_strip[b] <= part2_strip[b];
+              in_part2[b]    <= 1'b1;
+              part2_next[b]  <= 1'b1;
+            end else begin
+              fetching[b] <= 1'b0;
+            end
           end else begin
             fetch_strip[b] <= fetch_strip[b] + 3'd1;
-            fetching[b]    <= (fetch_group[b] != end_group[b]) || (fetch_strip[b] + 3'd1 != end_strip[b]);
+            fetching[b]    <= (fetch_group[b] != fetch_end_group[b]) || (fetch_strip[b] + 3'd1 != fetch_end_strip[b]);
           end
         end else if (load_current[b]) begin
           next_valid[b] <= 1'b0;
@@ -319,8 +369,8 @@ module cell_reader #(
           current_valid[b] <= 1'b0;
         end
 
-        if (step && at_last[b]) begin
-          offset[b] <= 6'd0;
+        if (load_current[b]) begin
+          offset[b] <= next_first[b];
         end else if (step) begin
           offset[b] <= offset[b] + 6'd1;
         end

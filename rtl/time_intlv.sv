@@ -353,17 +353,25 @@ module time_intlv (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ack         <= 1'b0;
-      req_pending <= 1'b0;
-      i_out       <= 12'd0;
-      q_out       <= 12'd0;
+      ack   <= 1'b0;
+      i_out <= 12'd0;
+      q_out <= 12'd0;
     end else begin
-      ack         <= answer_go;
-      req_pending <= (req || req_pending) && !answer_go;
+      ack <= answer_go;
       if (answer_go) begin
         i_out <= cell_i;
         q_out <= cell_q;
       end
+    end
+  end
+
+  // A request survives the datapath hold of a stop and is answered after the
+  // next start, because the framer may not ask again until it is answered.
+  always_ff @(posedge clk or negedge ld_rst_n) begin
+    if (!ld_rst_n) begin
+      req_pending <= 1'b0;
+    end else begin
+      req_pending <= (req || req_pending) && !answer_go;
     end
   end
 

@@ -3,15 +3,9 @@ import subprocess
 import sys
 import time
 
-# CI judges the shipped design, the patched copy. Release 1.2's RTL and bench
-# are frozen, so its bench and mutants run in the base sign-off instead.
-ECO_BENCH = ["signoff", "run", "signoff/bicm_eco.toml", "--only", "lock,design,bench,coverage,mutants",
-             "--out", "build/signoff-eco-bench"]
-
 STEPS = [
     ("model tests", ["make", "model-test"]),
-    ("patched copy of the RTL and bench", ["make", "patch-src"]),
-    ("ECO sign-off of lock, design, bench, coverage and mutants", ECO_BENCH),
+    ("sign-off of lock, design, bench, coverage and mutants", ["make", "bench"]),
     ("flow through detailed placement", ["make", "placed"]),
     ("early sign-off of the placed database", ["make", "early"]),
     ("floorplan check of the placed database", ["make", "check-floorplan", "PLACED_ODB_STAGE=3_5_place_dp"]),

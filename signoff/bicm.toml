@@ -90,9 +90,9 @@ reason = "asynchronous reset ports, each sampled by a two-flop synchronizer in e
 # cell FIFOs
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo_a.wr_gray", "u_fifo_a.rd_gray", "u_fifo_b.wr_gray", "u_fifo_b.rd_gray",
-        "u_fifo_a.wr_bin[4]", "u_fifo_a.rd_bin[4]", "u_fifo_b.wr_bin[4]", "u_fifo_b.rd_bin[4]"]
-reason = "Gray-coded FIFO pointers, one bit change per push or pop; synthesis merges the top Gray bit with the equal top bit of the binary count"
+from = ["u_fifo_a.wr_gray", "u_fifo_a.rd_gray", "u_fifo_a.done_gray", "u_fifo_b.wr_gray", "u_fifo_b.rd_gray", "u_fifo_b.done_gray",
+        "u_fifo_a.wr_bin[4]", "u_fifo_a.rd_bin[4]", "u_fifo_a.done_bin[4]", "u_fifo_b.wr_bin[4]", "u_fifo_b.rd_bin[4]", "u_fifo_b.done_bin[4]"]
+reason = "Gray-coded FIFO pointers and counts of answered entries, one bit change per push, pop or answer; synthesis merges the top Gray bit with the equal top bit of the binary count"
 
 [[crossing]]
 scheme = "qualified"
@@ -127,3 +127,10 @@ reason = "settled rate select into each sample clock, and each gate enable into 
 scheme = "synchroniser"
 from = ["u_clk_rst.dp_release_a", "u_clk_rst.ld_release", "u_restart_seq.cell_hold"]
 reason = "CELL reset releases reported to CORE, and the CORE hold request into CELL"
+
+# late-answer flags
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_intlv_a.late", "u_intlv_b.late"]
+to = ["u_cfg_regs.u_late_a.*", "u_cfg_regs.u_late_b.*"]
+reason = "each channel's late-answer flag is a CELL register that only rises until the next datapath reset, read by software in STATUS through its own two-flop synchronizer on the CFG clock"

@@ -38,6 +38,7 @@ CASES = {
     "drift": (False, 6, NUC256, 1, FUNC8, 6),
     "nuc_drain": (False, 4, NUC256, 3, FUNC6, 4),
     "ti_deep": (False, 3, QPSK, 120, FUNC8, 4),
+    "block_short_qpsk": (False, 2, QPSK, 1, FUNC8, 1),
 }
 
 # code_short_r0 carries three damaged frames (short, long, wrong last tkeep)
