@@ -78,8 +78,8 @@
       "+test=rate_switch",
       "+test=drift",
       "+test=nuc_drain",
-      "+test=nuc_keep",
-      "+test=nuc_core_reset",
+      "+test=nuc_resets",
+      "+test=stop_answers",
       "+test=deep_interleaver",
       "+test=test_mode"
     ]

@@ -250,3 +250,35 @@ written. R22 to R28 are its findings.
      - medium
      - STOPPED is entered, and the stopped-only writes are accepted, only once ``cell_ack`` is low. Until then the state reads DRAIN.
      - bench: CELL writes back to back from the end of DRAIN, no answer after the accepted one; the check fails on release 1.2's RTL
+
+Function faults of release 1.3
+------------------------------
+
+Release 1.3 was simulated at its ports at ``LANES`` 120 and 360, and three
+faults of the function were found. R29 to R31 are these, each mended in
+release 1.4 with a bench run that fails on release 1.3's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R29
+     - ``drain_done`` took the FIFOs' write-side empty flags, which a pop clears, while the interleaver still holds the popped label in its pipeline or answer stage. The hold then resets the datapath, and at a stop at 16,200 bits 13/15 with one interleaver row channel A answers 1,012 of its 1,013 cells. The framer waits for the last one for ever.
+     - high
+     - Each FIFO counts the entries whose cells the interleaver has answered (its ``ack``) in a third Gray counter on the read side. ``drain_done`` takes ``wr_drained``, that count synchronized into CORE and equal to the write pointer. One Gray count cannot show an entry as gone while its cell is still held, which a separate idle flag beside the read pointer could.
+     - bench ``stop_answers`` (1,013 and 1,012 cells before STOPPED), and every run that stops the block now counts all cells
+   * - R30
+     - ``req_pending`` ran on the datapath reset, which the hold at the end of DRAIN asserts, so a request pending at the hold, or made in STOPPED or START, was dropped. The framer may not ask again and waits for ever.
+     - high
+     - ``req_pending`` runs on the loader reset (``cell_rst_n`` and ``core_rst_n``), and the request is answered with the first cell after the next START.
+     - bench ``stop_answers`` (A's request from DRAIN and B's from STOPPED answered after START)
+   * - R31
+     - The readers formed cell c from V[b C + c], a rule of the specification's own that agrees with A/322's Type A block interleaver only where the group count divides by eta. Every 16,200-bit code and 64,800 bits at 256-NUC put out cells that an ATSC 3.0 receiver does not deinterleave.
+     - high
+     - The readers, the model and the specification follow the Type A block interleaver of A/322 section 6.2.3 with its two parts. Each column reads its whole groups of part 1 and then its run of part 2.
+     - bench ``codes`` (``block_short_qpsk``: 16,200 bits at 8/15, QPSK, whose first cell differs), model tests of both parts at both lengths, and every 16,200-bit case against the model

@@ -793,82 +793,3 @@ routing Metal2 keeps 55% of its tracks, Metal3 80% and Metal4 to TopMetal1
 90%, because Metal2 and Metal3 carry most of the short wiring and crowd the
 detailed router. The
 placement-stage estimate uses 70% on all layers.
-Spare cells
------------
-
-Release 1.3 adds groups of spare cells to the routed layout, so that a later
-logic fix can be made in the metal and via layers alone. ``eco/spares.tcl``
-places one group at each point of a grid with a pitch of 200 um, centred on
-the core, so that every point of the standard cell area lies within about
-140 um of a group. A point gets no group when a window of 50 by 24 um around
-it touches an SRAM, a hard placement blockage (the SRAM halos and the band
-south of the lower store row) or a clock crossing. The crossings are the nets
-between the fixed crossing and entry buffers, which pass through the first
-strip gap and the east corridor, and each is kept clear by 20 um on both
-sides so that no spare wire takes tracks from it. The script finds all of
-these by query in the database.
-
-Every group holds the same mix of small cells that a metal-only fix needs.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cell
-     - Count
-     - Use in a fix
-   * - ``sg13g2_inv_1``
-     - 2
-     - inversion, polarity changes
-   * - ``sg13g2_inv_4``
-     - 1
-     - inversion driving a longer wire
-   * - ``sg13g2_nand2_1``
-     - 2
-     - gating and decoding
-   * - ``sg13g2_nor2_1``
-     - 2
-     - gating and decoding
-   * - ``sg13g2_a21oi_1``
-     - 1
-     - an enable or a set term on an existing signal
-   * - ``sg13g2_mux2_1``
-     - 1
-     - a select between two sources
-   * - ``sg13g2_xnor2_1``
-     - 1
-     - compares and parity
-   * - ``sg13g2_buf_4``
-     - 1
-     - a repeater on a rerouted net
-   * - ``sg13g2_sdfrbpq_1``
-     - 1
-     - a new register
-   * - ``sg13g2_tielo``
-     - 4
-     - the group's input ties
-
-Every input is tied low by one of the group's tie cells, and every output is
-left open. A tie cell drives at most eight pins, the library's fanout limit,
-and the flip-flop has a tie cell to itself. The flip-flop is held in reset
-(``RESET_B`` low) with its clock, data and scan pins low, so that its output
-is a known 0 in simulation. It is in no scan chain, because the chains and
-the clock tree are already built. The cells are named
-``spare_<column>_<line>_<cell>`` (for example ``spare_3_6_nand2_0``), with
-the column and line of the grid point counted from the south-west corner, and
-the tie nets ``spare_<column>_<line>_low_<n>``. A tie net does not take its
-tie cell's name, because a SPEF reader then takes the net's nodes
-(``name:index``) for pins of the cell. ``spare_groups.txt`` beside the ECO's
-databases lists the groups.
-
-Each cell takes the free site nearest its grid point, widest cell first, in
-the rows within eight rows of the point, with fill counted as free. The
-placement stage then legalizes the spares with the start cells locked. The
-gates and ties are ``dont_touch``, so that the repairs leave them alone. The
-flip-flops are not, because the tree builder stops on a ``dont_touch``
-flip-flop. ``global_connect`` skips ``dont_touch`` cells, so the supplies are
-joined before the flag is set.
-
-On release 1.2's database the grid gives 63 groups of 16 cells (199.6 um2
-each), 1,008 cells with an area of 12,574 um2, which is 1.3% of the standard
-cell area of 965,571 um2 (fill left out). The ECO prints both figures in its
-spares log.

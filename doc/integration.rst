@@ -9,12 +9,12 @@ across the whole block. The block uses no TopMetal2. Port functions are
 specified in doc/interface.rst, and the floorplan and clock structure in
 doc/floorplan.rst.
 
-Release 1.3
------------
+Changes since release 1.2
+-------------------------
 
-Release 1.3 changes the function in two places, as an ECO on release 1.2's
-layout. The ports, pins, pin order, outline and placement of release 1.2 are
-kept, so the floorplan of the chip does not change.
+The ports, pin order, outline and floorplan are those of release 1.2. The
+layout of release 1.4 is a new build of the same flow, so the chip's
+floorplan does not change.
 
 .. list-table::
    :header-rows: 1
@@ -24,16 +24,13 @@ kept, so the floorplan of the chip does not change.
    * - ``STATUS`` (0x10) bit 6 ``late_a`` and bit 7 ``late_b``, read only
      - 1 when channel A or B has answered a request more than 5 CELL cycles after it, counted from the second answer after the CELL datapath left reset. A flag holds through RUN, DRAIN and STOPPED, is cleared by ``cell_rst_n``, by ``core_rst_n`` and when the next START releases the CELL datapath, and reaches the register through a two-flop synchronizer, so a read sees it two or three CFG cycles late.
    * - DRAIN to STOPPED
-     - STOPPED is entered only once the CELL side has acknowledged the hold, at most three CELL and three CORE cycles after the block is drained (about 80 ns in FUNC6, counted from the synchronizer stages). Until then ``STATUS.state`` reads DRAIN and the stopped-only writes (``RATE``, ``CODE``, ``CELL``, ``TABLE_DATA``, ``NUC_DATA``) end with SLVERR, so software that polls ``STATUS`` for STOPPED before it writes needs no change. Software that wrote a stopped-only register right after DRAIN without polling must poll.
-
-The hand-off views of release 1.3 are written by ``make views-patch`` into
-``build/views-patch`` from the ECO's database, with the same files and the
-same method as release 1.2's (below). The timing models and the constraints
-change only by the ECO's new paths, and the abstract and pin order are those
-of release 1.2. The ECO adds 63 groups of spare cells (``spare_*``, see
-doc/floorplan.rst) for later metal-only fixes. Their inputs are tied and
-their outputs open, and the spare flip-flops are held in reset with a tied
-clock, so they add no sink to a clock tree and no timing path.
+     - STOPPED is entered only once the CELL side has acknowledged the hold, at most three CELL and three CORE cycles after the block is drained (about 80 ns in FUNC6, counted from the synchronizer stages). Until then ``STATUS.state`` reads DRAIN and the stopped-only writes (``RATE``, ``CODE``, ``CELL``, ``TABLE_DATA``, ``NUC_DATA``) end with SLVERR, so software that polls ``STATUS`` for STOPPED before it writes needs no change.
+   * - end of DRAIN (release 1.4)
+     - DRAIN ends only after each channel has answered every cell that it took from its FIFO, so each framer must go on requesting until the block reads STOPPED. A framer that stops requesting holds the block in DRAIN.
+   * - pending framer request (release 1.4)
+     - A request pending at the end of DRAIN, or made in STOPPED or START, is answered with the first cell after the next START. Only ``cell_rst_n`` and ``core_rst_n`` drop it, so each framer must be reset with either reset.
+   * - block interleaver (release 1.4)
+     - The cells follow the Type A block interleaver of A/322 section 6.2.3, with its two parts, for every code and modulation (doc/specification.rst). The group-wise permutation that software loads with the table must be the standard's for that block interleaver.
 
 Hand-off views
 --------------
@@ -215,7 +212,9 @@ new rate in ``rate_active``. Each gate of the rate mux closes on its own
 clock, and the other gate opens only after that has been seen, so a stopped
 sample clock leaves CELL stopped. The sample clock that ``RATE`` selects must
 also run in STOPPED while the NUC table is loaded, because the NUC loader
-works in the CELL domain.
+works in the CELL domain. Both sample clocks must also run while both resets
+are asserted at power-up, and until ``STATUS.cell_running`` reads 1, because
+the rate mux has no reset.
 
 The insertion of each root at the slow corner, measured from its port by the
 clock figures script on run 49, is the following. The latest sink is taken

@@ -119,7 +119,7 @@ Ports
      - 4
      - west
      - ``cfg_clk``
-     - write strobes. Only 4'hF writes, and any other value gives SLVERR.
+     - write strobes. Only 4'hF writes, and any other value gives SLVERR at every address.
    * - ``axil_wvalid``, ``axil_wready``
      - in, out
      - 1
@@ -143,7 +143,7 @@ Ports
      - 8
      - west
      - ``cfg_clk``
-     - read address
+     - read address (byte address, bits 1:0 ignored)
    * - ``axil_arvalid``, ``axil_arready``
      - in, out
      - 1
@@ -209,7 +209,7 @@ Ports
      - 12 each
      - north
      - ``cell_clk``
-     - cell, two's complement, valid with ``fa_ack`` and held until the next
+     - cell, two's complement, valid with ``fa_ack`` and held until the next ``fa_ack``. It reads 0 while the CELL datapath is held or in reset.
    * - ``fb_clk``, ``fb_req``, ``fb_ack``, ``fb_i``, ``fb_q``
      - as for A
      - 
@@ -221,9 +221,10 @@ AXI4-Stream rules
 -----------------
 
 A beat is taken in every ``core_clk`` cycle in which ``bb_tvalid`` and
-``bb_tready`` are both high. ``bb_tready`` is low in reset, outside RUN and DRAIN,
-after the last beat of a frame in DRAIN, and while the encoder cannot take
-data. In DRAIN the frame in progress is taken at one beat every second cycle
+``bb_tready`` are both high. ``bb_tready`` is low in reset, in STOPPED and in a
+START entered from STOPPED, after the last beat of a frame in DRAIN, and while
+the encoder cannot take data. In the START that a CELL reset causes, the input
+continues as in the state that it left. In DRAIN the frame in progress is taken at one beat every second cycle
 until its ``bb_tlast``. The sender may not withdraw a valid beat.
 
 AXI4-Lite rules
@@ -280,7 +281,7 @@ Byte addresses, 32-bit registers. Fields not listed read as zero.
    * - 0x14
      - ``FRAMES``
      - RO
-     - bits 31:0 number of baseband frames accepted since ``core_rst_n`` (wraps)
+     - bits 31:0 number of baseband frames accepted since ``core_rst_n`` (wraps). ``FRAMES`` counts a frame when its ``bb_tlast`` beat leaves the port's input buffer, and ``length_errors`` when the beat that shows the error does. Either can be later than the beat's transfer while the encoder is busy.
      - 0
    * - 0x20
      - ``TABLE_ADDR``
@@ -331,11 +332,11 @@ stopped-only registers (``RATE``, ``CODE``, ``CELL``, ``TABLE_DATA`` and
    * - 2
      - RUN
      - SLVERR
-     - DRAIN when ``CTRL.enable`` is 0, START on a CELL reset
+     - DRAIN when ``CTRL.enable`` is 0, START on a CELL reset, from the third ``core_clk`` edge after ``cell_rst_n`` falls until the restart ends
    * - 3
      - DRAIN
      - SLVERR
-     - STOPPED once the block is drained and the CELL side has acknowledged the hold, START on a CELL reset
+     - STOPPED once the block is drained and the CELL side has acknowledged the hold, START on a CELL reset, from the third ``core_clk`` edge after ``cell_rst_n`` falls until the restart ends
 
 Address table layout
 --------------------

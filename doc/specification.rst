@@ -57,7 +57,8 @@ The code rate index ``r`` runs from 0 to 7 for rates 6/15 to 13/15.
 All codes in range are Type B except 64,800 at 7/15, which is Type A with
 M1 = 1,080 (Q1 = 3) and M2 = 33,480 (Q2 = 93). Software writes the code
 description into the ``CODE`` register (see doc/interface.rst) and the code's
-address table into ``u_table``. The block uses these values as written and
+address table into ``u_table``. ``CODE`` must describe one of the codes of
+this table. The block uses these values as written and
 does not check them against each other.
 
 Baseband frames
@@ -73,9 +74,9 @@ A frame whose ``bb_tlast`` arrives on another beat, or whose last-beat
 ``bb_tkeep`` differs from the expected pattern, is a length error. The error
 counter in ``STATUS`` is incremented. A short frame is completed with zero
 bits. Beats after the K_bch-th bit are dropped up to and including the beat
-with ``bb_tlast``. Data bytes that ``bb_tkeep`` marks as invalid, on any beat, are
-ignored and taken as zero. Only the last beat's pattern is checked, and a bad
-frame counts once.
+with ``bb_tlast``. Data bytes that ``bb_tkeep`` marks as invalid, on any beat,
+are ignored and taken as zero. Only the last beat's pattern is checked, and a
+bad frame counts once.
 
 BCH encoder
 -----------
@@ -145,18 +146,41 @@ The permutation pi, loaded with the table, gives the output order of the
 groups. Group j of the interleaved codeword V is group pi(j) of U
 (A/322 section 6.2.2).
 
-The block interleaver has one column for each bit of a cell. With eta bits per
-cell (2 for QPSK, 4 for 16-NUC, 6 for 64-NUC, 8 for 256-NUC) and
-C = N / eta, cell c (c = 0 to C - 1) of the codeword takes the bits
+The block interleaver is the Type A block interleaver of A/322 section 6.2.3.
+It has one column for each bit of a cell, eta columns with eta = 2 for QPSK, 4
+for 16-NUC, 6 for 64-NUC and 8 for 256-NUC. With G groups in the codeword
+(180 or 45) and N bits, it has two parts. Part 1 has R1 = floor(G / eta) x 360
+rows and part 2 the remaining R2 = N / eta - R1 rows. V is written column by
+column into part 1 and then column by column into part 2, and the cells are
+read row by row from part 1 and then from part 2. Cell c (c = 0 to N / eta -
+1) therefore takes the bits
 
 .. code-block:: text
 
-   y_b = V[b C + c]    for b = 0 .. eta - 1
+   y_b = V[b R1 + c]                    for c < R1
+   y_b = V[eta R1 + b R2 + (c - R1)]    for c >= R1
 
-and its label is the number y_0 y_1 ... y_(eta-1), with y_0 the most
-significant bit. This is a column-wise write and row-wise read of the
-interleaved codeword. It replaces the standard's Type A and Type B block
-interleavers (A/322 section 6.2.3), and the model follows this document.
+for b = 0 .. eta - 1, and its label is the number y_0 y_1 ... y_(eta-1), with
+y_0 the most significant bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - QPSK (R1, R2)
+     - 16-NUC
+     - 64-NUC
+     - 256-NUC
+   * - 64,800
+     - 32,400, 0
+     - 16,200, 0
+     - 10,800, 0
+     - 7,920, 180
+   * - 16,200
+     - 7,920, 180
+     - 3,960, 90
+     - 2,520, 180
+     - 1,800, 225
 
 Channel alternation
 -------------------
@@ -189,7 +213,8 @@ Constellation mapping
 ---------------------
 
 The NUC table holds 64 first-quadrant points, each with a 12-bit I and a
-12-bit Q value (two's complement, normally positive). For a label y_0 ... y_(eta-1):
+12-bit Q value (two's complement, normally positive). For a label y_0 ...
+y_(eta-1):
 
 * y_0 = 1 negates I and y_1 = 1 negates Q.
 * The point index p is the number y_2 ... y_(eta-1) (0 for QPSK).
@@ -207,12 +232,22 @@ Framer port
 Each channel answers its own framer. The framer pulses ``fa_req`` (``fb_req``)
 for one CELL cycle. The block answers with ``fa_ack`` high for one cycle and
 the cell on ``fa_i`` and ``fa_q`` in that cycle. ``fa_i`` and ``fa_q`` keep
-their value until the next ``fa_ack``. A framer may not request again before
-the previous answer has arrived. The next cell is fetched ahead, so the answer
-comes in the cycle after the request (latency 1) whenever the channel has a
-cell ready, and within 5 CELL cycles whenever cells arrive at the rate below.
-A request that finds no cell (the first cells after a start, or a starved
-channel) is answered as soon as one is ready.
+their value until the next ``fa_ack`` and read 0 while the CELL datapath is
+held or in reset. A framer may not request again before the previous answer
+has arrived. A request may come in the cycle of the previous ``fa_ack``. The
+next cell is fetched ahead, so the answer comes in the cycle after the request
+(latency 1) whenever the channel has a cell ready, and within 5 CELL cycles
+whenever cells arrive at the rate below. A cell is ready when it waits in the
+answer stage, which the next cell reaches N CELL cycles after the previous
+``fa_ack`` while the FIFO holds cells. N is 4 with D = 1. With D > 1 it is 2
+for a fill cell, 4 in row 0 and 6 otherwise. A request that finds no cell (the
+first cells after a start, or a starved channel) is answered as soon as one is
+ready. A request that is pending when the CELL datapath is put on hold at the
+end of DRAIN, or that is made while the datapath is held (STOPPED, START), is
+kept and answered with the first cell after the next START. Only
+``cell_rst_n`` and ``core_rst_n`` clear it. A request pending when either
+reset reaches the CELL datapath is dropped, so each framer must be reset with
+either reset.
 
 Each channel delivers one cell every 8 CELL cycles in both rate modes when
 requested at that rate. The CELL clock is driven out beside each framer port
@@ -244,8 +279,10 @@ Framer drift
 
 The two framers pull independently. Both readers follow the same codewords.
 A codeword's store slot is freed when both channels have read it. The leading
-channel can therefore be at most one codeword, less one encoding time, ahead
-of the other before it waits for the encoder.
+channel runs without waiting while it is less than one codeword, less one
+encoding time, ahead of the other. If the other framer stops, it runs on until
+both slots hold codewords that the other reader has not finished, about two
+codewords ahead.
 
 Clocks and rate modes
 ---------------------
@@ -297,20 +334,19 @@ The block has four states, reported in ``STATUS``.
      - Behaviour
    * - STOPPED
      - after reset, or when DRAIN ends
-     - ``bb_tready`` is low, the readers are stopped, both sides of both FIFOs and the CELL datapath are held in reset, and the framer answers are low. The NUC loader and the interleaver SRAM port run. Table, NUC, ``CODE``, ``CELL`` and ``RATE`` writes are accepted.
+     - ``bb_tready`` is low, the readers are stopped, both sides of both FIFOs and the CELL datapath are held in reset, and the framer answers are low. A framer request is kept and answered after the next START. The NUC loader and the interleaver SRAM port run. Table, NUC, ``CODE``, ``CELL`` and ``RATE`` writes are accepted.
    * - START
      - ``CTRL.enable`` set while STOPPED
-     - The mux switches to the selected rate if needed. CELL is released once the mux reports the selected gate open, and the CORE side waits for the CELL side's acknowledge.
+     - The mux switches when ``RATE`` is written, and START waits until it reports the selected gate open. CELL is then released, and the CORE side waits for the CELL side's acknowledge.
    * - RUN
      - START ends
      - Normal operation.
    * - DRAIN
      - ``CTRL.enable`` cleared while RUN
-     - The input stops at the next frame boundary (``bb_tready`` low after the ``bb_tlast`` beat). The encoder finishes its codeword and the readers read out every stored codeword. When the encoder is idle, the store is empty and both FIFOs are empty, the readers stop and the CELL datapath is put on hold. DRAIN ends when the CELL side has acknowledged the hold.
+     - The input stops at the next frame boundary (``bb_tready`` low after the ``bb_tlast`` beat). The encoder finishes its codeword and the readers read out every stored codeword. When the encoder is idle, the store is empty, both FIFOs are empty and each channel has answered every cell that it took from its FIFO, the readers stop and the CELL datapath is put on hold. DRAIN ends when the CELL side has acknowledged the hold.
 
-The CELL datapath keeps running for two or three CELL cycles after the hold
-is raised (up to about 54 ns in FUNC6), and it can still answer a request in
-that time. STOPPED is therefore entered only once the CELL side has
+The CELL datapath keeps running for up to three CELL cycles after the hold is
+raised (about 54 ns in FUNC6). STOPPED is entered only once the CELL side has
 acknowledged the hold, so that a write that is accepted only in STOPPED always
 meets a held CELL datapath. Until the acknowledge the state reads DRAIN and
 such writes end with SLVERR. A CELL reset during this wait leads to START and
@@ -318,8 +354,11 @@ back to DRAIN, as a CELL reset does elsewhere in DRAIN.
 
 Writes to the table, the NUC table, ``CODE``, ``CELL`` or ``RATE`` outside
 STOPPED end with SLVERR and change nothing. A code or table change therefore
-always meets an idle encoder and an empty store. Cells held in the time
-interleaver when the block stops are not delivered. Setting ``CTRL.enable``
+always meets an idle encoder and an empty store. Each channel answers one
+cell, label or fill, for every cell that it took in the run, so with
+``CELL.ti_rows`` = 1 every cell of every stored codeword is delivered before
+the hold. With D > 1 the labels still delayed in the interleaver memory are
+not delivered. Setting ``CTRL.enable``
 during DRAIN has no effect until STOPPED is reached, after which START follows.
 
 Resets
@@ -352,9 +391,10 @@ rate through a reset of one port. The mux opens only the gate that the
 synchronized ``RATE`` names, and the CELL domain stays in reset until that
 gate runs.
 
-A reset takes effect two cycles of the slowest clock that it clears after the
-port falls, and must be held low for at least 200 ns. This covers the
-synchronizers of ``smp6_clk`` (two cycles of 18.08 ns), the CORE-side flush
+A reset takes effect within three cycles of the slowest clock that it clears
+after the port falls, and must be held low for at least 200 ns. This covers
+the synchronizers and release registers of ``smp6_clk`` (three cycles of
+18.08 ns), the CORE-side flush
 of both FIFOs and the return of the CELL acknowledge, with margin. No port
 accepts a transfer while the logic behind it is in reset, so ``bb_tready``,
 ``axil_awready``, ``axil_wready``, ``axil_arready``, ``fa_ack`` and
@@ -373,7 +413,9 @@ codeword that neither channel has begun, and frees every slot that either
 channel has begun. When CELL is out of reset and the mux runs, both readers
 start at the oldest codeword that neither had begun, channel A takes its
 first cell, and the time interleavers start empty (fill cells). The encoder
-is not disturbed.
+is not disturbed. A reader has begun a codeword once it has pushed all its
+cells of the previous one into its FIFO, which holds 16 labels, and the
+codeword is stored.
 
 Store schedule
 --------------

@@ -106,11 +106,11 @@ In START, ``cell_hold`` is released only after ``cell_ack`` has been seen
 low, so an acknowledge left over from before the hold cannot end START early.
 START ends when ``cell_ack`` is 1. The sequencer then pulses
 ``reader_restart`` for one cycle and enters RUN. When ``cell_rst_seen`` rises
-in RUN or DRAIN, the sequencer drops ``readers_run``, pulses
-``reader_restart``, sets ``fifo_wr_rst`` and ``cell_hold``, keeps
-``input_enable`` as it was, waits until ``cell_rst_seen`` is 0, and then
-continues as START does (reporting START) before returning to the state it
-left.
+in RUN or DRAIN, the sequencer enters START at once. It drops
+``readers_run``, pulses ``reader_restart``, sets ``fifo_wr_rst`` and
+``cell_hold``, keeps ``input_enable`` as it was, waits until
+``cell_rst_seen`` is 0, and then continues as START does before returning to
+the state it left.
 
 When ``drain_done`` is 1 in DRAIN, the sequencer drops ``readers_run`` and
 sets ``fifo_wr_rst``, ``cell_hold`` and its register ``stop_wait``. The state
@@ -198,16 +198,24 @@ Readers and FIFOs
 
 ``cell_reader`` (CORE) walks the block interleaver of each codeword it takes,
 fetching a permutation entry whenever a column enters a new group and a word
-whenever a column enters a new word. It forms every cell of the codeword and
+whenever a column enters a new word. Each column reads its whole groups of
+part 1 and then jumps to its own run of part 2, whose first word it enters at
+the run's first bit. It forms every cell of the codeword and
 pushes to its FIFO only the cells of its channel (``CHANNEL`` 0 for A, 1 for
 B). The alternation parity is kept across codewords and cleared by
 ``reader_restart``, and the reader waits for ``cw_valid`` and ``run``. A
 restart abandons the codeword in progress without ``cw_done``.
 
 ``cell_fifo`` holds 16 labels. The write side (``push``, ``wr_data``,
-``full``, ``wr_empty``) is in CORE and the read side (``pop``, ``rd_data``,
-``empty``) in CELL, first word fall-through. The pointers cross in Gray code
-through two-flip-flop synchronizers.
+``full``, ``wr_drained``) is in CORE and the read side (``pop``, ``done``,
+``rd_data``, ``empty``) in CELL, first word fall-through. The pointers cross
+in Gray code through two-flip-flop synchronizers. ``done`` is the channel's
+``ack``. The read side counts answered entries in a third Gray counter, and
+``wr_drained`` is 1 when that count, synchronized into CORE, equals the write
+pointer, so every pushed label has been popped and its cell answered. An
+entry leaves the count only after it has left the read pointer, so the write
+side can never see it as answered while its cell is still in the
+interleaver. ``drain_done`` takes ``wr_drained`` of both FIFOs.
 
 Time interleaver and framer port
 --------------------------------
@@ -215,7 +223,9 @@ Time interleaver and framer port
 ``time_intlv`` (CELL) pops a label when its prefetch stage is free,
 time-interleaves it through its ``ti_ram``, maps it through the NUC points at
 words 896 to 927 and holds the result in the answer stage. A framer request
-is answered from the answer stage in the next cycle. Its NUC loader takes
+is answered from the answer stage in the next cycle. ``req_pending`` runs on
+``rst_cell_ld_n``, so a request survives the datapath hold of a stop and is
+answered after the next START. Its NUC loader takes
 ``nuc_req_toggle`` through a two-flip-flop synchronizer, writes the held
 ``nuc_addr`` and ``nuc_data`` to the SRAM, and then toggles
 ``nuc_ack_toggle``. The loader runs on ``rst_cell_ld_n`` and works while the

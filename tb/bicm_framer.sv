@@ -74,11 +74,18 @@ module bicm_framer #(
     return expected[first + stride * position];
   endfunction
 
-  // a request that met a reset or STOPPED is gone
-  function automatic void drop();
-    pending = 1'b0;
+  // A stop holds the answers at zero but keeps a pending request, which the
+  // first cell after the next START answers.
+  function automatic void halt();
+    enable = 1'b0;
     hold_check = 1'b0;
     have_cell = 1'b0;
+  endfunction
+
+  // a reset clears a pending request
+  function automatic void drop();
+    halt();
+    pending = 1'b0;
   endfunction
 
   // cells taken while not checking, to find where a restart began

@@ -31,9 +31,6 @@ module bicm_tb;
   localparam int Run = 2;
   localparam int Drain = 3;
 
-  // cells the interleaver may still hold when the block stops
-  localparam int HeldCells = 4;
-
   // a reader may run this many stream cells ahead of its framer (fifo, prefetch, answer)
   localparam int ReaderLead = 80;
 
@@ -166,8 +163,18 @@ module bicm_tb;
     return real'(random_word() % 10000) / 10000.0;
   endfunction
 
-  function automatic void fail(input string reason);
+  // A miss lets the run go on, so that a later phase is still judged. Note
+  // that $finish lets the calling process run on until its next wait, so a
+  // failure is counted as a miss too, and BENCH PASS follows none.
+  int misses = 0;
+
+  function automatic void miss(input string reason);
     $display("BENCH FAIL %s: %s at %0.3f ns", test_name, reason, $realtime);
+    misses++;
+  endfunction
+
+  function automatic void fail(input string reason);
+    miss(reason);
     $finish;
   endfunction
 
@@ -258,7 +265,7 @@ module bicm_tb;
     join_none
 
     run_test();
-    $display("BENCH PASS");
+    if (misses == 0) $display("BENCH PASS");
     $finish;
   end
 
@@ -404,6 +411,17 @@ module bicm_tb;
     end
     took = bb_tvalid && bb_tready;
   end
+
+  // beats up to the end of the given frame count
+  function automatic int frame_beat_end(input int frames);
+    int ended;
+    ended = 0;
+    for (int beat = 0; beat < beat_count; beat++) begin
+      if (frame_mem[beat][36]) ended++;
+      if (ended == frames) return beat + 1;
+    end
+    return beat_count;
+  endfunction
 
   task automatic stream_from(input int first_beat);
     stream_on = 1'b0;
@@ -664,9 +682,12 @@ module bicm_tb;
     u_framer_b.hold_check = on;
   endtask
 
+  task automatic framers_halt();
+    u_framer_a.halt();
+    u_framer_b.halt();
+  endtask
+
   task automatic framers_drop();
-    u_framer_a.enable = 1'b0;
-    u_framer_b.enable = 1'b0;
     u_framer_a.drop();
     u_framer_b.drop();
   endtask
@@ -700,6 +721,7 @@ module bicm_tb;
     core_rst_n = 1'b1;
     cell_rst_n = 1'b1;
     frames_taken = 0;
+    framers_drop();
     repeat (8) @(negedge core_clk);
     u_framer_a.listening = 1'b1;
     u_framer_b.listening = 1'b1;
@@ -729,7 +751,7 @@ module bicm_tb;
     cfg_write(Ctrl, 32'h0);
     wait_state(Stopped, limit_us);
     wait_ns(100.0);
-    framers_drop();
+    framers_halt();
     block_stopped = 1'b1;
     if (frames > 0) check_delivered(frames);
   endtask
@@ -745,11 +767,9 @@ module bicm_tb;
     int want_b;
     want_a = delivered(0, frames);
     want_b = delivered(1, frames);
-    if (u_framer_a.count < want_a - HeldCells || u_framer_a.count > want_a ||
-        u_framer_b.count < want_b - HeldCells || u_framer_b.count > want_b)
-      fail($sformatf("%0d frames gave %0d cells on A and %0d on B, expected %0d and %0d less at most %0d held",
-                     frames, u_framer_a.count, u_framer_b.count, want_a, want_b, HeldCells));
-    note($sformatf("stopped with %0d cells held on A and %0d on B", want_a - u_framer_a.count, want_b - u_framer_b.count));
+    if (u_framer_a.count != want_a || u_framer_b.count != want_b)
+      fail($sformatf("%0d frames gave %0d cells on A and %0d on B before STOPPED, expected %0d and %0d",
+                     frames, u_framer_a.count, u_framer_b.count, want_a, want_b));
   endtask
 
   // A stops one cell short of the given frames and B two short, so that each
@@ -891,13 +911,10 @@ module bicm_tb;
     if (u_framer_a.count != want_a) fail("A's held cell was not answered in DRAIN");
     if (late != LateAny && drain_reads == 0) fail("no STATUS read in DRAIN ahead of the CELL write");
 
-    // the framers keep asking through the hold delay and beyond
-    repeat (8) begin
-      u_framer_a.drop();
-      u_framer_b.drop();
-      repeat (8) @(posedge fa_clk);
-    end
-    framers_drop();
+    // both framers keep their next request pending through the hold delay and beyond
+    repeat (64) @(posedge fa_clk);
+    if (!u_framer_a.pending || !u_framer_b.pending) fail("a framer has no request pending in STOPPED");
+    framers_halt();
     check_delivered(frames);
   endtask
 
@@ -915,7 +932,7 @@ module bicm_tb;
     configure_all();
     start_block(gap_a, gap_b, 0);
     stream_from(0);
-    wait_cells(cells_a - HeldCells, cells_b - HeldCells, limit_us, name);
+    wait_cells(cells_a, cells_b, limit_us, name);
     stop_block(case_frames, 200.0);
     stream_off();
   endtask
@@ -933,6 +950,11 @@ module bicm_tb;
       "test_mode": test_test_mode();
       "nuc_keep": test_nuc_keep();
       "nuc_core_reset": test_nuc_core_reset();
+      "nuc_resets": begin
+        test_nuc_keep();
+        test_nuc_core_reset();
+      end
+      "stop_answers": test_stop_answers();
       default: fail($sformatf("no test named %s", test_name));
     endcase
   endtask
@@ -966,7 +988,7 @@ module bicm_tb;
     u_framer_a.measuring = 1'b0;
     u_framer_b.measuring = 1'b0;
 
-    wait_cells(cells_a - HeldCells, cells_b - HeldCells, 200.0, name);
+    wait_cells(cells_a, cells_b, 200.0, name);
     stop_block(case_frames, 200.0);
     stream_off();
   endtask
@@ -1001,11 +1023,12 @@ module bicm_tb;
 
   // every code rate and modulation against the model
   task automatic test_codes();
-    watchdog_us = 4000.0;
+    watchdog_us = 5000.0;
     power_on(250.0);
     stream_gaps = 10;
     ready_delay = 2;
 
+    code_case("block_short_qpsk");
     code_case("code_long_b");
     check_frames_register(0);
 
@@ -1099,14 +1122,14 @@ module bicm_tb;
     stream_from(0);
     wait_cells(1500, 1500, 500.0, "table_long_a");
     refused_writes();
-    wait_cells(cells_a - HeldCells, cells_b - HeldCells, 1000.0, "table_long_a");
+    wait_cells(cells_a, cells_b, 1000.0, "table_long_a");
     stop_block(case_frames, 200.0);
     stream_off();
 
     // the same frame again on the kept configuration shows that nothing was written
     start_block(2, 2, 0);
     stream_from(0);
-    wait_cells(cells_a - HeldCells, cells_b - HeldCells, 1000.0, "table_long_a again");
+    wait_cells(cells_a, cells_b, 1000.0, "table_long_a again");
     stop_block(case_frames, 200.0);
     stream_off();
     check_frames_register(0);
@@ -1133,7 +1156,7 @@ module bicm_tb;
     cfg_write_refused(TableData, 32'h0);
     wait_state(Stopped, 500.0);
     wait_ns(100.0);
-    framers_drop();
+    framers_halt();
     block_stopped = 1'b1;
     check_delivered(case_frames);
     stream_off();
@@ -1379,7 +1402,7 @@ module bicm_tb;
     framers_hold_check(1'b0);
     wait_state(Stopped, 1000.0);
     wait_ns(100.0);
-    framers_drop();
+    framers_halt();
     block_stopped = 1'b1;
     stream_off();
     check_frames_register(0);
@@ -1394,7 +1417,7 @@ module bicm_tb;
     framers_run(2, 2);
     stream_from(0);
     stop_after_frame = 1'b1;
-    wait_cells(channel_cells(0, 1) - HeldCells, channel_cells(1, 1) - HeldCells, 500.0,
+    wait_cells(channel_cells(0, 1), channel_cells(1, 1), 500.0,
                "codeword 0 after the DRAIN with a CELL reset");
     stop_block(1, 200.0);
     stream_off();
@@ -1462,6 +1485,89 @@ module bicm_tb;
     stream_off();
     check_frames_register(0);
     expect_late(LateBoth, "STATUS after the drift");
+  endtask
+
+  // answers around STOPPED
+  //
+  // DRAIN may end only once each channel has answered every cell it took. A
+  // has one more request pending when the hold is raised, and B asks while
+  // the block is stopped. Both requests must wait for the next START and take
+  // the first cell of each channel.
+  task automatic test_stop_answers();
+    int want_a;
+    int want_b;
+    real start_time;
+    real deadline;
+    logic [31:0] status;
+    watchdog_us = 3000.0;
+    power_on(250.0);
+
+    // one 13/15 codeword at 256-NUC with a one-row interleaver, checked in stream order
+    load_case("code_short_r7", 1'b0);
+    configure_all();
+    cfg_write(Cell, 32'h0000_0103);
+    $readmemh({case_dir, "/cw_cells.hex"}, u_framer_a.expected);
+    $readmemh({case_dir, "/cw_cells.hex"}, u_framer_b.expected);
+    by_codeword = 1'b1;
+    ti_rows = 1;
+
+    start_block(8, 8, 0);
+    want_a = channel_cells(0, 1);
+    want_b = channel_cells(1, 1);
+    u_framer_a.cap = want_a + 1;
+    u_framer_b.cap = want_b - 1;
+    stream_from(0);
+    beat_end = frame_beat_end(1);
+    while (frames_taken < 1) @(negedge core_clk);
+    framers_hold_check(1'b0);
+    cfg_write(Ctrl, 32'h0);
+
+    // B holds back its last cell until A has asked past its own
+    cfg_read(Status, status);
+    while (!(u_framer_a.count == want_a && u_framer_a.pending) && state_of(status) != Stopped)
+      cfg_read(Status, status);
+    u_framer_b.cap = want_b;
+    wait_state(Stopped, 500.0);
+    block_stopped = 1'b1;
+    stream_off();
+    note($sformatf("STOPPED with %0d cells on A and %0d on B", u_framer_a.count, u_framer_b.count));
+    if (u_framer_a.count != want_a || u_framer_b.count != want_b)
+      miss($sformatf("STOPPED with %0d of %0d cells answered on A and %0d of %0d on B",
+                     u_framer_a.count, want_a, u_framer_b.count, want_b));
+    if (!u_framer_a.pending) fail("A has no request pending in STOPPED");
+    expect_late(LateNone, "STATUS after the first DRAIN");
+
+    // B asks in STOPPED, and the next code is written with both requests pending
+    repeat (20) @(posedge fb_clk);
+    u_framer_b.cap = want_b + 1;
+    repeat (20) @(posedge fb_clk);
+    if (!u_framer_b.pending) fail("B did not ask in STOPPED");
+    load_case("drift", 1'b1);
+    configure_all();
+
+    // three frames, the first answers being the requests from before START
+    framers_halt();
+    start_time = $realtime;
+    start_block(8, 8, 0);
+    want_a = channel_cells(0, 3);
+    want_b = channel_cells(1, 3);
+    u_framer_a.cap = want_a;
+    u_framer_b.cap = want_b;
+    stream_from(0);
+    beat_end = frame_beat_end(3);
+    deadline = start_time + 500000.0;
+    while ((u_framer_a.count == 0 || u_framer_b.count == 0) && $realtime < deadline) @(negedge core_clk);
+    if (u_framer_a.count == 0) miss("A's request from DRAIN is not answered 500 us after START");
+    if (u_framer_b.count == 0) miss("B's request from STOPPED is not answered 500 us after START");
+    if (u_framer_a.count == 0 || u_framer_b.count == 0) return;
+    note($sformatf("requests from before START answered %0.1f ns (A) and %0.1f ns (B) after it",
+                   answer_time_a - start_time, answer_time_b - start_time));
+    wait_cells(want_a, want_b, 1000.0, "three frames after START");
+    stop_block(3, 200.0);
+    stream_off();
+    if (u_framer_a.pending || u_framer_b.pending) fail("a request is left pending after the last cell");
+    check_frames_register(0);
+    expect_late(LateNone, "STATUS after the second DRAIN");
   endtask
 
   // NUC writes racing a CELL reset, DRAIN mid-frame, and enable set again within DRAIN
@@ -1551,7 +1657,7 @@ module bicm_tb;
     if (frames_taken != 1) fail("the cut is not in the second frame");
     wait_state(Stopped, 1000.0);
     wait_ns(100.0);
-    framers_drop();
+    framers_halt();
     block_stopped = 1'b1;
     if (frames_taken != 2) fail($sformatf("%0d frames were taken in DRAIN from the middle of frame 2", frames_taken));
     check_delivered(2);
@@ -1576,12 +1682,12 @@ module bicm_tb;
     if (frames_taken != 3) fail($sformatf("%0d frames taken, expected 3", frames_taken));
     check_delivered(1);
     wait_state(Run, 200.0);
-    framers_drop();
+    framers_halt();
     framers_follow(0);
     framers_hold_check(1'b1);
     framers_run(2, 2);
     stream_from(0);
-    wait_cells(cells_a - HeldCells, cells_b - HeldCells, 1000.0, "after the DRAIN with enable set again");
+    wait_cells(cells_a, cells_b, 1000.0, "after the DRAIN with enable set again");
     stop_block(case_frames, 200.0);
     stream_off();
     check_frames_register(0);
@@ -1645,7 +1751,7 @@ module bicm_tb;
     stop_after_frame = 1'b1;
     wait_cells(channel_cells(0, 1), channel_cells(1, 1), 1000.0, "codeword 0 in test mode");
     repeat (20) @(posedge scan_clk);
-    framers_drop();
+    framers_halt();
     cfg_expect(Status, 32'h13, 32'h12, "STATUS after codeword 0 in test mode");
 
     // The CELL port reset reaches the answer stage without a scan_clk edge,
@@ -1745,7 +1851,7 @@ module bicm_tb;
 
     // then A asks back to back
     u_framer_a.gap = 2;
-    wait_cells(channel_cells(0, 1) - HeldCells, channel_cells(1, 1) - HeldCells, 1000.0, "codeword 0 with A asking back to back");
+    wait_cells(channel_cells(0, 1), channel_cells(1, 1), 1000.0, "codeword 0 with A asking back to back");
     expect_late(LateA, "STATUS with A asking back to back");
     stop_block(1, 200.0);
     stream_off();
@@ -1755,6 +1861,7 @@ module bicm_tb;
     cell_rst_n = 1'b0;
     wait_ns(ResetLength);
     cell_rst_n = 1'b1;
+    framers_drop();
     wait_ns(500.0);
     expect_late(LateNone, "STATUS after a CELL reset in STOPPED");
   endtask
@@ -1780,7 +1887,7 @@ module bicm_tb;
   task automatic check_nuc_cells(input string what);
     start_block(2, 2, 0);
     stream_from(0);
-    wait_cells(cells_a - HeldCells, cells_b - HeldCells, 1500.0, what);
+    wait_cells(cells_a, cells_b, 1500.0, what);
     stop_block(case_frames, 200.0);
     stream_off();
     expect_late(LateBoth, {"STATUS after ", what});
