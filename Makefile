@@ -11,7 +11,7 @@ FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/bicm/eco
 PLACED_ODB_STAGE ?= 3_5_place_dp
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=8
 
-.PHONY: synth floorplan place place-report check-floorplan strip-crossings cts shift-hold route route-gate final gds eco clock-figures check-clock-figures-case check-clock-crossings-case check-scan-tail-case scan-sim clean-flow
+.PHONY: synth floorplan place place-report check-floorplan strip-crossings cts shift-hold route route-gate final gds eco eco-fix clock-figures check-clock-figures-case check-clock-crossings-case check-scan-tail-case scan-sim clean-flow
 
 synth:
 	$(ORFS) synth
@@ -73,19 +73,31 @@ gds: final
 
 # ECO on the routed database: CORE and CFG window, clock edges, slew and
 # timing repair on the extracted parasitics, a detailed route of the changed
-# nets around the kept routing, then the flow's final report and GDS
+# nets around the kept routing, a buffer beside each input pin that is still
+# over its limit on sign-off's extraction, then the flow's final report and GDS
 ECO_DIRS = $(foreach kind,results logs reports objects,$(FLOW_WORK)/$(kind)/ihp-sg13g2/bicm/eco)
+ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/bicm/eco
+ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/bicm/eco
 
 eco: gds
 	rm -rf $(ECO_DIRS)
 	mkdir -p $(ECO_DIRS)
 	for step in eco eco_route; do \
-	  FLOW_RESULTS=$(FLOW_RESULTS) ECO_RESULTS=$(FINAL_RESULTS) ECO_REPORTS=$(FLOW_WORK)/reports/ihp-sg13g2/bicm/eco FLOW_HOME=$(FLOW_HOME) \
-	    openroad -no_init -exit -threads 8 flow/$$step.tcl > $(FLOW_WORK)/logs/ihp-sg13g2/bicm/eco/5_$$step.log 2>&1 \
-	    || (tail -n 20 $(FLOW_WORK)/logs/ihp-sg13g2/bicm/eco/5_$$step.log; exit 1) || exit 1; \
+	  FLOW_RESULTS=$(FLOW_RESULTS) ECO_RESULTS=$(FINAL_RESULTS) ECO_REPORTS=$(ECO_REPORTS) FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_init -exit -threads 8 flow/$$step.tcl > $(ECO_LOGS)/5_$$step.log 2>&1 \
+	    || (tail -n 20 $(ECO_LOGS)/5_$$step.log; exit 1) || exit 1; \
 	done
+	$(MAKE) eco-fix
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/bicm_pin_order.txt $(FLOW_RESULTS)/bicm_scan_chains.txt $(FINAL_RESULTS)/
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# The fix stage starts from the routed ECO database, which it keeps as the
+# reference for cells that must not move.
+eco-fix:
+	cp $(FINAL_RESULTS)/6_1_fill.odb $(FINAL_RESULTS)/5_fix_start.odb
+	FIX_RESULTS=$(FINAL_RESULTS) FIX_REPORTS=$(ECO_REPORTS) FIX_START=$(FINAL_RESULTS)/5_fix_start.odb \
+	  FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) openroad -no_init -exit -threads 8 flow/fix.tcl > $(ECO_LOGS)/5_fix.log 2>&1 \
+	  || (tail -n 20 $(ECO_LOGS)/5_fix.log; exit 1)
 
 # RUN names the run in the summary's title, as in the run record.
 RUN ?= $(shell git rev-parse --short HEAD 2>/dev/null)

@@ -1,13 +1,13 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
-set results $::env(ECO_RESULTS)
-set reports [expr {[info exists ::env(ECO_REPORTS)] ? $::env(ECO_REPORTS) : $results}]
+set results $::env(FIX_RESULTS)
+set reports [expr {[info exists ::env(FIX_REPORTS)] ? $::env(FIX_REPORTS) : $results}]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set srams {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
 
 # start cells and their places
 set start [odb::dbDatabase_create]
-odb::read_db $start $::env(ECO_START)
+odb::read_db $start $::env(FIX_START)
 set start_places {}
 foreach inst [[[$start getChip] getBlock] getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
@@ -37,7 +37,7 @@ proc pins_over {odb out} {
   global root
   set ::env(FIX_CHECK_ODB) $odb
   set ::env(FIX_CHECK_OUT) $out
-  exec openroad -no_init -exit -threads 1 $root/eco/fix_check.tcl >& [file rootname $out].log
+  exec openroad -no_init -exit -threads 1 $root/flow/fix_check.tcl >& [file rootname $out].log
   set pins {}
   set channel [open $out]
   foreach line [split [read $channel] \n] {
@@ -49,7 +49,7 @@ proc pins_over {odb out} {
   return $pins
 }
 
-set pins [pins_over $results/6_1_fill.odb $reports/7_6_fix_before.txt]
+set pins [pins_over $results/6_1_fill.odb $reports/5_fix_before.txt]
 puts "bicm fix: [llength $pins] pins over a limit after the route"
 
 # A load pin over its limit gets a buffer beside it, so that the wire ends
@@ -93,8 +93,8 @@ if {$buffers} {
   check_placement -verbose
 
   # The changed nets are made again under their own names, with no wire, so
-  # that the incremental global route gives each a guide (as in
-  # eco/route.tcl). insert_buffer appends a number to the names it is given.
+  # that the incremental global route gives each a guide. insert_buffer
+  # appends a number to the names it is given.
   set names $changed
   foreach inst [$block getInsts] {
     if {[string match eco_fix_* [$inst getName]]} {
@@ -125,19 +125,19 @@ if {$buffers} {
     odb::dbNet_destroy $net
   }
   global_route -end_incremental
-  write_db $results/7_6_1_grt.odb
+  write_db $results/5_fix_grt.odb
 
-  set route_args [list -output_drc $reports/7_6_route_drc.rpt -droute_end_iter 15 -verbose 1 -drc_report_iter_step 5]
+  set route_args [list -output_drc $reports/5_fix_route_drc.rpt -droute_end_iter 15 -verbose 1 -drc_report_iter_step 5]
   detailed_route {*}$route_args
   for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     repair_antennas
     detailed_route {*}$route_args
   }
-  set antenna_nets [check_antennas -report_file $reports/7_6_antennas.log]
+  set antenna_nets [check_antennas -report_file $reports/5_fix_antennas.log]
   if {![design_is_routed -verbose]} {
     error "bicm fix: nets are left unrouted"
   }
-  set channel [open $reports/7_6_route_drc.rpt]
+  set channel [open $reports/5_fix_route_drc.rpt]
   set markers [regexp -all -line {^\s*violation type} [read $channel]]
   close $channel
   puts "bicm fix: $antenna_nets nets over the antenna ratio, $markers routing markers"
@@ -160,10 +160,10 @@ if {$buffers} {
     error "bicm fix: $moved start cells moved, $markers routing markers"
   }
 
-  write_db $results/7_6_fix.odb
+  write_db $results/5_fix.odb
   write_db $results/6_1_fill.odb
-  set left [pins_over $results/6_1_fill.odb $reports/7_6_fix_after.txt]
+  set left [pins_over $results/6_1_fill.odb $reports/5_fix_after.txt]
   puts "bicm fix: [llength $left] pins over a limit after the fix"
 } else {
-  write_db $results/7_6_fix.odb
+  write_db $results/5_fix.odb
 }
