@@ -146,14 +146,14 @@ The permutation pi, loaded with the table, gives the output order of the
 groups. Group j of the interleaved codeword V is group pi(j) of U
 (A/322 section 6.2.2).
 
-The block interleaver is the Type A block interleaver of A/322 section 6.2.3.
-It has one column for each bit of a cell, eta columns with eta = 2 for QPSK, 4
-for 16-NUC, 6 for 64-NUC and 8 for 256-NUC. With G groups in the codeword
-(180 or 45) and N bits, it has two parts. Part 1 has R1 = floor(G / eta) x 360
-rows and part 2 the remaining R2 = N / eta - R1 rows. V is written column by
-column into part 1 and then column by column into part 2, and the cells are
-read row by row from part 1 and then from part 2. Cell c (c = 0 to N / eta -
-1) therefore takes the bits
+The block interleaver is the Type A block interleaver of A/322 section 6.2.3,
+for every code and modulation. It has one column for each bit of a cell, eta
+columns with eta = 2 for QPSK, 4 for 16-NUC, 6 for 64-NUC and 8 for 256-NUC.
+With G groups in the codeword (180 or 45) and N bits, it has two parts. Part 1
+has R1 = floor(G / eta) x 360 rows and part 2 the remaining R2 = N / eta - R1
+rows. V is written column by column into part 1 and then column by column into
+part 2, and the cells are read row by row from part 1 and then from part 2.
+Cell c (c = 0 to N / eta - 1) therefore takes the bits
 
 .. code-block:: text
 

@@ -131,7 +131,7 @@ Spare map. 63 groups at a pitch of 200 um, each of 16 cells (two
 um2 in all, 1.3% of the standard-cell area. ``spare_groups.txt`` beside the
 ECO's databases lists the group points. No group lies over an SRAM, its
 halo, the blocked band south of the lower store row or a clock crossing
-(doc/floorplan.rst, Spare cells).
+(doc/floorplan.rst, Spare cells, at commit 0ec35bb).
 
 .. image:: eco_closeup.png
 

@@ -1,12 +1,132 @@
 Sign-off
 ========
 
-Two configurations are signed off on the same build. ``signoff/bicm_eco.toml``
-judges release 1.3, the ECO's database, and ``signoff/bicm.toml`` judges
-release 1.2, the base database under it. The worst paths of each mode below
+Release 1.4 is signed off with ``signoff/bicm.toml`` on its final database.
+Releases 1.2 and 1.3 were signed off on the same build, release 1.2 with
+``signoff/bicm.toml`` on the base database and release 1.3 with
+``signoff/bicm_eco.toml`` on the ECO's. The worst paths of each mode below
 are written by ``scripts/worst_paths.py`` from sign-off's timing reports
 (``build/signoff/NAME/timing``): the worst setup path at slow and the worst
 hold path at fast, with the data path's first and last lines.
+
+Release 1.4 (run 54)
+--------------------
+
+Run 54 is ``make signoff`` in a clean clone of commit "Mend the DRAIN end,
+the pending framer request and the block interleaver ..." into an empty
+build folder, taken up again from its ECO stage after the fix stage was
+added (``runs/release14.rst``). Its first sign-off, on the database before
+the fix stage, gave SIGNOFF FAIL on electrical alone:
+
+.. code-block:: text
+
+   fail slew/FUNC8/slow_1p08V_125C: 1 pins over; worst u_store[4].u_ram.u_sram/A_DIN[4] 0.5961 ns (at most 0.5952)
+   figures: ... power_mw=56.307 ... setup_slack_ns=0.29753 hold_slack_ns=0.06111 ...
+   SIGNOFF FAIL bicm (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The lock was not applicable there, because no lock lay beside that clone.
+After the fix stage, with the lock beside the clone, ``signoff run
+signoff/bicm.toml -j 14 --record`` gave:
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed, 293 s
+   PASS  slack        63 of 63 items passed, 301 s
+   PASS  drc          3 of 3 items passed, 2682 s
+   figures: ... logic_cells=44443 registers=7796 ... power_mw=56.306 period_ns=8.6956 setup_slack_ns=0.29699 hold_slack_ns=0.058273 ...
+   SIGNOFF PASS bicm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` holds this run's record as the ``bicm`` rows. The
+worst setup path in FUNC8 and FUNC6 starts at the scan input port, which the
+functional modes time against ``core_clk`` with half the period as input
+delay. Inside the block the worst setup slack is +0.435 ns, from a store
+read into ``u_ldpc_ctrl.stored[240]``.
+
+Worst paths of release 1.4 (run 54)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+FUNC8, setup at slow: slack +0.297 ns, path group path
+
+- from ``scan_in[7]``
+- to ``u_intlv_a.g_row[46].g_count.count[1]$_DFFE_PN0P_``
+
+::
+
+    1    6.6722    0.0317    0.0081    6.6906 v scan_in[7] (in)
+    1    9.5714    0.0899    0.6555    7.3461 v hold44303/X (sg13g2_dlygate4sd3_1)
+    1  167.9239    0.1369    0.1964    7.5425 v scan_port_buffer_scan_in_7_/X (sg13g2_buf_8)
+    2  315.0740    0.1068    0.2719    7.8144 v wire43397/X (sg13g2_buf_16)
+    0.3099    0.1543    7.9687 v u_intlv_a.g_row[46].g_count.count[1]$_DFFE_PN0P_/SCD (sg13g2_sdfrbpq_1)
+    7.9687
+
+FUNC8, hold at fast: slack +0.061 ns, path group core_clk
+
+- from ``u_ldpc_ctrl.g_lane[59].u_lane.value$_SDFFE_PN0P_``
+- to ``u_store[0].u_ram.u_sram``
+
+::
+
+    0.0251    0.0024    0.9691 ^ u_ldpc_ctrl.g_lane[59].u_lane.value$_SDFFE_PN0P_/CLK (sg13g2_sdfrbpq_2)
+    6  137.6697    0.1551    0.2278    1.1969 v u_ldpc_ctrl.g_lane[59].u_lane.value$_SDFFE_PN0P_/Q (sg13g2_sdfrbpq_2)
+    1  117.1004    0.0698    0.1672    1.3641 v place41481/X (sg13g2_buf_4)
+    0.1264    0.0302    1.3943 v u_store[0].u_ram.u_sram/A_DIN[59] (RM_IHPSG13_1P_512x64_c2_bm_bist)
+    1.3943
+
+FUNC6, setup at slow: slack +0.297 ns, path group path
+
+- from ``scan_in[7]``
+- to ``u_intlv_a.g_row[46].g_count.count[1]$_DFFE_PN0P_``
+
+::
+
+    1    6.6722    0.0317    0.0081    6.6906 v scan_in[7] (in)
+    1    9.5714    0.0899    0.6555    7.3461 v hold44303/X (sg13g2_dlygate4sd3_1)
+    1  167.9239    0.1369    0.1964    7.5425 v scan_port_buffer_scan_in_7_/X (sg13g2_buf_8)
+    2  315.0740    0.1068    0.2719    7.8144 v wire43397/X (sg13g2_buf_16)
+    0.3099    0.1543    7.9687 v u_intlv_a.g_row[46].g_count.count[1]$_DFFE_PN0P_/SCD (sg13g2_sdfrbpq_1)
+    7.9687
+
+FUNC6, hold at fast: slack +0.061 ns, path group core_clk
+
+- from ``u_ldpc_ctrl.g_lane[59].u_lane.value$_SDFFE_PN0P_``
+- to ``u_store[0].u_ram.u_sram``
+
+::
+
+    0.0251    0.0024    0.9691 ^ u_ldpc_ctrl.g_lane[59].u_lane.value$_SDFFE_PN0P_/CLK (sg13g2_sdfrbpq_2)
+    6  137.6697    0.1551    0.2278    1.1969 v u_ldpc_ctrl.g_lane[59].u_lane.value$_SDFFE_PN0P_/Q (sg13g2_sdfrbpq_2)
+    1  117.1004    0.0698    0.1672    1.3641 v place41481/X (sg13g2_buf_4)
+    0.1264    0.0302    1.3943 v u_store[0].u_ram.u_sram/A_DIN[59] (RM_IHPSG13_1P_512x64_c2_bm_bist)
+    1.3943
+
+SHIFT, setup at slow: slack +9.803 ns, path group asynchronous
+
+- from ``core_rst_n``
+- to ``u_fifo_a.entry[49]$_DFFE_PN0P_``
+
+::
+
+    1    3.8482    0.0340    0.0052   22.6512 ^ core_rst_n (in)
+    1    4.0587    0.0625    0.5924   23.2436 ^ hold44039/X (sg13g2_dlygate4sd3_1)
+    3  141.3610    0.2378    0.2965   23.5401 ^ input10828/X (sg13g2_buf_4)
+    ...
+    8   59.3327    0.3797    0.4758   30.8769 ^ place38030/X (sg13g2_buf_1)
+    0.3800    0.0087   30.8857 ^ u_fifo_a.entry[49]$_DFFE_PN0P_/RESET_B (sg13g2_sdfrbpq_1)
+    30.8857
+
+SHIFT, hold at fast: slack +0.058 ns, path group scan_clk
+
+- from ``u_cfg_regs.tbl_wr_addr[1]$_DFFE_PN0P_``
+- to ``u_ldpc_ctrl.table_addr[1]$_SDFF_PN0_``
+
+::
+
+    0.0197    0.0009    0.7103 ^ u_cfg_regs.tbl_wr_addr[1]$_DFFE_PN0P_/CLK (sg13g2_sdfrbpq_1)
+    3   69.5364    0.1520    0.2233    0.9336 v u_cfg_regs.tbl_wr_addr[1]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+    1    4.6408    0.0372    0.0961    1.0297 ^ _125329_/Y (sg13g2_o21ai_1)
+    1   26.9212    0.0655    0.0654    1.0951 v _125347_/Y (sg13g2_nor2_1)
+    0.0656    0.0021    1.0972 v u_ldpc_ctrl.table_addr[1]$_SDFF_PN0_/D (sg13g2_sdfrbpq_1)
+    1.0972
 
 Release 1.3 (run 52)
 --------------------

@@ -4,6 +4,10 @@ Verification runs
 Bench and coverage
 ------------------
 
+The runs of release 1.4's bench, the three runs added for its mends and its
+coverage and mutants are recorded in ``runs/release14.rst``. The sections
+below record earlier releases.
+
 The ten bench runs of design.json pass on the RTL at ``LANES`` = 120
 (``signoff run --only lock,design,bench,coverage``, 10 runs, 23 to 29 s of
 simulation depending on machine load). The workload run prints:

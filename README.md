@@ -14,117 +14,138 @@ mode.
 
 ![layout](runs/layout.png)
 
-Release 1.3 adds a late-answer flag for each framer port (`STATUS` bits 6
-and 7) and holds the state at DRAIN until the CELL side has acknowledged the
-hold, as an ECO on release 1.2's routed layout. `rtl/` and `tb/` stay as
-release 1.2; the changes are patches in `eco/` that `make patch-src` applies
-to a copy. Release 1.3 is signed off: run 52, one `make signoff` from a clean clone, gives **SIGNOFF PASS** for the ECO configuration (`signoff/bicm_eco.toml`, 30 checks, [frozen] among them with no start cell moved), every own check passes on the ECO database, and release 1.2's configuration gives **SIGNOFF PASS** on the same base build. `signoff run signoff/bicm_eco.toml --release` then passed on that build (31 checks, record among them). Run 53 repeated the whole recipe from a clean clone of a later commit ("Why release 1.3's worst start paths moved ...") and gave the same figures, the same record rows and the same verdicts. The block is flat, so its timing is flat timing. Figures below come from run 52 unless a row says otherwise.
+Release 1.4 mends three faults of release 1.3's function: DRAIN now ends
+only after each channel has answered every cell that it took, a framer
+request pending at a stop is kept and answered after the next START, and
+the readers follow the Type A block interleaver of A/322 section 6.2.3 with
+its two parts, for every code and modulation (the standard's Type B pairs
+stay open, see Release 1.4). It is a new layout of `rtl/`, which now holds release 1.3's
+patches and these mends, built by release 1.2's flow with release 1.3's fix
+stage at the end of the ECO stage. Release 1.4 is signed off: run 54, `make
+signoff` in a clean clone taken up again from its ECO stage after the fix
+stage was added, gives **SIGNOFF PASS** (29 checks, lock among them) and
+every own check passes. Run 55, one `make signoff` in a clean clone of the
+commit that adds the fix stage, rebuilds the same database byte for byte up
+to the fix stage (see Release 1.4 below). The block is flat, so its timing
+is flat timing. Figures below come from run 54 unless a row says otherwise.
 
 RTL freeze was declared at commit "Reader keeps a local copy of the code and
 modulation", with a die of 2,755.20 x 1,837.08 um (5,061,523 um2) and a core
 of 2,710.08 x 1,806.84 um from 47% utilization of cells and macros at 1.5:1.
-The outline is now set as numbers in `flow/floorplan.tcl`. Four RTL changes
-came after freeze, each for a written reason, and release 1.3's patch (below)
-is the fifth. None adds a cycle.
+The outline is now set as numbers in `flow/floorplan.tcl`. The RTL changes
+after freeze each have a written reason.
 
 | Change | Reason |
 |---|---|
-| the NUC request is cleared in every state during a CELL reset (`cfg_regs`) | the failing run `+test=nuc_keep`: a CELL reset after an odd number of NUC writes made the loader write one point again (`runs/verification.rst`) |
-| the NUC request, its point and its data are handed to the loader in flip-flops without a CORE reset (`cfg_regs`) | the failing run `+test=nuc_core_reset`: a CORE reset after an odd number of NUC writes, or during one, made the loader write point 0 with 0 (`runs/verification.rst`) |
+| the NUC request is cleared in every state during a CELL reset (`cfg_regs`) | the failing run `+test=nuc_keep` (now in `+test=nuc_resets`): a CELL reset after an odd number of NUC writes made the loader write one point again (`runs/verification.rst`) |
+| the NUC request, its point and its data are handed to the loader in flip-flops without a CORE reset (`cfg_regs`) | the failing run `+test=nuc_core_reset` (now in `+test=nuc_resets`): a CORE reset after an odd number of NUC writes, or during one, made the loader write point 0 with 0 (`runs/verification.rst`) |
 | one datapath release register for each channel (`clk_rst`) | sign-off of run 33: 544 of 614 setup misses started at the one `dp_release` register that drove both interleavers |
 | the LDPC lane controls and their frame phase copied for each group of 30 lanes (`ldpc_ctrl`) | sign-off of run 33: 46 misses started at `op_prefix`, which drove all 120 lanes along both store rows |
-| `STATUS.late_a` and `late_b`, and DRAIN held until `cell_ack` falls (`time_intlv`, `cfg_regs`, `restart_seq`; `eco/rtl.patch`, release 1.3) | software could not see that a channel answered late; a stopped-only write accepted in the two or three CELL cycles after DRAIN could change `cell_mod` or `ti_rows` while the CELL datapath still ran (doc/design_review.rst, R22 and R28) |
+| `STATUS.late_a` and `late_b`, and DRAIN held until `cell_ack` falls (`time_intlv`, `cfg_regs`, `restart_seq`; release 1.3's `eco/rtl.patch`, applied to `rtl/` in release 1.4) | software could not see that a channel answered late; a stopped-only write accepted in the two or three CELL cycles after DRAIN could change `cell_mod` or `ti_rows` while the CELL datapath still ran (doc/design_review.rst, R22 and R28) |
+| DRAIN waits for each FIFO's count of answered entries (`cell_fifo`, `bicm`, release 1.4) | the failing run `+test=stop_answers`: channel A answered 1,012 of 1,013 cells before STOPPED (R29) |
+| `req_pending` on the loader reset (`time_intlv`, release 1.4) | the failing run `+test=stop_answers`: a request pending at the hold or made in STOPPED was never answered (R30) |
+| Type A block interleaver with its two parts (`cell_reader`, release 1.4) | the failing case `block_short_qpsk` of `+test=codes`: the cells were not A/322's at 16,200 bits and at 64,800 bits with 256-NUC (R31) |
 
 ## Targets and results
 
-The targets are the specification's, judged on the ECO's database of
-release 1.3. Release 1.2's figures (run 49) are in its section below, and
-run 52's base sign-off repeats them.
+The targets are the specification's, judged on release 1.4's final
+database (run 54). Release 1.3's figures are in its record,
+`runs/eco_release13.rst`, and release 1.2's in its section below.
 
-| Target | Limit | Measured (run 52, release 1.3) | Verdict |
+| Target | Limit | Measured (run 54, release 1.4) | Verdict |
 |---|---|---|---|
-| setup at slow with 5% OCV, FUNC8 and FUNC6 | slack >= 0 at 8.6956 ns | +0.154 ns; +1.890 ns at typical, +2.216 ns at fast | met |
-| hold, FUNC8 and FUNC6 | >= 0 | +0.138 ns slow, +0.079 ns typical, +0.051 ns fast | met |
-| SHIFT setup and hold | >= 0 | setup +10.984 ns at slow, hold +0.051 ns at fast | met |
-| CORE insertion at slow, latest sink | 2.7 ns | 2.467 ns in FUNC8 and FUNC6, 2.476 ns in SHIFT | met |
-| CFG insertion at slow | 2.7 ns | 2.372 ns | met |
-| CELL insertion at slow | 2.7 ns | 2.157 ns FUNC8, 2.160 ns FUNC6, 1.671 ns SHIFT | met |
-| CELL insertion, FUNC8 against FUNC6 at every sink | 150 ps | 3 ps | met |
-| skew at slow, CORE with CFG and CELL | 0.6 ns | 0.244 ns, 0.173 ns | met |
-| baseband port registers at slow | 2.1 to 2.7 ns | 2.220 to 2.274 ns | met |
-| clock-pin slew at typical, every pin of the tree (own script) | 150 ps | 0.121 ns | met |
-| clock-pin slew at typical, register pins (sign-off) | 150 ps | 99.9 ps | met |
+| setup at slow with 5% OCV, FUNC8 and FUNC6 | slack >= 0 at 8.6956 ns | +0.297 ns (`scan_in[7]` against `core_clk`; +0.435 ns inside the block); +1.728 ns at typical, +2.206 ns at fast | met |
+| hold, FUNC8 and FUNC6 | >= 0 | +0.202 ns slow, +0.114 ns typical, +0.061 ns fast | met |
+| SHIFT setup and hold | >= 0 | setup +9.803 ns at slow, hold +0.058 ns at fast | met |
+| CORE insertion at slow, latest sink | 2.7 ns | 2.484 ns in FUNC8 and FUNC6, 2.490 ns in SHIFT | met |
+| CFG insertion at slow | 2.7 ns | 2.223 ns | met |
+| CELL insertion at slow | 2.7 ns | 2.196 ns FUNC8, 2.201 ns FUNC6, 1.705 ns SHIFT | met |
+| CELL insertion, FUNC8 against FUNC6 at every sink | 150 ps | 5 ps | met |
+| skew at slow, CORE and CELL | 0.6 ns | 0.274 ns, 0.160 ns | met |
+| baseband port registers at slow | 2.1 to 2.7 ns | 2.247 to 2.269 ns | met |
+| clock-pin slew at typical, every pin of the tree (own script) | 150 ps | 0.132 ns | met |
+| clock-pin slew at typical, register pins (sign-off) | 150 ps | 101.2 ps | met |
 | clock nets across a store row or macro, besides the four crossings (own script) | 0 | 0; the crossings routed at 1.00 to 1.01 of their pins' distance | met |
-| clock-net fanout, registers only on leaf nets (own script) | 8, 0 | 8, 0 with the 19 new sinks | met |
-| slew limits (sign-off) | Liberty | no pin over in every mode and corner; worst `u_store[0]` A_DIN[22] at 0.5948 ns (0.5952 ns) | met |
-| capacitance limits (sign-off) | Liberty | no pin over in every mode and corner; worst an SRAM data output at 60.6 fF (64 fF) | met |
-| static IR drop per rail | 3% | 0.061% (0.731 mV) on the worse rail | met |
-| utilization, outline | 47% start, frozen die | the die and core of release 1.2, 50.8% of the core with the ECO's cells and SRAMs | met |
-| ECO: start cells moved, removed (frozen) | 0, the 23 listed | 0, 23; 1,153 cells added, 0 resized, 1,042 nets rerouted | met |
+| clock-net fanout, registers only on leaf nets (own script) | 8, 0 | 8, 0 | met |
+| slew limits (sign-off) | Liberty | no pin over in every mode and corner; worst `u_store[3]` A_DIN[52] at 0.5884 ns (0.5952 ns) | met |
+| capacitance limits (sign-off) | Liberty | no pin over in every mode and corner; worst an SRAM data output at 57.99 fF (64 fF) | met |
+| static IR drop per rail | 3% | 0.084% (1.01 mV) on the worse rail | met |
+| utilization, outline | 47% start, frozen die | the die and core of release 1.2, 47.92% at floorplan, 51.1% of the core with cells and SRAMs | met |
 | routing layers | Metal1 to TopMetal1 | nothing on TopMetal2 | met |
 | router markers, antennas | 0 | 0 markers, 0 antenna nets | met |
 | DRC (kit deck) and LVS | clean | 0 violations (SRAMs as black boxes, density not checked); 12 of 12 LVS items | met |
-| logic cells | 62,000 planned | 42,727, 7,676 registers | met |
+| logic cells | about 31,000 estimated in the requirements, corrected to about 42,000 after the first synthesis at `LANES` 120 (`runs/synthesis_lanes.rst`); locked ceiling 62,000 | 44,443 (sign-off's count), 7,796 registers | met |
 | bench: starved requests, CELL cycles per cell, request latency | 0, at most 8, at most 5 | 0, 8, 2 | met |
-| bench coverage, lines and branches | 90% | 99.4%, 98.1% | met |
-| mutants, all and control | 85%, 70% | 28 of 30, 18 of 20 | met |
-| scan shift, 8 chains | 0 mismatches | 0 mismatches over 7,676 flops | met |
+| bench coverage, lines and branches | 90% | 99.4%, 98.2% | met |
+| mutants, all and control | 85%, 70% | 29 of 30, 18 of 20 | met |
+| scan shift, 8 chains | 0 mismatches | 0 mismatches over 7,796 flops, chains of 974 and 975 | met |
 | CELL pulse in the mode switch, 8 phases of SMP8 against SMP6 | at least 6.78 ns | 6.783 ns | met |
-| four-state reset simulation | no unknown output after release, `STATUS` known | 0 of 13 on the patched RTL; `STATUS` reads 00000010 after reset on the RTL and on the ECO's netlist | met |
-| hand-off views against flat timing | 50 ps | 3 ps worst over the nine models of the ECO's views; LEF, pin order and SDC views pass | met |
-| power on the workload (typical) | | 54.8 mW | |
+| four-state reset simulation | no unknown output after release, `STATUS` known | 0 of 13 on the RTL and on the final netlist; `STATUS` reads 00000010 after reset | met |
+| hand-off views against flat timing | 50 ps | 6 ps worst over the nine models; LEF, pin order and SDC views pass | met |
+| power on the workload (typical) | | 56.3 mW | |
 
 Setup, hold and the electrical limits are sign-off's figures with its own
 extraction, one corner a session. The clock rows come from the project's
-clock figures script (`runs/clock_figures_eco.txt` for release 1.3,
-`runs/clock_figures.txt` for release 1.2), which also checks the inner pins
-of the tree.
+clock figures script (`runs/clock_figures.txt`, run 54), which also checks
+the inner pins of the tree.
+
+## Release 1.4
+
+Release 1.4 is run 54. `make signoff` ran in a clean clone of commit "Mend
+the DRAIN end, the pending framer request and the block interleaver ..."
+into an empty build folder, with the locked limits beside the clone where CI
+lays them. The gate before detailed routing passed (setup +0.350 ns, hold
++0.075 ns on the global route). Sign-off then failed electrical on one pin,
+`u_store[4]` A_DIN[4] at 0.5961 ns against 0.5952 ns at slow, and passed
+every other check. Release 1.3's fix stage, which finds exactly that pin on
+sign-off's extraction, became the last step of `make eco` (`flow/fix.tcl`,
+`make eco-fix`; commit "ECO stage ends with release 1.3's fix stage ...").
+Run 54 was pulled to that commit, which changes no RTL, and taken up again
+from the ECO stage's routed database: `make eco-fix` (one buffer beside the
+pin, 0 cells moved, 0 markers, 0 pins over afterwards), the flow's report
+and GDS, `make views`, `signoff run signoff/bicm.toml -j 14 --record` and
+`make own-checks`.
+
+- Sign-off: **SIGNOFF PASS**, 29 checks passed, lock among them (frozen,
+  rebuilt, levels, faults and record not applicable). `runs/signoff.csv`
+  holds that run's record.
+- Own checks: all pass: the floorplan check (47.92% at floorplan, chains of 974 and 975 flops, every scan flop on a chain), the clock figures with their failing case (cut tree), the crossings' and scan tails' failing cases, scan shift (0 mismatches over 7,796 flops), the four-state simulation on the RTL and on the final netlist with its failing case (late flags without reset), the mode switch (6.783 ns at eight phases), the view check (6 ps worst over the nine models), and the ECO nets (112 cells: 111 hold buffers and the fix stage's buffer; worst input slew 0.628 ns at slow, every pin within its limit) with their failing case.
+- Run 55 is one `make signoff` in a clean clone of the commit that adds the
+  fix stage. Its database before the fix stage and its final netlist are
+  byte for byte those of run 54, and its fix stage buffers the same pin.
+ 
+
+The three faults, their bench runs (each fails on release 1.3's RTL and
+passes on the mended RTL), the layout and what was not checked are recorded
+in `runs/release14.rst`. Release 1.4's integration changes are in
+doc/integration.rst, Changes since release 1.2.
+
+Open, and listed in `runs/release14.rst`:
+
+- A/322 section 6.2.3 also defines a Type B block interleaver for some pairs
+  of code and modulation. Which pairs, and Type B itself, could not be read
+  from the standard on this machine, so the block applies Type A to every
+  pair. A pair that the standard assigns to Type B does not give A/322's
+  cells.
+- Release 1.3's spare-cell groups were placed by its ECO scripts on release
+  1.2's layout. Release 1.4 is a new layout and has no spare cells.
+- No bench run places a request during START itself, and `stop_answers`
+  stops with one interleaver row.
+- The chain balance, the drift run's limits and the duplicated library
+  loading in `flow/fix.tcl` listed for release 1.3 stand as before where
+  they still apply (`runs/eco_release13.rst`).
 
 ## Release 1.3
 
-Release 1.3 is run 52, one `make signoff` in a clean clone of commit "ECO
-fix stage after the route ..." into an empty build folder, with the locked
-limits beside the clone where CI lays them. The recipe rebuilt release 1.2's
-database from `rtl/` with release 1.2's scripts, copied its final database as
-the ECO's start, built the patched copy and its synthesis, ran the ECO
-(`make patch`: patch, spares, scan and clock, placement, route, fix, report
-and GDS), wrote the ECO's views, and ran `signoff run signoff/bicm_eco.toml
--j 14 --record` and `make own-checks-patch`. `make signoff` ran through without a stop and without an error line in its log.
-
-- ECO sign-off: **SIGNOFF PASS**, 30 checks passed, lock and frozen among them (rebuilt, levels, faults and record not applicable: nothing rebuilt, no hardened block, no fault listed, the record written rather than compared). `runs/signoff.csv` holds its rows as `bicm_eco`.
-- [frozen] against the start database: ports, pins, pin order, outline, placement and clock tree pass, with 120 listed changes; `cells_added` 1,153, `cells_removed` 23 (the listed removals), `cells_resized` 0, `cells_moved` 0, `nets_rerouted` 1,042 (the patch and the spare ties touch 500 nets).
-- Own checks on the ECO database: all pass: the floorplan check (47.44%, chains 959 to 960, every scan flop on a chain), the clock figures with the 63 spare flops left out and their failing cases (cut tree, and the spares without the exclusion), the crossings' and scan tails' failing cases, scan shift (0 mismatches over 7,676 flops), the four-state simulation on the patched RTL and on the ECO's netlist with its failing case (late flag without reset), the mode switch (6.783 ns at eight phases), the view check (3 ps), the ECO nets (397 cells, worst input slew 1.231 ns at slow, every pin within its limit) with its failing case, and the chain checks' failing case.
-- Release 1.2's configuration on the same base build (`signoff run
-  signoff/bicm.toml -j 4 --record` and `make own-checks`, the steps of `make
-  signoff-base` with fewer jobs so that they ran beside the ECO): **SIGNOFF PASS**, 29 checks, every figure equal to run 49's, and every own check of release 1.2 passes.
-- `signoff run signoff/bicm_eco.toml -j 12 --release` ran afterwards in the
-  same clone on run 52's build, in a folder of its own: **SIGNOFF PASS**, 31
-  checks passed, record (19 of 19 items against the `bicm_eco` rows that
-  run 52 wrote) and goals (8 of 8) among them; rebuilt, levels and faults not
-  applicable. Its figures equal run 52's: setup +0.154 ns, hold +0.051 ns,
-  power 54.814 mW, `eco_nets_rerouted` 1,042. The clone was at commit "ECO
-  fix stage after the route ..."; the commits after it change records, the
-  README, CI's fallback folders and add a reading aid (`make path-compare`,
-  a new Makefile target and script that `make signoff` does not call).
-
-Run 53 repeated the recipe: one `make signoff` in a clean clone of commit
-"Why release 1.3's worst start paths moved ..." into an empty build folder,
-then `signoff run signoff/bicm_eco.toml -j 12 --release` on its build, and
-release 1.2's configuration on its base (`make views`, `signoff run
-signoff/bicm.toml -j 4 --record`, `make own-checks`, beside the release
-run). Between run 52's commit and run 53's, the only change to what
-`make signoff` reads is the Makefile's new `path-compare` target, which it
-does not call.
-
-- `make signoff` ran through without a stop and without an error line: ECO sign-off **SIGNOFF PASS**, 30 checks, and every own check on the ECO database passes. Every figure equals run 52's: the record rows in `runs/signoff.csv` were written again unchanged, and `runs/clock_figures_eco.txt` differs only in the run number in its heading.
-- `--release`: **SIGNOFF PASS**, 31 checks, record 19 of 19 and goals 8 of 8.
-- Release 1.2's configuration on run 53's base: **SIGNOFF PASS**, 29 checks, with run 49's figures (setup +0.172 ns, hold +0.061 ns, power 54.709 mW); its record rows were written again unchanged. `make own-checks` on the base passes.
-
-Runs 50 and 51, started from earlier commits, were stopped early, each after
-a sign-off of the same scripts on a copy of run 49's database found a fault
-that the run would have met (`runs/eco_release13.rst`). The ECO itself, its
-figures and what stays open are recorded in `runs/eco_release13.rst`, and its
-close-up is `runs/eco_closeup.png`.
+Release 1.3 added the late-answer flags and the STOPPED wait as an ECO on
+release 1.2's routed layout, with spare-cell groups for later metal-only
+fixes. Run 52, one `make signoff` in a clean clone, gave **SIGNOFF PASS**
+for the ECO configuration (`signoff/bicm_eco.toml`, 30 checks, [frozen]
+among them with no start cell moved), and `--release` passed on the same
+build (31 checks). Run 53 repeated the recipe with the same figures. The
+ECO's patches and scripts stay in `eco/` and run with `make signoff` at
+commit 0ec35bb. Its record is `runs/eco_release13.rst`, and its close-up
+`runs/eco_closeup.png`.
 
 ## Release 1.2
 
@@ -270,47 +291,47 @@ clocks in SHIFT too, so no limit of the lock is in question now.
 ## Building and testing
 
 The test command is `.ci/run`, which installs pytest and runs `make ci`:
-the model tests, `make patch-src`, sign-off of the lock, design, bench,
-coverage and mutants of the ECO configuration (`signoff/bicm_eco.toml`) on
-the patched copy, the flow through detailed placement, early sign-off of the
+the model tests, sign-off of the lock, design, bench, coverage and mutants
+(`make bench`), the flow through detailed placement, early sign-off of the
 placed database and the floorplan check. It ends with a line
 `ci: N passed, N failed`. CI takes `FLOW_HOME` and `PDK_ROOT` from its
-environment, else the machine's install folders. Release 1.2's bench and mutants no longer run in CI, because
-`rtl/` and `tb/` are frozen and CI took 29.3 min with them (23.6 min
-without, on 4 CPUs); they run in `make signoff-base`.
+environment, else the machine's install folders. On this machine a clean
+clone with an empty `HOME` passed all five steps in 24.5 min (model 0.1,
+bench 4.9, placement 17.7, early sign-off 1.1, floorplan check 0.7).
 
-Release 1.3 is built from release 1.2. `make signoff` rebuilds release 1.2's
-database from `rtl/` with the release 1.2 scripts, then the ECO of release
-1.3 on it, and signs off the ECO configuration. `make signoff-base`, run
-after it on the same build, signs off release 1.2's own configuration
-(`signoff/bicm.toml`) on the base database, with release 1.2's bench and
-mutants. Release 1.2 alone is `make eco views` followed by
-`make signoff-base`.
+`make signoff` builds the release from a clean checkout: synthesis of
+`rtl/`, the layout, its ECO stage, the hand-off views, `signoff run
+signoff/bicm.toml --record` and `make own-checks`.
 
 | Target | What it does |
 |---|---|
 | `make model-test` | tests of the reference model (`model/`) |
 | `make cases` | regenerates the bench's vectors in `tests/cases/` from the model |
-| `make bench` | `signoff run` of release 1.2's lock, design, bench, coverage and mutants |
+| `make bench` | `signoff run` of the lock, design, bench, coverage and mutants |
 | `make synth`, `make place`, `make placed` | the flow to synthesis, global and detailed placement |
 | `make check-floorplan` | holds the placed database and the flow settings to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-sim` | shifts patterns through all eight scan chains of a netlist |
 | `make fourstate-sim`, `make modeswitch-sim` | reset simulation with unknowns (with a `STATUS` read after reset), and the zero-delay rate switch on a netlist at eight phases of SMP8 against SMP6 |
+| `make check-fourstate-case` | the four-state simulation of the RTL with the late flags left out of their reset, which must fail |
 | `make strip-crossings` | counts the nets with cells on both sides of each store row in a placed database |
 | `make cts`, `make route`, `make gds` | the tree with its SHIFT hold repair, routing, and the finished GDS |
-| `make eco` | release 1.2's ECO stage on the routed database: clock trims, driver upsizing, setup by sizing and hold repair on sign-off's extraction, then an incremental route of the changed nets and the GDS (`build/flow/results/ihp-sg13g2/bicm/eco`) |
-| `make views`, `make check-views` | the hand-off views of release 1.2's database (`build/views`), and their check against the database and flat timing |
+| `make eco` | the ECO stage on the routed database: clock trims, driver upsizing, setup by sizing and hold repair on sign-off's extraction, an incremental route of the changed nets, then `make eco-fix` and the GDS (`build/flow/results/ihp-sg13g2/bicm/eco`) |
+| `make eco-fix` | a buffer beside each input pin that is still over its slew or capacitance limit on sign-off's extraction, an incremental route, and a stop if a routed cell moved or a marker is left (`flow/fix.tcl`) |
+| `make views`, `make check-views` | the hand-off views (`build/views`), and their check against the database and flat timing |
 | `make check-views-cases` | the view check on each bad input in `tests/cases/views`, each of which must fail |
 | `make clock-figures` | insertion, skew, port-register window, CELL match and clock-pin slew at every corner and mode |
 | `make check-clock-figures-case` | the clock figures on a copy of the final database with a cut tree, which must fail |
-| `make patch-src` | the patched copy of `rtl/` and `tb/` in `build/patch/src` (`eco/rtl.patch`, `eco/tb.patch`) |
-| `make patch` | release 1.3's ECO on release 1.2's final database, in `build/flow/results/ihp-sg13g2/bicm/patch`: the start database copied, the patched RTL synthesized with the flow's settings, the changed registers' cones copied (`eco/patch.py`), spares, scan and clock hook-up, placement of the new cells, an incremental route, and the flow's report and GDS |
-| `make views-patch`, `make own-checks-patch` | the hand-off views of the ECO database (`build/views-patch`) and the own checks on it, with the failing cases of the checks that the ECO added or changed |
-| `make eco-closeup` | `runs/eco_closeup.png`, the ECO's cells over the layout near channel A's output registers |
-| `make path-compare` | one path in full (`PATH_TO`, `PATH_DELAY`, `PATH_CORNER`, `PATH_MODE`) on the database and extraction of a sign-off run of `PATH_CONFIG` (`bicm` or `bicm_eco`); it judges nothing |
-| `make signoff` | release 1.2's database, the ECO, its views, `signoff run signoff/bicm_eco.toml --record` and `make own-checks-patch` |
-| `make signoff-base` | `signoff run signoff/bicm.toml --record` and `make own-checks` on the base build that `make signoff` leaves |
+| `make eco-nets`, `make check-eco-nets-case` | slew and load on the nets of the cells that the ECO stage added, and the same report with a 1 ps slew limit, which must fail |
+| `make path-compare` | one path in full (`PATH_TO`, `PATH_DELAY`, `PATH_CORNER`, `PATH_MODE`) on the database and extraction of a sign-off run of `PATH_CONFIG`; it judges nothing |
+| `make signoff` | everything from a clean checkout, as above |
+| `make own-checks` | the project's own checks on the final layout, each run, failing at the end if one failed |
+
+Release 1.3's patches and ECO scripts (`eco/`, `signoff/bicm_eco.toml`,
+`scripts/eco_cells.tcl`, `scripts/eco_closeup.py`, `tests/cases/scan_chains`)
+are kept for reference and are not part of the build or CI. They run with
+`make signoff` at commit 0ec35bb ("README and sign-off record: run 53's base
+own checks pass, ...").
 
 Tools: the installed `signoff` command is the project's sign-off and is
 required; so are OpenROAD-flow-scripts with OpenROAD, Yosys (with its built-in
