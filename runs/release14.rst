@@ -144,8 +144,20 @@ levels, faults and record not applicable). The worst paths are in
 Run 55 is one ``make signoff`` in a clean clone of commit "ECO stage ends
 with release 1.3's fix stage ..." into an empty build folder, with the
 locked limits beside it. Its database before the fix stage
-(``5_fix_start.odb``) and its final netlist are byte for byte those of run
-54, and its fix stage buffers the same pin.
+(``5_fix_start.odb``), its final database (``6_final.odb``) and its final
+netlist are byte for byte those of run 54, and the GDS differs in its header
+only. Its fix stage buffers the same pin. ``signoff run signoff/bicm.toml -j
+14 --record`` inside it:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   figures: ... power_mw=56.306 period_ns=8.6956 setup_slack_ns=0.29699 hold_slack_ns=0.058273 ...
+   SIGNOFF PASS bicm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The record rows it wrote equal run 54's. Its ``make own-checks`` passes every
+check with run 54's figures, and its clock figures differ from run 54's in
+the run number of their heading only.
 
 Release 1.3 against release 1.4
 -------------------------------
@@ -202,6 +214,8 @@ Not checked, and open
   (``duplicates --change --base 0ec35bb`` lists it against
   ``flow/eco_route.tcl``, ``flow/shift_hold.tcl`` and ``flow/eco.tcl``), as
   it did in ``eco/``.
+- ``signoff run signoff/bicm.toml --release`` was not run on release
+  1.4's build.
 - The bench's simulation time grew from 30.3 s to 33.9 s of the 40 s
   allowed (37.5 s inside run 54's sign-off, on a loaded machine, and 38.0 s
   at ``LANES`` 360).

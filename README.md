@@ -25,8 +25,9 @@ stage at the end of the ECO stage. Release 1.4 is signed off: run 54, `make
 signoff` in a clean clone taken up again from its ECO stage after the fix
 stage was added, gives **SIGNOFF PASS** (29 checks, lock among them) and
 every own check passes. Run 55, one `make signoff` in a clean clone of the
-commit that adds the fix stage, rebuilds the same database byte for byte up
-to the fix stage (see Release 1.4 below). The block is flat, so its timing
+commit that adds the fix stage, builds the same final database byte for byte
+and gives **SIGNOFF PASS** with the same figures and record (see Release 1.4
+below). The block is flat, so its timing
 is flat timing. Figures below come from run 54 unless a row says otherwise.
 
 RTL freeze was declared at commit "Reader keeps a local copy of the code and
@@ -109,11 +110,25 @@ and GDS, `make views`, `signoff run signoff/bicm.toml -j 14 --record` and
 - Sign-off: **SIGNOFF PASS**, 29 checks passed, lock among them (frozen,
   rebuilt, levels, faults and record not applicable). `runs/signoff.csv`
   holds that run's record.
-- Own checks: all pass: the floorplan check (47.92% at floorplan, chains of 974 and 975 flops, every scan flop on a chain), the clock figures with their failing case (cut tree), the crossings' and scan tails' failing cases, scan shift (0 mismatches over 7,796 flops), the four-state simulation on the RTL and on the final netlist with its failing case (late flags without reset), the mode switch (6.783 ns at eight phases), the view check (6 ps worst over the nine models), and the ECO nets (112 cells: 111 hold buffers and the fix stage's buffer; worst input slew 0.628 ns at slow, every pin within its limit) with their failing case.
+- Own checks: all pass: the floorplan check (47.92% at floorplan, chains of
+  974 and 975 flops, every scan flop on a chain), the clock figures with
+  their failing case (cut tree), the crossings' and scan tails' failing
+  cases, scan shift (0 mismatches over 7,796 flops), the four-state
+  simulation on the RTL and on the final netlist with its failing case (late
+  flags without reset), the mode switch (6.783 ns at eight phases), the view
+  check (6 ps worst over the nine models), and the ECO nets (112 cells: 111
+  hold buffers and the fix stage's buffer; worst input slew 0.628 ns at
+  slow, every pin within its limit) with their failing case.
 - Run 55 is one `make signoff` in a clean clone of the commit that adds the
-  fix stage. Its database before the fix stage and its final netlist are
-  byte for byte those of run 54, and its fix stage buffers the same pin.
- 
+  fix stage, into an empty build folder with the locked limits beside it.
+  Its fix stage buffers the same pin, its final database (`6_final.odb`) and
+  netlist are byte for byte those of run 54 (the GDS differs in its header
+  only), and its sign-off gives **SIGNOFF PASS**, 29 checks with lock among
+  them, with run 54's figures; the record rows it wrote equal run 54's.
+  `make own-checks` inside it passes every check with run 54's figures, and
+  its clock figures differ from run 54's in the run number of their heading
+  only.
+
 
 The three faults, their bench runs (each fails on release 1.3's RTL and
 passes on the mended RTL), the layout and what was not checked are recorded
@@ -131,9 +146,17 @@ Open, and listed in `runs/release14.rst`:
   1.2's layout. Release 1.4 is a new layout and has no spare cells.
 - No bench run places a request during START itself, and `stop_answers`
   stops with one interleaver row.
-- The chain balance, the drift run's limits and the duplicated library
-  loading in `flow/fix.tcl` listed for release 1.3 stand as before where
-  they still apply (`runs/eco_release13.rst`).
+- `signoff run signoff/bicm.toml --release` was not run on release 1.4's
+  build.
+- SHIFT hold at fast is +0.058 ns, positive but under the 0.06 ns margin
+  that the ECO stage repairs to. FUNC8 and FUNC6 meet it (+0.061 ns).
+- The synthesized netlist holds 51,871 buffers, against about 13,000 in
+  release 1.2's. The flow removes them before placement, and the placed
+  cell area is 3% larger. The cause was not read.
+- As listed for release 1.3 (`runs/eco_release13.rst`): the drift run cannot
+  show that a flag was never set, a request rate faster than one cell every
+  8 CELL cycles does not by itself set a flag, and `flow/fix.tcl` repeats the
+  library loading of the other ECO scripts.
 
 ## Release 1.3
 
@@ -296,8 +319,9 @@ the model tests, sign-off of the lock, design, bench, coverage and mutants
 placed database and the floorplan check. It ends with a line
 `ci: N passed, N failed`. CI takes `FLOW_HOME` and `PDK_ROOT` from its
 environment, else the machine's install folders. On this machine a clean
-clone with an empty `HOME` passed all five steps in 24.5 min (model 0.1,
-bench 4.9, placement 17.7, early sign-off 1.1, floorplan check 0.7).
+clone of commit "Release 1.4 is run 54 ..." with an empty `HOME` passed all
+five steps in 17.8 min (model 0.1, bench 3.8, placement 12.3, early
+sign-off 0.9, floorplan check 0.7).
 
 `make signoff` builds the release from a clean checkout: synthesis of
 `rtl/`, the layout, its ECO stage, the hand-off views, `signoff run
