@@ -99,9 +99,10 @@ first synthesis. The synthesized netlist holds 96,385 cells, of which
 51,871 are buffers, against 55,624 cells in release 1.2's netlist. The flow
 removes the synthesis buffers before placement, and the placed cell area is
 994,660 um2 against release 1.2's 965,571 um2. Why this synthesis buffers so
-much more was not read; the Yosys and ABC on this machine may differ from
-those that built release 1.2. The
-gate before detailed routing passed on the global route:
+much more was not read. Perhaps the Yosys and ABC on this machine differ from
+those that built release 1.2.
+
+The gate before detailed routing passed on the global route:
 
 .. code-block:: text
 
@@ -137,9 +138,17 @@ flow's report and GDS, ``make views``, sign-off and the own checks:
    bicm fix: 0 pins over a limit after the fix
 
 Sign-off after the fix stage, with the locked limits beside the clone:
-**SIGNOFF PASS**, 29 checks passed, lock among them (frozen, rebuilt,
-levels, faults and record not applicable). The worst paths are in
-``runs/signoff.rst``. Own checks: all pass: the floorplan check (47.92% at floorplan, chains of 974 and 975 flops, every scan flop on a chain), the clock figures with their failing case (cut tree), the crossings' and scan tails' failing cases, scan shift (0 mismatches over 7,796 flops), the four-state simulation on the RTL and on the final netlist with its failing case (late flags without reset), the mode switch (6.783 ns at eight phases), the view check (6 ps worst over the nine models), and the ECO nets (112 cells: 111 hold buffers and the fix stage's buffer; worst input slew 0.628 ns at slow, every pin within its limit) with their failing case.
+**SIGNOFF PASS**, 29 checks passed, lock among them (frozen, rebuilt, levels,
+faults and record not applicable). The worst paths are in
+``runs/signoff.rst``. Own checks: all pass: the floorplan check (47.92% at
+floorplan, chains of 974 and 975 flops, every scan flop on a chain), the clock
+figures with their failing case (cut tree), the crossings' and scan tails'
+failing cases, scan shift (0 mismatches over 7,796 flops), the four-state
+simulation on the RTL and on the final netlist with its failing case (late
+flags without reset), the mode switch (6.783 ns at eight phases), the view
+check (6 ps worst over the nine models), and the ECO nets (112 cells: 111 hold
+buffers and the fix stage's buffer; worst input slew 0.628 ns at slow, every
+pin within its limit) with their failing case.
 
 Run 55 is one ``make signoff`` in a clean clone of commit "ECO stage ends
 with release 1.3's fix stage ..." into an empty build folder, with the
