@@ -13,7 +13,7 @@ Changes since release 1.2
 -------------------------
 
 The ports, pin order, outline and floorplan are those of release 1.2. The
-layout of release 1.4 is a new build of the same flow, so the chip's
+layouts of releases 1.4 and 1.5 are new builds of the same flow, so the chip's
 floorplan does not change.
 
 .. list-table::
@@ -29,8 +29,10 @@ floorplan does not change.
      - DRAIN ends only after each channel has answered every cell that it took from its FIFO, so each framer must go on requesting until the block reads STOPPED. A framer that stops requesting holds the block in DRAIN.
    * - pending framer request (release 1.4)
      - A request pending at the end of DRAIN, or made in STOPPED or START, is answered with the first cell after the next START. Only ``cell_rst_n`` and ``core_rst_n`` drop it, so each framer must be reset with either reset.
-   * - block interleaver (release 1.4)
-     - The cells follow the Type A block interleaver of A/322 section 6.2.3, with its two parts, for every code and modulation (doc/specification.rst). The group-wise permutation that software loads with the table must be the standard's for that block interleaver.
+   * - block interleaver (release 1.5)
+     - The cells follow the block interleaver of A/322 section 6.2.3, with its two parts, Type A or Type B as the standard gives each code length, rate and modulation (doc/specification.rst). The block takes the type from ``CODE`` and ``CELL``, so software writes no new field. The group-wise permutation that software loads with the table must be the standard's for that block interleaver.
+   * - power-up reset (release 1.5)
+     - Both resets must be held low together for at least 400 ns at power-up, against 200 ns for any later reset.
 
 Hand-off views
 --------------
@@ -417,7 +419,8 @@ clocks. Each is sampled by two flip-flops in every domain that it clears, for
 assertion and release alike, so the clocks of those domains must run while a
 reset is low. What each reset clears is given in doc/specification.rst. The
 rate selection returns to FUNC8 only when both resets are seen asserted
-together, so the chip must assert both together at power-up. Inside the block
+together, so the chip must assert both together at power-up, for at least
+400 ns, because the rate mux starts in an unknown state. Inside the block
 each reset reaches its synchronizers within one CORE period. The chip's route
 to the port needs no relation to any clock in FUNC8 and FUNC6, and has the
 SHIFT budget below in SHIFT.

@@ -146,22 +146,54 @@ The permutation pi, loaded with the table, gives the output order of the
 groups. Group j of the interleaved codeword V is group pi(j) of U
 (A/322 section 6.2.2).
 
-The block interleaver is the Type A block interleaver of A/322 section 6.2.3,
-for every code and modulation. It has one column for each bit of a cell, eta
-columns with eta = 2 for QPSK, 4 for 16-NUC, 6 for 64-NUC and 8 for 256-NUC.
-With G groups in the codeword (180 or 45) and N bits, it has two parts. Part 1
-has R1 = floor(G / eta) x 360 rows and part 2 the remaining R2 = N / eta - R1
-rows. V is written column by column into part 1 and then column by column into
-part 2, and the cells are read row by row from part 1 and then from part 2.
-Cell c (c = 0 to N / eta - 1) therefore takes the bits
+The block interleaver is that of A/322 section 6.2.3. It has one column for
+each bit of a cell, eta columns with eta = 2 for QPSK, 4 for 16-NUC, 6 for
+64-NUC and 8 for 256-NUC. With G groups in the codeword (180 or 45) and N bits,
+it has two parts. Part 1 has R1 = floor(G / eta) x 360 rows and part 2 the
+remaining R2 = N / eta - R1 rows. Cell c (c = 0 to N / eta - 1) takes the bits
+y_0 ... y_(eta-1), and its label is the number y_0 y_1 ... y_(eta-1), with y_0
+the most significant bit.
+
+The standard gives each pair of code length, rate and modulation one of two
+types. The Type B pairs are listed below, and every other pair in range is
+Type A. Note that these types are those of the block interleaver, not the
+Type A and Type B codes of the LDPC encoder. The block takes the type from
+``CODE.long``, ``CODE.k_groups`` (3 r + 18 or 12 r + 72 groups for rate index
+r) and ``CELL.mod``, and a ``k_groups`` of no rate in range gets Type A.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - QPSK
+     - 16-NUC
+     - 64-NUC
+     - 256-NUC
+   * - 64,800
+     - none
+     - 8/15, 9/15
+     - 7/15, 9/15, 10/15, 13/15
+     - 6/15, 7/15, 8/15, 10/15, 11/15, 13/15
+   * - 16,200
+     - 6/15, 7/15, 9/15
+     - 6/15, 7/15, 9/15, 11/15, 13/15
+     - 6/15, 7/15, 9/15
+     - 6/15, 11/15
+
+In Type A, V is written column by column into part 1 and then column by column
+into part 2, and the cells are read row by row from part 1 and then from
+part 2. In Type B, part 1 is written in blocks of eta consecutive groups, one
+group to each column, and read row by row, so each block gives 360 cells. Part
+2 is read in order, eta bits to a cell. Cell c takes, for b = 0 .. eta - 1,
 
 .. code-block:: text
 
-   y_b = V[b R1 + c]                    for c < R1
-   y_b = V[eta R1 + b R2 + (c - R1)]    for c >= R1
+   Type A   y_b = V[b R1 + c]                                      c < R1
+            y_b = V[eta R1 + b R2 + (c - R1)]                      c >= R1
+   Type B   y_b = V[360 eta floor(c / 360) + 360 b + (c mod 360)]  c < R1
+            y_b = V[eta R1 + eta (c - R1) + b]                     c >= R1
 
-for b = 0 .. eta - 1, and its label is the number y_0 y_1 ... y_(eta-1), with
-y_0 the most significant bit.
+The part sizes are the same for both types.
 
 .. list-table::
    :header-rows: 1
@@ -387,15 +419,21 @@ mask and data steady through its setup and hold window while a reset arrives
 
 ``RATE`` is cleared to FUNC8 only while both resets are seen asserted together
 in the CORE domain. The mux flip-flops have no reset and keep the selected
-rate through a reset of one port. The mux opens only the gate that the
-synchronized ``RATE`` names, and the CELL domain stays in reset until that
-gate runs.
+rate through a reset of one port. A rate switch that is under way when both
+resets arrive is finished first, and the mux then returns to FUNC8. The mux
+opens only the gate that the synchronized ``RATE`` names, and the CELL domain
+stays in reset until that gate runs.
 
 A reset takes effect within three cycles of the slowest clock that it clears
 after the port falls, and must be held low for at least 200 ns. This covers
 the synchronizers and release registers of ``smp6_clk`` (three cycles of
 18.08 ns), the CORE-side flush
-of both FIFOs and the return of the CELL acknowledge, with margin. No port
+of both FIFOs and the return of the CELL acknowledge, with margin. At power-up
+both resets must be held low together for at least 400 ns. The mux flip-flops
+then start in an unknown state, and the mux select is taken to FUNC8 without
+waiting for the gates only after the clear has lasted 20 CORE cycles, about
+200 ns after the ports fall. The gates and the CELL reset need about 140 ns
+more. No port
 accepts a transfer while the logic behind it is in reset, so ``bb_tready``,
 ``axil_awready``, ``axil_wready``, ``axil_arready``, ``fa_ack`` and
 ``fb_ack`` are low. The first access after a reset is accepted in the cycle

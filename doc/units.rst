@@ -44,7 +44,7 @@ Clocks and resets inside the block
      - inverse of ``rst_cell_ld_n`` sampled by two ``clk_core`` flip-flops
    * - ``mux_running``, ``rate_active``
      - CORE
-     - the rate mux's open gate, sampled by two ``clk_core`` flip-flops. ``mux_running`` is 1 when the gate named by ``rate_sel`` is open, and ``rate_active`` names the open gate.
+     - the rate mux's open gate, sampled by two ``clk_core`` flip-flops without reset. ``mux_running`` is 1 when the gate named by ``rate_sel`` is open, and ``rate_active`` names the open gate.
 
 Flip-flops use their domain reset as an asynchronous clear. It changes only
 just after a clock edge of that domain, so recovery and removal are timed.
@@ -52,11 +52,16 @@ Flip-flops that drive an SRAM pin use it as a synchronous clear instead
 (``always_ff @(posedge clk)`` with the reset tested first).
 
 The two sample domains do not follow ``RATE`` directly. A CORE register,
-``mux_select``, takes the value of ``RATE`` only when the previous switch has
-settled, that is when the selected gate is seen open in CORE and the other
-closed. Each sample domain synchronizes ``mux_select``. Without this register
-a ``RATE`` written back within one handshake lets each side see a stale low
-enable of the other, and both gates open.
+``mux_select``, takes the value of ``RATE``, written or cleared, only when the
+previous switch has settled, that is when the selected gate is seen open in
+CORE and the other closed. Each sample domain synchronizes ``mux_select``.
+Without this register a ``RATE`` written back or cleared within one handshake
+lets each side see a stale low enable of the other, and both gates open. The
+two status synchronizers have no reset, so a clear during a reset sees the
+gates. A clear held for 20 CORE cycles (174 ns, longer than the 121 ns that a
+handshake takes at most with both sample clocks running) is taken without
+waiting for the gates. This brings ``mux_select`` out of its unknown power-up
+state, and out of a switch that a stopped sample clock never finishes.
 
 ``RATE`` is held in ``clk_rst`` in the CORE domain. It is written by
 ``rate_wr`` with ``rate_wdata`` (a CFG register, so the write lasts two CORE
@@ -198,9 +203,17 @@ Readers and FIFOs
 
 ``cell_reader`` (CORE) walks the block interleaver of each codeword it takes,
 fetching a permutation entry whenever a column enters a new group and a word
-whenever a column enters a new word. Each column reads its whole groups of
-part 1 and then jumps to its own run of part 2, whose first word it enters at
-the run's first bit. It forms every cell of the codeword and
+whenever a column enters a new word. In Type A each column reads its whole
+groups of part 1 and then jumps to its own run of part 2, whose first word it
+enters at the run's first bit. In Type B column b reads every eta-th group from
+group b in part 1. In part 2 column 0 alone fetches, once every column has
+moved onto its current word, and each word it receives is loaded into every
+column. Column b enters the first word at bit b and steps eta bits a cell,
+carrying the overrun of a word into the next. Fetching the part-2 words for
+each column would cost eta fetches a word, and at one word every eight CORE
+cycles the walk would fall below the cell rate. The type is decoded from ``code_long``, ``k_groups`` and
+``cell_mod`` and registered with them. The reader forms every cell of the
+codeword and
 pushes to its FIFO only the cells of its channel (``CHANNEL`` 0 for A, 1 for
 B). The alternation parity is kept across codewords and cleared by
 ``reader_restart``, and the reader waits for ``cw_valid`` and ``run``. A

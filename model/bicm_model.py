@@ -47,6 +47,18 @@ DEGREES_SHORT = {
 }
 DEGREE_EXTRA_TYPE_A = 3
 
+# type b block interleaver pairs as rate indices by (long, mod)
+# A/322 section 6.2.3 gives every pair not listed the type a interleaver.
+BLOCK_TYPE_B = {
+    (True, 1): (2, 3),
+    (True, 2): (1, 3, 4, 7),
+    (True, 3): (0, 1, 2, 4, 5, 7),
+    (False, 0): (0, 1, 3),
+    (False, 1): (0, 1, 3, 5, 7),
+    (False, 2): (0, 1, 3),
+    (False, 3): (0, 5),
+}
+
 
 def code_params(long, rate):
     N = 64800 if long else 16200
@@ -327,15 +339,26 @@ def bits_per_cell(mod):
     return 2 * (mod + 1)
 
 
-def block_cells(v_bits, mod):
+def block_type_b(long, rate, mod):
+    return rate in BLOCK_TYPE_B.get((bool(long), mod), ())
+
+
+def block_cells(v_bits, mod, type_b=False):
     eta = bits_per_cell(mod)
     groups = len(v_bits) // 360
     rows1 = (groups // eta) * 360
     rows2 = (len(v_bits) - eta * rows1) // eta
     part2 = eta * rows1
-    columns = [v_bits[column * rows1:(column + 1) * rows1]
-               + v_bits[part2 + column * rows2:part2 + (column + 1) * rows2]
-               for column in range(eta)]
+    if type_b:
+        # one group of each block in a column, then part 2 in order
+        columns = []
+        for column in range(eta):
+            part1_bits = [v_bits[360 * (eta * (row // 360) + column) + row % 360] for row in range(rows1)]
+            columns.append(part1_bits + v_bits[part2 + column::eta])
+    else:
+        columns = [v_bits[column * rows1:(column + 1) * rows1]
+                   + v_bits[part2 + column * rows2:part2 + (column + 1) * rows2]
+                   for column in range(eta)]
     labels = []
     for cell_bits in zip(*columns):
         label = 0
@@ -349,7 +372,7 @@ def encode_frame(frame_bits, table, long, rate, mod):
     bch_bits = bch_encode(frame_bits, long)
     u_bits = ldpc_encode(bch_bits, table, long, rate)
     v_bits = group_interleave(u_bits, table, long)
-    return block_cells(v_bits, mod)
+    return block_cells(v_bits, mod, block_type_b(long, rate, mod))
 
 
 # channels and time interleaver

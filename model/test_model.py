@@ -224,11 +224,12 @@ def test_group_interleave_is_permutation(long):
     assert sources != list(range(count))
 
 
+@pytest.mark.parametrize("type_b", [False, True])
 @pytest.mark.parametrize("count", [16200, 64800])
 @pytest.mark.parametrize("mod", range(4))
-def test_block_cells_is_permutation(count, mod):
+def test_block_cells_is_permutation(count, mod, type_b):
     eta = 2 * (mod + 1)
-    sources = trace_positions(lambda bits: label_bits(model.block_cells(bits, mod), eta), count)
+    sources = trace_positions(lambda bits: label_bits(model.block_cells(bits, mod, type_b), eta), count)
     assert sorted(sources) == list(range(count))
 
 
@@ -251,6 +252,101 @@ def test_block_cells_short_qpsk():
     sources = trace_positions(lambda bits: label_bits(model.block_cells(bits, 0), 2), 16200)
     assert sources[2 * 7919:2 * 7921] == [7919, 15839, 15840, 16020]
     assert sources[-2:] == [16019, 16199]
+
+
+# A/322 section 6.2.3, pairs on the Type B block interleaver
+TYPE_B_PAIRS = {
+    (64800, "QPSK"): [],
+    (64800, "16-NUC"): ["8/15", "9/15"],
+    (64800, "64-NUC"): ["7/15", "9/15", "10/15", "13/15"],
+    (64800, "256-NUC"): ["6/15", "7/15", "8/15", "10/15", "11/15", "13/15"],
+    (16200, "QPSK"): ["6/15", "7/15", "9/15"],
+    (16200, "16-NUC"): ["6/15", "7/15", "9/15", "11/15", "13/15"],
+    (16200, "64-NUC"): ["6/15", "7/15", "9/15"],
+    (16200, "256-NUC"): ["6/15", "11/15"],
+}
+MODULATIONS = ["QPSK", "16-NUC", "64-NUC", "256-NUC"]
+
+
+def test_block_type_b_pairs():
+    expected = {(count == 64800, int(rate.split("/")[0]) - 6, MODULATIONS.index(name))
+                for (count, name), rates in TYPE_B_PAIRS.items() for rate in rates}
+    found = {(long, rate, mod) for long in (True, False) for rate in range(8) for mod in range(4)
+             if model.block_type_b(long, rate, mod)}
+    assert found == expected
+    assert len(found) == 25
+    assert sum(len(rates) for rates in model.BLOCK_TYPE_B.values()) == 25
+
+    counts = {(long, mod): sum(model.block_type_b(long, rate, mod) for rate in range(8))
+              for long in (True, False) for mod in range(4)}
+    assert counts == {(True, 0): 0, (True, 1): 2, (True, 2): 4, (True, 3): 6,
+                      (False, 0): 3, (False, 1): 5, (False, 2): 3, (False, 3): 2}
+
+
+def test_block_type_b_short_16nuc():
+    # 16,200 bits at 7/15 with 16-NUC, 11 blocks of 4 groups and 360 bits in part 2
+    assert model.block_type_b(False, 1, 1)
+    assert len(model.block_cells([0] * 16200, 1, True)) == 4050
+    sources = trace_positions(lambda bits: label_bits(model.block_cells(bits, 1, True), 4), 16200)
+    for cell in range(4050):
+        if cell < 3960:
+            n, j = cell // 360, cell % 360
+            expected = [1440 * n + j, 1440 * n + 360 + j, 1440 * n + 720 + j, 1440 * n + 1080 + j]
+        else:
+            expected = [15840 + 4 * (cell - 3960) + bit for bit in range(4)]
+        assert sources[4 * cell:4 * cell + 4] == expected, f"cell {cell}"
+
+    type_a = trace_positions(lambda bits: label_bits(model.block_cells(bits, 1), 4), 16200)
+    for cell in range(3960):
+        assert type_a[4 * cell:4 * cell + 4] == [cell, 3960 + cell, 7920 + cell, 11880 + cell]
+
+
+def test_block_type_b_long_256nuc_part2():
+    # 64,800 bits at 6/15 with 256-NUC, 22 blocks of 8 groups and 1,440 bits in part 2
+    assert model.block_type_b(True, 0, 3)
+    assert len(model.block_cells([0] * 64800, 3, True)) == 8100
+    sources = trace_positions(lambda bits: label_bits(model.block_cells(bits, 3, True), 8), 64800)
+    for cell in range(7920, 8100):
+        assert sources[8 * cell:8 * cell + 8] == [63360 + 8 * (cell - 7920) + bit for bit in range(8)]
+    for cell in (0, 359, 360, 7919):
+        n, j = cell // 360, cell % 360
+        assert sources[8 * cell:8 * cell + 8] == [2880 * n + 360 * bit + j for bit in range(8)]
+    assert sorted(sources) == list(range(64800))
+
+
+@pytest.mark.parametrize("count", [16200, 64800])
+@pytest.mark.parametrize("mod", range(4))
+def test_block_type_a_pairs_unchanged(count, mod):
+    long = count == 64800
+    eta = 2 * (mod + 1)
+    rows1 = count // 360 // eta * 360
+    rows2 = count // eta - rows1
+    expected = []
+    for cell in range(count // eta):
+        if cell < rows1:
+            expected += [column * rows1 + cell for column in range(eta)]
+        else:
+            expected += [eta * rows1 + column * rows2 + cell - rows1 for column in range(eta)]
+
+    rates = [rate for rate in range(8) if not model.block_type_b(long, rate, mod)]
+    assert len(rates) == 8 - len(TYPE_B_PAIRS[(count, MODULATIONS[mod])])
+    for rate in rates:
+        type_b = model.block_type_b(long, rate, mod)
+        sources = trace_positions(lambda bits: label_bits(model.block_cells(bits, mod, type_b), eta), count)
+        assert sources == expected, f"rate index {rate}"
+
+
+@pytest.mark.parametrize("rate, type_b", [(1, True), (2, False)])
+def test_encode_frame_selects_block_type(rate, type_b):
+    long, mod = False, 1
+    params = model.code_params(long, rate)
+    table = model.make_table(long, rate, 2)
+    frame = random_bits(params["K_bch"], 40 + rate)
+    u_bits = model.ldpc_encode(model.bch_encode(frame, long), table, long, rate)
+    v_bits = model.group_interleave(u_bits, table, long)
+    labels = model.encode_frame(frame, table, long, rate, mod)
+    assert labels == model.block_cells(v_bits, mod, type_b)
+    assert labels != model.block_cells(v_bits, mod, not type_b)
 
 
 # channels

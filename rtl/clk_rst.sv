@@ -117,15 +117,26 @@ module clk_rst (
     end
   end
 
-  // the mux select follows RATE only once the last switch has settled in
-  // both directions, because a select that flips back during the enable
-  // handshake lets both gates see the other one low and open together
+  // The mux select follows RATE, cleared or written, only once the last
+  // switch has settled in both directions, because a select that flips back
+  // during the enable handshake lets both gates see the other one low and
+  // open together. A clear held for ClearWait cycles, longer than any
+  // handshake with both sample clocks running, is taken without waiting, so
+  // that the select leaves an unknown power-up state.
+  localparam int ClearWait = 20;
+
+  logic [ClearWait-1:0] clear_history;
+  logic                 clear_held;
+
+  always_ff @(posedge clk_core) begin
+    clear_history <= {clear_history[ClearWait-2:0], rate_clear};
+  end
+
+  assign clear_held = &clear_history;
   assign mux_settled = mux_select ? (enable6_core && !enable8_core) : (enable8_core && !enable6_core);
 
   always_ff @(posedge clk_core) begin
-    if (rate_clear) begin
-      mux_select <= 1'b0;
-    end else if (mux_settled) begin
+    if (mux_settled || clear_held) begin
       mux_select <= rate_sel;
     end
   end
@@ -209,17 +220,17 @@ module clk_rst (
     .y   (clk_cell)
   );
 
-  // mux status
+  // mux status, without reset so that a clear during reset sees the gates
   sync_2ff u_enable8_core (
     .clk   (clk_core),
-    .rst_n (rst_core_n),
+    .rst_n (1'b1),
     .d     (enable8),
     .q     (enable8_core)
   );
 
   sync_2ff u_enable6_core (
     .clk   (clk_core),
-    .rst_n (rst_core_n),
+    .rst_n (1'b1),
     .d     (enable6),
     .q     (enable6_core)
   );

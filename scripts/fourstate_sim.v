@@ -39,7 +39,9 @@ module fourstate_sim;
   localparam real Smp8Period = 13.5633;
   localparam real Smp6Period = 18.0844;
   localparam real ScanPeriod = 40.0;
-  localparam real ResetLength = 200.0;
+  // the power-up reset length, which lets the rate mux select leave its
+  // unknown state
+  localparam real ResetLength = 400.0;
   localparam real Window = 3000.0;
   localparam real ReadDelay = 1500.0;
   localparam integer ReadLimit = 100;
