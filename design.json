@@ -75,7 +75,7 @@
       "+test=tables",
       "+test=resets +seed=1 +verilator+rand+reset+2",
       "+test=resets +seed=2 +verilator+rand+reset+2",
-      "+test=rate_switch",
+      "+test=rate_switches",
       "+test=drift",
       "+test=nuc_drain",
       "+test=nuc_resets",

@@ -281,6 +281,8 @@ module bicm_tb;
   // cell clock pulses
   real min_pulse = ShortestPulse;
   bit pulse_watch = 1'b0;
+  bit pulse_tally = 1'b0;
+  int short_pulses = 0;
   real fa_edge = 0.0;
   real fb_edge = 0.0;
   real fa_rise = 0.0;
@@ -289,11 +291,21 @@ module bicm_tb;
   int fb_edges = 0;
   real shortest_seen = 1.0e9;
 
+  // with pulse_tally set a short pulse is a miss, so that the run goes on
+  function automatic void judge_pulse(input string clock, input logic level, input real width);
+    string reason;
+    string side;
+    if (width < shortest_seen) shortest_seen = width;
+    if (width >= min_pulse) return;
+    short_pulses++;
+    side = level ? "low" : "high";
+    reason = $sformatf("%s %s pulse of %0.3f ns, shortest allowed %0.2f ns", clock, side, width, min_pulse);
+    if (pulse_tally) miss(reason);
+    else fail(reason);
+  endfunction
+
   always @(fa_clk) begin
-    if (pulse_watch && fa_edges > 0 && $realtime - fa_edge < shortest_seen) shortest_seen = $realtime - fa_edge;
-    if (pulse_watch && fa_edges > 0 && $realtime - fa_edge < min_pulse)
-      fail($sformatf("fa_clk %s pulse of %0.3f ns, shortest allowed %0.2f ns", fa_clk ? "low" : "high",
-                     $realtime - fa_edge, min_pulse));
+    if (pulse_watch && fa_edges > 0) judge_pulse("fa_clk", fa_clk, $realtime - fa_edge);
     if (fa_clk) begin
       fa_period = $realtime - fa_rise;
       fa_rise = $realtime;
@@ -303,10 +315,7 @@ module bicm_tb;
   end
 
   always @(fb_clk) begin
-    if (pulse_watch && fb_edges > 0 && $realtime - fb_edge < shortest_seen) shortest_seen = $realtime - fb_edge;
-    if (pulse_watch && fb_edges > 0 && $realtime - fb_edge < min_pulse)
-      fail($sformatf("fb_clk %s pulse of %0.3f ns, shortest allowed %0.2f ns", fb_clk ? "low" : "high",
-                     $realtime - fb_edge, min_pulse));
+    if (pulse_watch && fb_edges > 0) judge_pulse("fb_clk", fb_clk, $realtime - fb_edge);
     fb_edge = $realtime;
     fb_edges++;
   end
@@ -317,6 +326,7 @@ module bicm_tb;
     fa_edges = 0;
     fb_edges = 0;
     shortest_seen = 1.0e9;
+    short_pulses = 0;
     pulse_watch = 1'b1;
   endtask
 
@@ -944,6 +954,11 @@ module bicm_tb;
       "tables": test_tables();
       "resets": test_resets();
       "rate_switch": test_rate_switch();
+      "reset_switch": test_reset_switch();
+      "rate_switches": begin
+        test_reset_switch();
+        test_rate_switch();
+      end
       "drift": test_drift();
       "nuc_drain": test_nuc_drain();
       "deep_interleaver": test_deep_interleaver();
@@ -1029,6 +1044,7 @@ module bicm_tb;
     ready_delay = 2;
 
     code_case("block_short_qpsk");
+    code_case("block_short_b");
     code_case("code_long_b");
     check_frames_register(0);
 
@@ -1445,6 +1461,108 @@ module bicm_tb;
     switch_phase("switch_back", Smp8Period);
     if (fa_edges < 1000 || fb_edges < 1000) fail("the cell clocks hardly ran");
     note($sformatf("shortest fa_clk or fb_clk pulse %0.3f ns over %0d and %0d edges", shortest_seen, fa_edges, fb_edges));
+  endtask
+
+  // both resets across a switch to FUNC6
+  //
+  // A RATE write in STOPPED starts the switch, and both resets fall 0 to
+  // 100 ns after its response, within 10 ns of each other, and stay low for
+  // 200 to 300 ns. RATE is cleared while the gates change over, so the mux
+  // turns back to smp8_clk from wherever the handover stands. The offsets
+  // are spread evenly over the 100 ns, one random point in each slot.
+  localparam int ResetSwitches = 64;
+
+  task automatic settle_func8(input string what);
+    logic [31:0] status;
+    real deadline;
+    deadline = $realtime + 2000.0;
+    cfg_read(Status, status);
+    while ((status & 32'h33) != 32'h10) begin
+      if ($realtime > deadline)
+        fail($sformatf("%s: STATUS %08h, expected STOPPED with the SMP8 gate open", what, status));
+      cfg_read(Status, status);
+    end
+  endtask
+
+  task automatic reset_switch(input int number, inout int short_switches);
+    real offset;
+    real skew;
+    real core_length;
+    real cell_length;
+    real core_fall;
+    real released;
+    real settled;
+    bit core_first;
+    int short_before;
+    string phase;
+
+    offset = (real'(number) + random_fraction()) * 100.0 / real'(ResetSwitches);
+    skew = random_fraction() * 10.0;
+    core_first = random_below(2) == 0;
+    core_length = ResetLength + random_fraction() * 100.0;
+    cell_length = ResetLength + random_fraction() * 100.0;
+    short_before = short_pulses;
+
+    fork
+      cfg_write(Rate, 32'h1);
+      begin
+        // the response is taken on the cfg_clk edge half a core cycle after this sample point
+        @(negedge core_clk iff cfg_phase && axil_bvalid && axil_bready);
+        wait_ns(core_period / 2.0 + offset);
+        core_fall = $realtime + (core_first ? 0.0 : skew);
+        ready_quiet_from = core_fall + 3.0 * Smp6Period;
+        ready_quiet_to = core_fall + core_length + core_period;
+        fork
+          begin
+            if (!core_first) wait_ns(skew);
+            core_rst_n = 1'b0;
+            wait_ns(core_length);
+            core_rst_n = 1'b1;
+          end
+          begin
+            if (core_first) wait_ns(skew);
+            cell_rst_n = 1'b0;
+            wait_ns(cell_length);
+            cell_rst_n = 1'b1;
+          end
+        join
+      end
+    join
+    released = $realtime;
+    framers_drop();
+
+    // each release passes three cycles of the slowest clock before the first access
+    wait_ns(3.0 * Smp6Period);
+    settle_func8($sformatf("switch %0d", number));
+    settled = $realtime;
+    cfg_expect(Rate, 32'hFFFF_FFFF, 32'h0, $sformatf("RATE after the resets of switch %0d", number));
+    check_cell_period(Smp8Period);
+
+    if (short_pulses > short_before) begin
+      short_switches++;
+      phase = $sformatf("switch %0d: %s reset %0.1f ns after the RATE response, the other %0.1f ns later",
+                        number, core_first ? "CORE" : "CELL", offset, skew);
+      note($sformatf("%s, CORE low %0.1f ns, CELL low %0.1f ns, %0d short pulses, FUNC8 read %0.1f ns after the release",
+                     phase, core_length, cell_length, short_pulses - short_before, settled - released));
+    end
+  endtask
+
+  task automatic test_reset_switch();
+    int short_switches;
+    watchdog_us = 3000.0;
+    power_on(ResetLength);
+    settle_func8("after power-on");
+    check_cell_period(Smp8Period);
+    watch_pulses(ShortestPulse);
+    pulse_tally = 1'b1;
+    short_switches = 0;
+    for (int number = 0; number < ResetSwitches; number++) reset_switch(number, short_switches);
+    pulse_tally = 1'b0;
+    note($sformatf("%0d switches with both resets, shortest fa_clk or fb_clk pulse %0.3f ns over %0d and %0d edges",
+                   ResetSwitches, shortest_seen, fa_edges, fb_edges));
+    if (short_switches > 0)
+      miss($sformatf("%0d of %0d switches with both resets gave a pulse shorter than %0.2f ns",
+                     short_switches, ResetSwitches, ShortestPulse));
   endtask
 
   // the leading channel stops exactly two codeword halves ahead at the store's limit
