@@ -282,3 +282,30 @@ release 1.4 with a bench run that fails on release 1.3's RTL.
      - high
      - The readers, the model and the specification follow the Type A block interleaver of A/322 section 6.2.3 with its two parts. Each column reads its whole groups of part 1 and then its run of part 2.
      - bench ``codes`` (``block_short_qpsk``: 16,200 bits at 8/15, QPSK, whose first cell differs), model tests of both parts at both lengths, and every 16,200-bit case against the model
+
+Release 1.4 at its ports
+------------------------
+
+Release 1.4 was simulated at its ports at ``LANES`` 120 and 360, and two
+faults were found. R32 and R33 are these, each mended in release 1.5 with a
+bench run that fails on release 1.4's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R32
+     - The readers applied the Type A block interleaver to every code and modulation, but A/322 section 6.2.3 gives 25 of the 64 pairs the Type B block interleaver. In the case ``block_short_b`` (16,200 bits, 7/15, 16-NUC) 3,738 of the codeword's 4,050 cells differ from the standard's, and a receiver cannot deinterleave them.
+     - high
+     - ``cell_reader`` decodes the type from ``code_long``, ``k_groups`` and ``cell_mod``. In Type B column b reads every eta-th group from group b in part 1, and in part 2 column 0 fetches each word once for every column, which steps eta bits a cell. The model, the specification and every case follow.
+     - bench ``codes`` (``block_short_b``: 16,200 bits at 7/15, 16-NUC), the ten Type B cases in the other runs, model tests of the pair table and of both parts
+   * - R33
+     - Both resets asserted during a rate switch cleared ``mux_select`` in the middle of the enable handshake. The SMP8 gate could reopen for one phase while the SMP6 gate opened on its stale view of the SMP8 enable, and CELL carried pulses down to 1.2 ns.
+     - high
+     - ``mux_select`` takes a cleared ``RATE``, like a written one, only once the switch has settled, and its status synchronizers have no reset, so the clear sees the gates during the reset. A clear held for 20 CORE cycles, longer than any handshake, is taken without waiting, which brings the select out of its unknown power-up state. Both resets must now be held for 400 ns at power-up.
+     - bench ``rate_switches`` (64 switches with both resets 0 to 100 ns after the ``RATE`` response), the four-state simulation with the power-up reset
