@@ -136,28 +136,45 @@ estimate_parasitics -placement
 # A buffer of the tree whose loads see more than 0.11 ns at the slow corner
 # on the placement estimate is cloned in the same way. Such a net, a buf_16
 # driving eight buf_16 inputs, came to 0.134 ns at the typical corner at
-# global route (run 41), against 130 ps there.
-set slow_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [llength [bicm_loads $net]] < 2} continue
-  set driver [bicm_driver $net]
-  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
-  set worst 0.0
-  foreach iterm [bicm_loads $net] {
-    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    if {$pin ne ""} {
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
+# global route (run 41), against 130 ps there. Each clone adds a load to the
+# net above, so the search runs again until no net is slow or wide. In run 56
+# one pass left a net whose four loads had been split into eight at 0.126 ns,
+# and 0.132 ns at the typical corner at global route.
+proc bicm_slow_nets {} {
+  set slow_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [bicm_loads $net]] < 2} continue
+    set driver [bicm_driver $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    set worst 0.0
+    foreach iterm [bicm_loads $net] {
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin ne ""} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$worst > 0.11} {
+      lappend slow_nets $net
     }
   }
-  if {$worst > 0.11} {
-    lappend slow_nets $net
+  return $slow_nets
+}
+
+set slow_split 0
+for {set round 1} {$round <= 6} {incr round} {
+  set slow_nets [bicm_slow_nets]
+  if {![llength $slow_nets]} break
+  foreach net $slow_nets {
+    bicm_split $net
   }
+  incr slow_split [llength $slow_nets]
+  while {[bicm_split_wide_nets]} {}
+  estimate_parasitics -placement
 }
-foreach net $slow_nets {
-  bicm_split $net
+if {[llength $slow_nets]} {
+  puts "bicm cts: [llength $slow_nets] clock nets still slow after six rounds"
 }
-puts "bicm cts: [llength $slow_nets] clock nets with slow edges split"
-estimate_parasitics -placement
+puts "bicm cts: $slow_split clock nets with slow edges split"
 
 # registers on branch nets
 #
