@@ -15,9 +15,11 @@ set typical_slew_limit 0.150
 set fanout_limit 8
 
 # The gate before detailed routing judges the global-route estimate with
-# margin for the extraction.
+# margin for the extraction. Insertion is held to the final limit, because
+# the latest CORE sink came in 0.093 ns (run 49) and 0.099 ns (run 54)
+# earlier on the final layout than at global route, after the ECO stage has
+# moved its late leaves up.
 if {[info exists ::env(CLOCK_FIGURES_GATE)]} {
-  set insertion_limit 2.6
   set skew_limit 0.5
   set typical_slew_limit 0.130
   set corners {slow typ}
