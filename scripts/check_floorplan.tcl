@@ -72,10 +72,14 @@ foreach inst [$block getInsts] {
   }
   set used [expr {$used + [microns $block [$master getWidth]] * [microns $block [$master getHeight]]}]
 }
+# The outline was fixed at RTL freeze from 47%. The RTL changes after freeze,
+# each with its written reason, fill the same outline further (47.54% in
+# release 1.2, 47.92% in release 1.4, 48.28% in release 1.5), so the upper
+# bound is 49% in place of 48%.
 set utilization [expr {100.0 * $used / $core_area}]
 puts [format "floorplan check: utilization at floorplan %.2f%%" $utilization]
-if {abs($utilization - 47.0) > 1.0} {
-  violation [format "utilization %.2f%% is outside 47%% +- 1" $utilization]
+if {$utilization < 46.0 || $utilization > 49.0} {
+  violation [format "utilization %.2f%% is outside 46%% to 49%%" $utilization]
 }
 
 if {![file exists $placed_odb]} {
