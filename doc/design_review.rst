@@ -45,7 +45,7 @@ their ``+test=`` plusarg in ``tb/bicm_tb.sv``.
      - A CELL reset forced the FIFO read pointer to zero while the CORE side refilled, so delivered labels were sent again; the interleaver held old labels.
      - high
      - Fixed restart order with both FIFO sides and CELL held; readers restart at a codeword; fill cells come from the revolution count, never the SRAM.
-     - bench ``rate_switch`` and ``resets``; mode-switch netlist simulation
+     - bench ``rate_switches`` and ``resets``; mode-switch netlist simulation
    * - R7
      - Scan shift passed through the reset synchronizers and cleared chains.
      - medium

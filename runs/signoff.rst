@@ -1,13 +1,123 @@
 Sign-off
 ========
 
-Release 1.4 is signed off with ``signoff/bicm.toml`` on its final database.
-Releases 1.2 and 1.3 were signed off on the same build, release 1.2 with
-``signoff/bicm.toml`` on the base database and release 1.3 with
-``signoff/bicm_eco.toml`` on the ECO's. The worst paths of each mode below
-are written by ``scripts/worst_paths.py`` from sign-off's timing reports
-(``build/signoff/NAME/timing``): the worst setup path at slow and the worst
-hold path at fast, with the data path's first and last lines.
+Release 1.5 is signed off with ``signoff/bicm.toml`` on its final database,
+and so was release 1.4. Releases 1.2 and 1.3 were signed off on one build,
+release 1.2 with ``signoff/bicm.toml`` on the base database and release 1.3
+with ``signoff/bicm_eco.toml`` on the ECO's. The worst paths of each mode
+below are written by ``scripts/worst_paths.py`` from sign-off's timing
+reports (``build/signoff/NAME/timing``): the worst setup path at slow and the
+worst hold path at fast, with the data path's first and last lines.
+
+Release 1.5 (run 56)
+--------------------
+
+Run 56 is the layout of commit "Type B block interleaver and a guarded rate
+clear ...", taken up again from its tree step and from its gate before
+detailed routing (``runs/release15.rst``). With the locked limits beside the
+clone, ``signoff run signoff/bicm.toml -j 14 --record`` on its final
+database at commit "Gate before detailed routing ..." gave:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  electrical   28 of 28 items passed, 170 s
+   PASS  slack        63 of 63 items passed, 181 s
+   PASS  drc          3 of 3 items passed, 2588 s
+   figures: ... power_mw=56.579 period_ns=8.6956 setup_slack_ns=0.21044 hold_slack_ns=0.057245 ...
+   SIGNOFF PASS bicm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` holds that run's record.
+
+Worst paths of release 1.5 (run 56)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+FUNC8, setup at slow: slack +0.210 ns, path group core_clk
+
+- from ``u_ldpc_ctrl.op_shift[8]$_DFFE_PN0P_``
+- to ``u_ldpc_ctrl.u_row_shift.g_level[5].bits_in[101]$_DFF_PN0_``
+
+::
+
+    0.0436    0.0020    2.3263 ^ u_ldpc_ctrl.op_shift[8]$_DFFE_PN0P_/CLK (sg13g2_sdfrbpq_1)
+    3   48.4755    0.2607    0.5213    2.8477 v u_ldpc_ctrl.op_shift[8]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+    8   74.7271    0.3890    0.4765    3.3241 v place42194/X (sg13g2_buf_1)
+    ...
+    1  165.7955    0.2777    0.4632    9.8599 ^ place35371/X (sg13g2_buf_4)
+    0.2909    0.0498    9.9097 ^ u_ldpc_ctrl.u_row_shift.g_level[5].bits_in[101]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+    9.9097
+
+FUNC8, hold at fast: slack +0.057 ns, path group core_clk
+
+- from ``u_ldpc_ctrl.g_lane[102].u_lane.value$_SDFFE_PN0P_``
+- to ``u_store[1].u_ram.u_sram``
+
+::
+
+    0.0272    0.0029    0.9473 ^ u_ldpc_ctrl.g_lane[102].u_lane.value$_SDFFE_PN0P_/CLK (sg13g2_sdfrbpq_2)
+    4   32.3231    0.0624    0.1690    1.1163 ^ u_ldpc_ctrl.g_lane[102].u_lane.value$_SDFFE_PN0P_/Q (sg13g2_sdfrbpq_2)
+    1    5.4008    0.0279    0.2557    1.3721 ^ hold44890/X (sg13g2_dlygate4sd3_1)
+    4  137.4100    0.0966    0.1113    1.4833 ^ place42753/X (sg13g2_buf_4)
+    0.1314    0.0104    1.4937 ^ u_store[1].u_ram.u_sram/A_DIN[38] (RM_IHPSG13_1P_512x64_c2_bm_bist)
+    1.4937
+
+FUNC6, setup at slow: slack +0.210 ns, path group core_clk
+
+- from ``u_ldpc_ctrl.op_shift[8]$_DFFE_PN0P_``
+- to ``u_ldpc_ctrl.u_row_shift.g_level[5].bits_in[101]$_DFF_PN0_``
+
+::
+
+    0.0436    0.0020    2.3263 ^ u_ldpc_ctrl.op_shift[8]$_DFFE_PN0P_/CLK (sg13g2_sdfrbpq_1)
+    3   48.4755    0.2607    0.5213    2.8477 v u_ldpc_ctrl.op_shift[8]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+    8   74.7271    0.3890    0.4765    3.3241 v place42194/X (sg13g2_buf_1)
+    ...
+    1  165.7955    0.2777    0.4632    9.8599 ^ place35371/X (sg13g2_buf_4)
+    0.2909    0.0498    9.9097 ^ u_ldpc_ctrl.u_row_shift.g_level[5].bits_in[101]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+    9.9097
+
+FUNC6, hold at fast: slack +0.057 ns, path group core_clk
+
+- from ``u_ldpc_ctrl.g_lane[102].u_lane.value$_SDFFE_PN0P_``
+- to ``u_store[1].u_ram.u_sram``
+
+::
+
+    0.0272    0.0029    0.9473 ^ u_ldpc_ctrl.g_lane[102].u_lane.value$_SDFFE_PN0P_/CLK (sg13g2_sdfrbpq_2)
+    4   32.3231    0.0624    0.1690    1.1163 ^ u_ldpc_ctrl.g_lane[102].u_lane.value$_SDFFE_PN0P_/Q (sg13g2_sdfrbpq_2)
+    1    5.4008    0.0279    0.2557    1.3721 ^ hold44890/X (sg13g2_dlygate4sd3_1)
+    4  137.4100    0.0966    0.1113    1.4833 ^ place42753/X (sg13g2_buf_4)
+    0.1314    0.0104    1.4937 ^ u_store[1].u_ram.u_sram/A_DIN[38] (RM_IHPSG13_1P_512x64_c2_bm_bist)
+    1.4937
+
+SHIFT, setup at slow: slack +11.781 ns, path group asynchronous
+
+- from ``core_rst_n``
+- to ``u_bb_rx.port_keep[3]$_DFF_PN0_``
+
+::
+
+    1   20.9591    0.0571    0.0288   22.7104 ^ core_rst_n (in)
+    1   25.2380    0.1839    0.7276   23.4380 ^ hold45523/X (sg13g2_dlygate4sd3_1)
+    3  132.4562    0.2251    0.3529   23.7909 ^ input10915/X (sg13g2_buf_4)
+    ...
+    7   42.7485    0.2774    0.3359   28.8735 ^ place39536/X (sg13g2_buf_1)
+    0.2775    0.0030   28.8765 ^ u_bb_rx.port_keep[3]$_DFF_PN0_/RESET_B (sg13g2_sdfrbpq_1)
+    28.8765
+
+SHIFT, hold at fast: slack +0.057 ns, path group scan_clk
+
+- from ``u_ldpc_ctrl.g_lane[102].u_lane.value$_SDFFE_PN0P_``
+- to ``u_store[1].u_ram.u_sram``
+
+::
+
+    0.0272    0.0029    1.0153 ^ u_ldpc_ctrl.g_lane[102].u_lane.value$_SDFFE_PN0P_/CLK (sg13g2_sdfrbpq_2)
+    4   32.3231    0.0624    0.1690    1.1843 ^ u_ldpc_ctrl.g_lane[102].u_lane.value$_SDFFE_PN0P_/Q (sg13g2_sdfrbpq_2)
+    1    5.4008    0.0279    0.2557    1.4400 ^ hold44890/X (sg13g2_dlygate4sd3_1)
+    4  137.4100    0.0966    0.1113    1.5513 ^ place42753/X (sg13g2_buf_4)
+    0.1314    0.0104    1.5617 ^ u_store[1].u_ram.u_sram/A_DIN[38] (RM_IHPSG13_1P_512x64_c2_bm_bist)
+    1.5617
 
 Release 1.4 (run 54)
 --------------------

@@ -4,9 +4,11 @@ Verification runs
 Bench and coverage
 ------------------
 
-The runs of release 1.4's bench, the three runs added for its mends and its
-coverage and mutants are recorded in ``runs/release14.rst``. The sections
-below record earlier releases.
+The bench of release 1.5, its two runs for the mends (``codes`` with
+``block_short_b``, and ``rate_switches``, which was ``rate_switch``) and its
+coverage and mutants are recorded in ``runs/release15.rst``, and release
+1.4's in ``runs/release14.rst``. The sections below record earlier
+releases.
 
 The ten bench runs of design.json pass on the RTL at ``LANES`` = 120
 (``signoff run --only lock,design,bench,coverage``, 10 runs, 23 to 29 s of
