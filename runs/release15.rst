@@ -222,7 +222,18 @@ the crossings and the scan tails.
 Run 57
 ------
 
-RUN57
+Run 57 is one ``make signoff`` in a clean clone of commit "Tree: the split
+of clock nets with slow edges runs again ..." into an empty build folder,
+with the locked limits beside it. It was pulled to commit "Gate before
+detailed routing ..." while it built its clock tree, before its gate. That
+commit changes the gate's limit only, and no stage before the gate reads it.
+Its routed database, its ECO stage's databases and its final database and
+netlist are byte for byte those of run 56, and its GDS differs in its header
+only. Its sign-off gives **SIGNOFF PASS**, 29 checks with lock among them,
+with run 56's figures and record rows. Its own checks give run 56's results:
+the two clock figures fail with the same values, the floorplan check fails
+on 48.28% under the bound of 48% that the run's commit still had, and every
+other check passes, so ``make signoff`` exited 2.
 
 Release 1.4 against release 1.5
 -------------------------------

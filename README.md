@@ -132,7 +132,10 @@ before it reached the gate (a commit that changes the gate's limit only),
 into an empty build folder. Its databases up to the ECO stage's final
 database and netlist are byte for byte those of run 56 (the GDS differs in
 its header only), and its sign-off gives **SIGNOFF PASS**, 29 checks with
-lock among them. RUN57_OWN
+lock among them, and the same record rows. Its own checks give run 56's
+results: the same two clock figures fail, the floorplan check fails on the
+starting utilization under its old bound (the run was at the gate's
+commit), and every other check passes. `make signoff` therefore exited 2.
 
 The two faults, their bench runs (each fails on release 1.4's RTL and passes
 on the mended RTL), the layout and what was not checked are recorded in
