@@ -197,17 +197,19 @@ extraction (``runs/clock_figures.txt``):
    FUNC8       typ   clock_pin_slew               0.208     0.150  FAIL
 
 At global route the same figures read 2.260 to 2.306 ns and 0.111 ns. The
-port registers hang on the south band, which has no delay stages of its
-own, at the early end of a CORE spread of 0.401 ns (0.274 ns in run 54). On
+port registers hang on the south band. That band held the latest sink on
+the placement estimate (mean 1.885 ns, latest 2.072 ns before the root
+delay), so it has no delay stages of its own, and the port registers sit at
+the early end of a CORE spread of 0.401 ns (0.274 ns in run 54). On
 sign-off's extraction every stage of their clock path is 5% to 15% faster
 than on the global route's, 1.974 ns against 2.148 ns of early arrival at
 ``u_bb_rx.port_data[16]``, and the ECO stage moves late leaves only. The
 slew is at the input of a leaf buffer at the far end of
 ``clknet_5_5_0_core_tree_channel_out``, a ``sg13g2_buf_16`` net whose six
 loads spread 550 um east of its driver. Why its slew nearly doubled from
-global route to the final layout was not read. Both are left as found: a fix needs
-a new tree step or an ECO on the routed database and a new sign-off, which
-did not fit this release. Sign-off's own clock check, which reads register
+global route to the final layout was not read. Both are left as found. A
+fix needs a new tree step or an ECO on the routed database and a new
+sign-off, which did not fit this release. Sign-off's own clock check, which reads register
 clock pins, passes (89.3 ps at typical).
 
 Every other own check passes: scan shift (0 mismatches over 7,859 flops in
