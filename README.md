@@ -137,6 +137,10 @@ results: the same two clock figures fail, the floorplan check fails on the
 starting utilization under its old bound (the run was at the gate's
 commit), and every other check passes. `make signoff` therefore exited 2.
 
+`signoff run signoff/bicm.toml -j 12 --release` on run 56's build, after
+the record: **SIGNOFF PASS**, 30 checks passed, record among them with 18 of
+18 figures (frozen, rebuilt, levels and faults not applicable).
+
 The two faults, their bench runs (each fails on release 1.4's RTL and passes
 on the mended RTL), the layout and what was not checked are recorded in
 `runs/release15.rst`. The integration changes are in doc/integration.rst,
@@ -157,8 +161,6 @@ Open, and listed in `runs/release15.rst`:
 - No spare cells, as in release 1.4.
 - No bench run places a framer request during START itself, and
   `stop_answers` stops with one interleaver row.
-- `signoff run signoff/bicm.toml --release` was not run on release 1.5's
-  build.
 - Hold at fast is +0.057 ns in every mode, positive but under the 0.06 ns
   margin that the ECO stage repairs to.
 - The synthesized netlist holds about 52,000 buffers, against about 13,000
