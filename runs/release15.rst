@@ -237,6 +237,14 @@ the two clock figures fail with the same values, the floorplan check fails
 on 48.28% under the bound of 48% that the run's commit still had, and every
 other check passes, so ``make signoff`` exited 2.
 
+``signoff run signoff/bicm.toml -j 12 --release`` on run 56's build, after
+the record:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS bicm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Release 1.4 against release 1.5
 -------------------------------
 
@@ -297,7 +305,5 @@ Not checked, and open
 - The three surviving mutants of release 1.4 still survive.
 - Hold at fast is +0.057 ns in every mode, positive but under the 0.06 ns
   that the ECO stage repairs to.
-- ``signoff run signoff/bicm.toml --release`` was not run on release 1.5's
-  build.
 - Run 56 was taken up again twice inside its build, from the tree step and
   from the gate. Run 57 rebuilds it from a clean clone.
