@@ -58,3 +58,32 @@ proc bicm_buffer {name master_name net x y} {
   bicm_move $name $x $y
   return $output
 }
+
+# Registers behind the ports whose names match pattern, found by walking
+# from each port through its port buffers and delay cells. Returns their
+# instance names.
+proc bicm_port_registers {pattern} {
+  set registers {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match $pattern [$bterm getName]]} continue
+    set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+    set nets [list [$bterm getNet]]
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {$output ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {[[$inst getMaster] isSequential]} {
+            dict set registers [$inst getName] 1
+          } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+            lappend next [[$inst findITerm [expr {$output ? "A" : "X"}]] getNet]
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return [dict keys $registers]
+}

@@ -67,16 +67,21 @@ set_max_transition 2.25 [current_design]
 # before the clock edits below, which change nets and so drop their
 # extracted wire; read afterwards it came out as if the nets had no wire.
 set ::bicm_clock_slew {}
+set ::bicm_clock_load_slew {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [bicm_driver $net] eq "NULL"} continue
   if {[catch {get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"} loads]} {
     error "bicm eco: clock net [$net getName] is not found by name"
   }
   set worst 0.0
+  set slews {}
   foreach pin $loads {
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
+    set slew [get_property $pin slew_max]
+    set worst [expr {max($worst, $slew)}]
+    lappend slews [get_full_name $pin] $slew
   }
   dict set ::bicm_clock_slew [$net getName] $worst
+  dict set ::bicm_clock_load_slew [$net getName] $slews
 }
 report_tns -digits 3
 
@@ -267,26 +272,111 @@ dict for {name times} [bicm_leaves [bicm_group_pins]] {
 puts "bicm eco: $restored leaves restored"
 bicm_report_window after
 
+# baseband port registers
+#
+# The requirements put the baseband port registers between 2.1 and 2.7 ns
+# at the slow corner, since the port budget assumes that the formatter sees
+# the same insertion. A leaf buffer that clocks one of them and whose
+# earliest sink comes in before 2.25 ns on this extraction gets buffers
+# ahead of it until it reaches 2.25 ns, short of the latest sink. The
+# 0.15 ns above the window's lower end is for the route of the new buffers
+# and for sign-off's extraction, which put these registers 0.05 ns earlier
+# than this one in run 56 (2.035 ns against 2.085 ns).
+set port_registers [concat [bicm_port_registers bb_*] [bicm_port_registers cfg_phase]]
+set port_target 2.25e-9
+proc bicm_port_leaves {registers} {
+  set leaves {}
+  foreach register $registers {
+    set net [[[bicm_inst $register] findITerm CLK] getNet]
+    set driver [bicm_driver $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      error "bicm eco: port register $register has no leaf buffer"
+    }
+    dict set leaves [[$driver getInst] getName] 1
+  }
+  return [dict keys $leaves]
+}
+proc bicm_report_ports {label registers} {
+  set times [lmap register $registers {bicm_group_arrival [get_pins $register/CLK]}]
+  puts [format "bicm eco: %d baseband port registers %s from %.3f to %.3f ns" [llength $registers] $label \
+    [expr {[tcl::mathfunc::min {*}$times] * 1e9}] [expr {[tcl::mathfunc::max {*}$times] * 1e9}]]
+}
+bicm_report_ports before $port_registers
+foreach pass {1 2} {
+  set all_leaves [bicm_leaves [bicm_group_pins]]
+  set port_leaves {}
+  foreach name [bicm_port_leaves $port_registers] {
+    lassign [dict get $all_leaves $name] early late
+    if {$early >= $port_target} continue
+    # the count of stages is rounded up, so that the leaf reaches the target
+    dict set port_leaves $name [list [expr {$early - 0.5 * $stage_delay}] $late]
+  }
+  bicm_pad_leaves $port_leaves $port_target $latest $stage_delay port_$pass
+  bicm_legalize
+}
+bicm_report_ports after $port_registers
+
 # clock edges
 #
-# The clock pin slew limit of 150 ps is judged at the typical corner, where
-# edges are about a third faster than at the slow one. A buffer of the tree
-# whose loads see more than 200 ps at the slow corner is upsized one step.
+# The clock pin slew limit of 150 ps is judged at the typical corner. On a
+# net whose edge the driver sets, the typical corner is about a third faster
+# than the slow one, but on a long net whose edge its wire sets, only 15%
+# faster: in run 56 three nets of the channel band between the store rows,
+# each a buf_16 driving five leaf buffers 560 um to 590 um away, read 0.19 ns
+# to 0.25 ns at slow and up to 0.208 ns at typical on the final layout, where
+# the global route had read at most 0.111 ns at typical. Their routes detour
+# round the crowded channel. A net whose loads see more than 150 ps at the
+# slow corner is therefore mended. A smaller buffer is upsized one step. A
+# buf_16 gets a second buf_16 halfway to the loads over 150 ps, which takes
+# those loads, so that each wire is about half as long.
 set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set upsized 0
+set repeated 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [bicm_driver $net]
-  if {$driver eq "NULL"} continue
+  if {$driver eq "NULL" || ![dict exists $::bicm_clock_slew [$net getName]]} continue
+  if {[dict get $::bicm_clock_slew [$net getName]] <= 0.15} continue
   set inst [$driver getInst]
   set size [lsearch -exact $sizes [[$inst getMaster] getName]]
-  if {$size < 0 || $size == [llength $sizes] - 1 || ![dict exists $::bicm_clock_slew [$net getName]]} continue
-  if {[dict get $::bicm_clock_slew [$net getName]] > 0.2} {
+  if {$size < 0} continue
+  if {$size < [llength $sizes] - 1} {
     $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
     incr upsized
+    continue
   }
+  set far {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach {name slew} [dict get $::bicm_clock_load_slew [$net getName]] {
+    if {$slew <= 0.15} continue
+    set pin [sta::find_pin $name]
+    set load [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
+    if {[$load getNet] eq "NULL" || [[$load getNet] getName] ne [$net getName]} continue
+    lassign [[$load getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    lappend far $load
+  }
+  if {![llength $far]} continue
+  lassign [$inst getLocation] driver_x driver_y
+  set x [expr {($driver_x + $sum_x / [llength $far]) / 2.0 / $dbu}]
+  set y [expr {($driver_y + $sum_y / [llength $far]) / 2.0 / $dbu}]
+  set name [$inst getName]_repeat
+  while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_out] ne "NULL"} {
+    append name _1
+  }
+  set repeat_net [bicm_buffer $name sg13g2_buf_16 $net $x $y]
+  foreach load $far {
+    $load disconnect
+    $load connect $repeat_net
+  }
+  puts [format "bicm eco: %s, %.3f ns at slow, %d loads taken by %s at %.0f %.0f" [$net getName] \
+    [dict get $::bicm_clock_slew [$net getName]] [llength $far] $name $x $y]
+  incr repeated
 }
-puts "bicm eco: $upsized clock buffers upsized"
+bicm_legalize
+puts "bicm eco: $upsized clock buffers upsized, $repeated clock nets given a second buffer"
 bicm_report_window "with the upsized buffers"
 
 # The new and split clock nets are estimated before the repair judges them.
