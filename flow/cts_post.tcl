@@ -440,6 +440,58 @@ foreach pass {a b} {
     [expr {[bicm_mean_arrival core_clk] - 0.1e-9}] $delay_kinds 3
 }
 
+# baseband port registers
+#
+# The requirements put the baseband port registers between 2.1 and 2.7 ns
+# at the slow corner, since the port budget assumes that the formatter sees
+# the same insertion. They hang on leaves of the south band beside the west
+# pins, and that band, which holds the latest sinks before the root delay,
+# has no delay stages of its own. In run 56 they came in at 2.122 ns on the
+# placement estimate here, 2.260 ns at global route and 2.035 ns on the final
+# layout. Each leaf that clocks one of them gets a sg13g2_buf_4 ahead of it,
+# one round at a time, until its earliest sink reaches the CORE mean of
+# 2.3 ns on the placement estimate, which by run 56's offsets puts them near
+# 2.44 ns at global route and 2.21 ns on the final layout. A leaf whose
+# latest sink has passed the latest CORE sink gets no more.
+set port_registers [concat [bicm_port_registers bb_*] [bicm_port_registers cfg_phase]]
+set port_leaves {}
+foreach register $port_registers {
+  dict set port_leaves [[[bicm_driver [[[bicm_inst $register] findITerm CLK] getNet]] getInst] getName] 1
+}
+set port_leaves [dict keys $port_leaves]
+set port_target 2.3e-9
+set core_latest [tcl::mathfunc::max {*}[dict values [bicm_register_pins core_clk slow]]]
+proc bicm_leaf_times {leaf} {
+  set pins {}
+  foreach iterm [bicm_loads [bicm_output_net $leaf]] {
+    if {[[[$iterm getInst] getMaster] isSequential]} {
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return [dict values [bicm_arrivals $pins core_clk slow]]
+}
+set port_buffers 0
+for {set round 1} {$round <= 4} {incr round} {
+  set added 0
+  foreach leaf $port_leaves {
+    set times [bicm_leaf_times $leaf]
+    if {[tcl::mathfunc::min {*}$times] >= $port_target || [tcl::mathfunc::max {*}$times] > $core_latest} continue
+    set input [[bicm_inst $leaf] findITerm A]
+    lassign [[bicm_inst $leaf] getLocation] x y
+    set delayed [bicm_buffer ${leaf}_port_$round sg13g2_buf_4 [$input getNet] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    $input disconnect
+    $input connect $delayed
+    incr added
+  }
+  if {!$added} break
+  incr port_buffers $added
+  estimate_parasitics -placement
+}
+set times [dict values [bicm_arrivals [lmap register $port_registers {get_pins $register/CLK}] core_clk slow]]
+puts [format "bicm cts: %d baseband port registers on %d leaves, %d buffers ahead of them, from %.3f to %.3f ns" \
+  [llength $port_registers] [llength $port_leaves] $port_buffers \
+  [expr {[tcl::mathfunc::min {*}$times] * 1e9}] [expr {[tcl::mathfunc::max {*}$times] * 1e9}]]
+
 # framer clock ports
 #
 # fa_clk and fb_clk leave through their port buffers. Each buffer is tried on

@@ -18,10 +18,21 @@ set fanout_limit 8
 # margin for the extraction. Insertion is held to the final limit, because
 # the latest CORE sink came in 0.093 ns (run 49) and 0.099 ns (run 54)
 # earlier on the final layout than at global route, after the ECO stage has
-# moved its late leaves up.
+# moved its late leaves up. The baseband port registers came in 0.225 ns
+# earlier on the final layout than at global route (run 56: 2.260 ns against
+# 2.035 ns), so the window's lower end is 0.25 ns higher here. Its upper end
+# stays, since the final layout comes in earlier. Clock pin slew keeps its
+# margin of 20 ps. In run 56 the global route read 0.092 ns at typical on a
+# pin that read 0.189 ns on the final layout, and 0.111 ns on one that read
+# 0.208 ns, where the detailed route took four long nets round the crowded
+# channel between the store rows. A limit that caught both would lie under
+# 0.092 ns, over which 14 of the 1,379 clock nets of that global route came,
+# and the tree step does not aim that low. The ECO stage judges clock pin
+# slew on the extracted layout instead.
 if {[info exists ::env(CLOCK_FIGURES_GATE)]} {
   set skew_limit 0.5
   set typical_slew_limit 0.130
+  set window {2.35 2.7}
   set corners {slow typ}
 }
 
