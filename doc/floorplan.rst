@@ -77,7 +77,7 @@ freeze on ``flow/floorplan.tcl`` sets the frozen die (0 0 2,755.20 1,837.08
 um) and core (22.56 15.12 2,732.64 1,821.96 um) as numbers, so that a netlist
 change moves the utilization and not the outline. The script reports the
 utilization of each run against the 47% start, and the floorplan check holds
-it to 47% within one point and both aspect ratios to 1.5 within 1%. The
+it to 46% to 49% and both aspect ratios to 1.5 within 1%. The
 netlist after the RTL changes of the closure (run 34) comes to 47.54%.
 
 Wire parasitics
@@ -541,8 +541,9 @@ Clock tree targets
 The targets are measured by ``make clock-figures`` on the routed design at
 every corner and mode. The gate before detailed routing (``make
 route-gate``) measures them on the global route's own parasitics with
-tighter limits, because the extraction can still move them: insertion
-2.6 ns at slow, skew 0.5 ns at slow and clock pin slew 130 ps at typical.
+tighter limits, because the extraction can still move them: skew 0.5 ns at
+slow, clock pin slew 130 ps at typical and the baseband port registers
+between 2.35 and 2.7 ns at slow, with insertion at its final 2.7 ns.
 The gate also holds setup at slow and hold at fast, overall and on the worst
 path between two bands, to run 37's global route.
 
