@@ -447,8 +447,8 @@ foreach pass {a b} {
 # the same insertion. They hang on leaves of the south band beside the west
 # pins, and that band, which holds the latest sinks before the root delay,
 # has no delay stages of its own. In run 56 they came in at 2.122 ns on the
-# placement estimate here, 2.260 ns at global route and 2.035 ns on the final
-# layout. Each leaf that clocks one of them gets a sg13g2_buf_4 ahead of it,
+# placement estimate here, 2.260 ns at global route and 2.079 ns on the final
+# layout with sign-off's extraction. Each leaf that clocks one of them gets a sg13g2_buf_4 ahead of it,
 # one round at a time, until its earliest sink reaches the CORE mean of
 # 2.3 ns on the placement estimate, which by run 56's offsets puts them near
 # 2.44 ns at global route and 2.21 ns on the final layout. A leaf whose

@@ -280,8 +280,8 @@ bicm_report_window after
 # earliest sink comes in before 2.25 ns on this extraction gets buffers
 # ahead of it until it reaches 2.25 ns, short of the latest sink. The
 # 0.15 ns above the window's lower end is for the route of the new buffers
-# and for sign-off's extraction, which put these registers 0.05 ns earlier
-# than this one in run 56 (2.035 ns against 2.085 ns).
+# and for sign-off's extraction. In run 56 this extraction read these
+# registers at 2.085 ns, and sign-off's at 2.079 ns.
 set port_registers [concat [bicm_port_registers bb_*] [bicm_port_registers cfg_phase]]
 set port_target 2.25e-9
 proc bicm_port_leaves {registers} {

@@ -16,15 +16,16 @@ set fanout_limit 8
 
 # The gate before detailed routing judges the global-route estimate with
 # margin for the extraction. Insertion is held to the final limit, because
-# the latest CORE sink came in 0.093 ns (run 49) and 0.099 ns (run 54)
-# earlier on the final layout than at global route, after the ECO stage has
-# moved its late leaves up. The baseband port registers came in 0.225 ns
-# earlier on the final layout than at global route (run 56: 2.260 ns against
-# 2.035 ns), so the window's lower end is 0.25 ns higher here. Its upper end
-# stays, since the final layout comes in earlier. Clock pin slew keeps its
-# margin of 20 ps. In run 56 the global route read 0.092 ns at typical on a
-# pin that read 0.189 ns on the final layout, and 0.111 ns on one that read
-# 0.208 ns, where the detailed route took four long nets round the crowded
+# the latest CORE sink comes in earlier on the final layout than at global
+# route: by 0.093 ns (run 49) and 0.099 ns (run 54) on the flow's own
+# extraction, and by 0.025 ns (run 56, 2.660 ns against 2.635 ns) on
+# sign-off's. The baseband port registers came in 0.181 ns earlier on the
+# final layout than at global route (run 56: 2.260 ns against 2.079 ns on
+# sign-off's extraction), so the window's lower end is 0.25 ns higher here.
+# Its upper end stays, since the final layout comes in earlier. Clock pin
+# slew keeps its margin of 20 ps. In run 56 the global route read 0.092 ns
+# at typical on a pin that read 0.189 ns on the final layout, and 0.111 ns
+# on one that read 0.208 ns, where the detailed route took four long nets round the crowded
 # channel between the store rows. A limit that caught both would lie under
 # 0.092 ns, over which 14 of the 1,379 clock nets of that global route came,
 # and the tree step does not aim that low. The ECO stage judges clock pin
@@ -159,11 +160,13 @@ read_sdc $sdc
 #
 # Sign-off's extraction for this corner (CLOCK_FIGURES_PARASITICS for another
 # configuration's) comes first, then the flow's own
-# SPEF of the final database. A database before routing can be judged on
-# the placement estimate only when asked for by CLOCK_FIGURES_ESTIMATE.
+# SPEF of the final database. Sign-off names each file by its corner's
+# library view, slow_1p08V_125C.spef for slow. A database before routing can
+# be judged on the placement estimate only when asked for by
+# CLOCK_FIGURES_ESTIMATE.
 set spef ""
 set signoff_parasitics [expr {[info exists ::env(CLOCK_FIGURES_PARASITICS)] ? $::env(CLOCK_FIGURES_PARASITICS) : "$root/build/signoff/bicm/parasitics"}]
-foreach candidate [list $signoff_parasitics/$corner.spef [file rootname $odb].spef] {
+foreach candidate [list $signoff_parasitics/$corner.spef {*}[lsort [glob -nocomplain $signoff_parasitics/${corner}_*.spef]] [file rootname $odb].spef] {
   if {[file exists $candidate] && [file mtime $candidate] >= [file mtime $odb]} {
     set spef $candidate
     break
@@ -466,34 +469,12 @@ dict for {domain entries} $domain_times {
 # baseband port registers at the slow corner
 #
 # The registers behind bb_* and cfg_phase are found by walking from each
-# port through its port buffers.
-proc port_registers {pattern} {
-  set registers {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {![string match $pattern [$bterm getName]]} continue
-    set output [expr {[$bterm getIoType] eq "OUTPUT"}]
-    set nets [list [$bterm getNet]]
-    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
-      set next {}
-      foreach net $nets {
-        foreach iterm [$net getITerms] {
-          if {$output ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
-          set inst [$iterm getInst]
-          if {[[$inst getMaster] isSequential]} {
-            dict set registers [$inst getName] 1
-          } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
-            lappend next [[$inst findITerm [expr {$output ? "A" : "X"}]] getNet]
-          }
-        }
-      }
-      set nets $next
-    }
-  }
-  return [dict keys $registers]
-}
+# port through its port buffers (bicm_port_registers, flow/clock_nets.tcl,
+# which the tree and ECO steps use too).
+source $root/flow/clock_nets.tcl
 
 if {$corner eq "slow" && $mode ne "SHIFT"} {
-  set registers [concat [port_registers bb_*] [port_registers cfg_phase]]
+  set registers [concat [bicm_port_registers bb_*] [bicm_port_registers cfg_phase]]
   set times {}
   foreach register $registers {
     set found [arrivals [get_pins $register/CLK]]
@@ -591,7 +572,7 @@ foreach {port prefix} {fa_clk fa fb_clk fb} {
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[string match ${prefix}_* $name] && $name ne $port} {
-      lappend registers {*}[port_registers [string map {[ {\[} ] {\]}} $name]]
+      lappend registers {*}[bicm_port_registers [string map {[ {\[} ] {\]}} $name]]
     }
   }
   set times {}
