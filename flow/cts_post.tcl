@@ -424,16 +424,17 @@ foreach {clock clock_name} {core core_clk cell cell_clk} {
   }
 }
 
-# The CORE mean is set 0.1 ns under the 2.4 ns of the plan, because the
-# late arrival with its 5% derate is what the insertion limit of 2.7 ns holds.
-# The CFG tree spreads wider than its mean suggests, so its mean is set
+# The CORE mean is set 0.15 ns under the 2.4 ns of the plan, because the
+# late arrival with its 5% derate is what the insertion limit of 2.7 ns holds:
+# a mean of 2.272 ns put the latest sink at 2.706 ns at global route in
+# SHIFT (run 58) and at 2.660 ns in run 56. The CFG tree spreads wider than its mean suggests, so its mean is set
 # 0.1 ns under the CORE mean to keep both inside one 0.6 ns window.
 # Stages in a chain add less than each alone (run 38: three dlygate4sd1_1
 # added 0.66 ns where one alone measured 0.27 ns), so a second chain ahead of
 # the first takes up what is left.
 set delay_kinds {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 foreach pass {a b} {
-  bicm_root_delay core_root_delay_$pass [bicm_output_net u_clk_rst.u_core_mux.u_cell] core_clk 2.3e-9 $delay_kinds 3
+  bicm_root_delay core_root_delay_$pass [bicm_output_net u_clk_rst.u_core_mux.u_cell] core_clk 2.25e-9 $delay_kinds 3
 }
 foreach pass {a b} {
   bicm_root_delay cfg_root_delay_$pass [bicm_output_net u_clk_rst.u_cfg_mux.u_cell] cfg_clk \
@@ -447,12 +448,12 @@ foreach pass {a b} {
 # the same insertion. They hang on leaves of the south band beside the west
 # pins, and that band, which holds the latest sinks before the root delay,
 # has no delay stages of its own. In run 56 they came in at 2.122 ns on the
-# placement estimate here, 2.260 ns at global route and 2.079 ns on the final
-# layout with sign-off's extraction. Each leaf that clocks one of them gets a sg13g2_buf_4 ahead of it,
-# one round at a time, until its earliest sink reaches the CORE mean of
-# 2.3 ns on the placement estimate, which by run 56's offsets puts them near
-# 2.44 ns at global route and 2.21 ns on the final layout. A leaf whose
-# latest sink has passed the latest CORE sink gets no more.
+# placement estimate here, 2.260 ns at global route and 2.079 ns on the
+# final layout with sign-off's extraction. Each leaf that clocks one of them
+# gets a sg13g2_buf_4 ahead of it, one round at a time, until its earliest
+# sink reaches 2.3 ns on the placement estimate, which by run 56's offsets
+# puts them near 2.44 ns at global route and 2.26 ns on the final layout. A
+# leaf whose latest sink has passed the latest CORE sink gets no more.
 set port_registers [concat [bicm_port_registers bb_*] [bicm_port_registers cfg_phase]]
 set port_leaves {}
 foreach register $port_registers {
