@@ -425,14 +425,23 @@ each SRAM is clocked with its capture registers.
 
 A chain of delay cells (``sg13g2_dlygate4sd3_1``, ``sg13g2_dlygate4sd1_1``,
 ``sg13g2_buf_2``) between the test mux and the trunk brings the mean register
-arrival of CORE to 2.3 ns at the slow corner. One cell of each kind is
+arrival of CORE to 2.25 ns at the slow corner. One cell of each kind is
 measured, and the chain is the mix of up to three of each whose delay comes
 nearest the shortfall, with an excess counted twice. Cells in a chain add
 less than each alone, so a second chain is measured and built ahead of the
-first for what is left. The target is 0.1 ns under the middle of the 2.1 to
-2.7 ns window because the insertion limit is held by the late arrival. With
-the 5% late derate a mean of 2.3 ns puts the latest sinks near 2.7 ns, while
-2.4 ns would put them near 2.8 ns.
+first for what is left. The target is 0.15 ns under the middle of the 2.1 to
+2.7 ns window because the insertion limit is held by the late arrival: a mean
+of 2.272 ns put the latest sink at 2.660 ns at global route in run 56 and at
+2.706 ns in run 58's first tree.
+
+The baseband port registers hang on leaves of the south band beside the
+west pins, and that band, which holds the latest sinks before the root
+delay, has no delay stages of its own. Each leaf that clocks a port register
+therefore gets a ``sg13g2_buf_4`` ahead of it, one round at a time, until
+its earliest sink reaches 2.3 ns on the placement estimate, and no more once
+its latest sink has passed the latest CORE sink. The global route reads
+these registers about 0.14 ns later than the placement estimate, and
+sign-off's extraction of the final layout about 0.04 ns earlier (run 56).
 
 The CFG divider is clocked from the CORE root net ahead of this delay. The
 divider register then drives the CFG test mux, whose output carries the
@@ -510,8 +519,15 @@ sink lies more than 0.55 ns before the latest sink then gets
 side add less than one alone. On the band trees the spread is narrow and the
 ECO only trims. A leaf that the buffers would push past
 the latest sink keeps its own input. Buffers rather than delay cells keep the
-clock edges sharp. A tree buffer whose loads see more than 200 ps at the slow
-corner is upsized one step. Only the nets whose pins changed are then routed
+clock edges sharp. Each leaf that clocks a baseband port register gets
+``sg13g2_buf_4`` buffers ahead of it, in two passes, until its earliest sink
+comes in at 2.25 ns, 0.15 ns over the lower end of the port registers'
+window, short of the latest sink. A clock net whose loads see more than
+150 ps at the slow corner is mended, because on a long net whose wire sets
+the edge the typical corner is only about 15% faster than the slow one: a
+tree buffer smaller than ``sg13g2_buf_16`` is upsized one step, and a
+``sg13g2_buf_16`` gets a second one halfway to its loads over 150 ps, which
+takes those loads. Only the nets whose pins changed are then routed
 again, and the rest of the routing stands (``runs/physical_design.rst``, runs
 34 to 36).
 

@@ -188,8 +188,10 @@ The check's upper bound is now 49% (commit "Floorplan check: starting
 utilization bound raised ..."), and run 56's databases pass it. This widens
 a check of the project's own, and it is listed below.
 
-The clock figures failed on two figures of the final layout, with sign-off's
-extraction (``runs/clock_figures.txt``):
+The clock figures failed on two figures of the final layout, read on the
+flow's own extraction of the final database, since the script missed
+sign-off's files by their names (``runs/release16.rst`` gives the figures
+on sign-off's extraction: 2.079 ns and 0.208 ns):
 
 .. code-block:: text
 
@@ -200,8 +202,8 @@ At global route the same figures read 2.260 to 2.306 ns and 0.111 ns. The
 port registers hang on the south band. That band held the latest sink on
 the placement estimate (mean 1.885 ns, latest 2.072 ns before the root
 delay), so it has no delay stages of its own, and the port registers sit at
-the early end of a CORE spread of 0.401 ns (0.274 ns in run 54). On
-sign-off's extraction every stage of their clock path is 5% to 15% faster
+the early end of a CORE spread of 0.401 ns (0.274 ns in run 54). On the
+flow's extraction every stage of their clock path is 5% to 15% faster
 than on the global route's, 1.974 ns against 2.148 ns of early arrival at
 ``u_bb_rx.port_data[16]``, and the ECO stage moves late leaves only. The
 slew is at the input of a leaf buffer at the far end of
@@ -294,7 +296,8 @@ Not checked, and open
 - The gate before detailed routing now holds CORE insertion to 2.7 ns. In
   run 56 the ECO stage moved no late leaf, and the latest CORE sink still
   came in 0.102 ns earlier on the final layout (2.558 ns) than at global
-  route (2.660 ns), because sign-off's extraction is faster.
+  route (2.660 ns) on the flow's own extraction; on sign-off's it came in
+  at 2.635 ns (``runs/release16.rst``).
 - The Type B pairs and rule are typed into the specification as A/322
   section 6.2.3 gives them. The standard could not be read on this machine,
   so the model and the RTL agree with that table and rule, and no cells of

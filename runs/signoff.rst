@@ -1,13 +1,119 @@
 Sign-off
 ========
 
-Release 1.5 is signed off with ``signoff/bicm.toml`` on its final database,
-and so was release 1.4. Releases 1.2 and 1.3 were signed off on one build,
+Release 1.6 is signed off with ``signoff/bicm.toml`` on its final database,
+and so were releases 1.5 and 1.4. Releases 1.2 and 1.3 were signed off on one build,
 release 1.2 with ``signoff/bicm.toml`` on the base database and release 1.3
 with ``signoff/bicm_eco.toml`` on the ECO's. The worst paths of each mode
 below are written by ``scripts/worst_paths.py`` from sign-off's timing
 reports (``build/signoff/NAME/timing``): the worst setup path at slow and the
 worst hold path at fast, with the data path's first and last lines.
+
+Release 1.6 (run 58)
+--------------------
+
+Run 58 is the layout of commit "Tree: CORE mean target 2.25 ns ...", taken
+up again from its tree step (``runs/release16.rst``). With the locked limits
+beside the clone, ``signoff run signoff/bicm.toml -j 14 --record`` on its
+final database in ``make signoff`` gave:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  electrical   28 of 28 items passed, 145 s
+   PASS  slack        63 of 63 items passed, 167 s
+   PASS  drc          3 of 3 items passed, 2294 s
+   figures: ... power_mw=56.729 period_ns=8.6956 setup_slack_ns=0.15972 hold_slack_ns=0.016502 ...
+   SIGNOFF PASS bicm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` holds that run's record.
+
+Worst paths of release 1.6 (run 58)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+FUNC8, setup at slow: slack +0.160 ns, path group core_clk
+
+- from ``u_ldpc_ctrl.op_shift[8]$_DFFE_PN0P_``
+- to ``u_ldpc_ctrl.u_row_shift.g_level[5].bits_in[101]$_DFF_PN0_``
+
+::
+
+    0.0433    0.0019    2.2960 ^ u_ldpc_ctrl.op_shift[8]$_DFFE_PN0P_/CLK (sg13g2_sdfrbpq_1)
+    3   48.4278    0.2605    0.5203    2.8163 v u_ldpc_ctrl.op_shift[8]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+    8   70.7781    0.3696    0.4611    3.2774 v place42194/X (sg13g2_buf_1)
+    ...
+    1  141.6940    0.2411    0.4443    9.9155 ^ place35371/X (sg13g2_buf_4)
+    0.2526    0.0433    9.9588 ^ u_ldpc_ctrl.u_row_shift.g_level[5].bits_in[101]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+    9.9588
+
+FUNC8, hold at fast: slack +0.023 ns, path group core_clk
+
+- from ``u_ldpc_ctrl.g_lane[98].u_lane.value$_SDFFE_PN0P_``
+- to ``u_ldpc_ctrl.g_lane[103].u_lane.value$_SDFFE_PN0P_``
+
+::
+
+    0.0271    0.0026    0.9488 ^ u_ldpc_ctrl.g_lane[98].u_lane.value$_SDFFE_PN0P_/CLK (sg13g2_sdfrbpq_2)
+    4   33.6163    0.0553    0.1710    1.1199 v u_ldpc_ctrl.g_lane[98].u_lane.value$_SDFFE_PN0P_/Q (sg13g2_sdfrbpq_2)
+    0.0554    0.0016    1.1215 v u_ldpc_ctrl.g_lane[103].u_lane.value$_SDFFE_PN0P_/SCD (sg13g2_sdfrbpq_2)
+    1.1215
+
+FUNC6, setup at slow: slack +0.160 ns, path group core_clk
+
+- from ``u_ldpc_ctrl.op_shift[8]$_DFFE_PN0P_``
+- to ``u_ldpc_ctrl.u_row_shift.g_level[5].bits_in[101]$_DFF_PN0_``
+
+::
+
+    0.0433    0.0019    2.2960 ^ u_ldpc_ctrl.op_shift[8]$_DFFE_PN0P_/CLK (sg13g2_sdfrbpq_1)
+    3   48.4278    0.2605    0.5203    2.8163 v u_ldpc_ctrl.op_shift[8]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+    8   70.7781    0.3696    0.4611    3.2774 v place42194/X (sg13g2_buf_1)
+    ...
+    1  141.6940    0.2411    0.4443    9.9155 ^ place35371/X (sg13g2_buf_4)
+    0.2526    0.0433    9.9588 ^ u_ldpc_ctrl.u_row_shift.g_level[5].bits_in[101]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+    9.9588
+
+FUNC6, hold at fast: slack +0.023 ns, path group core_clk
+
+- from ``u_ldpc_ctrl.g_lane[98].u_lane.value$_SDFFE_PN0P_``
+- to ``u_ldpc_ctrl.g_lane[103].u_lane.value$_SDFFE_PN0P_``
+
+::
+
+    0.0271    0.0026    0.9488 ^ u_ldpc_ctrl.g_lane[98].u_lane.value$_SDFFE_PN0P_/CLK (sg13g2_sdfrbpq_2)
+    4   33.6163    0.0553    0.1710    1.1199 v u_ldpc_ctrl.g_lane[98].u_lane.value$_SDFFE_PN0P_/Q (sg13g2_sdfrbpq_2)
+    0.0554    0.0016    1.1215 v u_ldpc_ctrl.g_lane[103].u_lane.value$_SDFFE_PN0P_/SCD (sg13g2_sdfrbpq_2)
+    1.1215
+
+SHIFT, setup at slow: slack +11.541 ns, path group scan_clk
+
+- from ``cell_rst_n``
+- to ``u_intlv_b.row[2]$_DFFE_PN0P_``
+
+::
+
+    1    8.3311    0.0402    0.0114   22.6465 ^ cell_rst_n (in)
+    2  163.4920    0.2699    0.2924   22.9388 ^ input10914/X (sg13g2_buf_4)
+    2   56.9892    0.2157    0.4889   23.4277 ^ u_clk_rst.u_dp_rst_mux_b.u_cell/X (sg13g2_mux2_2)
+    ...
+    1    3.3681    0.1725    0.1955   29.7253 ^ _135093_/Y (sg13g2_nor3_1)
+    0.1725    0.0001   29.7255 ^ u_intlv_b.row[2]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)
+    29.7255
+
+SHIFT, hold at fast: slack +0.017 ns, path group scan_clk
+
+- from ``u_cfg_regs.nuc_data[8]$_DFFE_PP_``
+- to ``u_intlv_a.din_half[8]$_SDFFE_PN0P_``
+
+::
+
+    0.0216    0.0007    0.7140 ^ u_cfg_regs.nuc_data[8]$_DFFE_PP_/CLK (sg13g2_sdfrbpq_2)
+    3   90.6385    0.1089    0.2075    0.9215 v u_cfg_regs.nuc_data[8]$_DFFE_PP_/Q (sg13g2_sdfrbpq_2)
+    1   83.0567    0.0941    0.1498    1.0713 v place39034/X (sg13g2_buf_2)
+    ...
+    1    3.5512    0.0275    0.0417    1.3446 v _136493_/Y (sg13g2_a21oi_1)
+    0.0275    0.0001    1.3448 v u_intlv_a.din_half[8]$_SDFFE_PN0P_/D (sg13g2_sdfrbpq_1)
+    1.3448
 
 Release 1.5 (run 56)
 --------------------
@@ -26,8 +132,6 @@ database at commit "Gate before detailed routing ..." gave:
    PASS  drc          3 of 3 items passed, 2588 s
    figures: ... power_mw=56.579 period_ns=8.6956 setup_slack_ns=0.21044 hold_slack_ns=0.057245 ...
    SIGNOFF PASS bicm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-
-``runs/signoff.csv`` holds that run's record.
 
 Worst paths of release 1.5 (run 56)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
