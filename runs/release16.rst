@@ -65,9 +65,9 @@ Mends
   window's lower end for the 0.181 ns by which run 56's registers came in
   earlier on the final layout. The slew limit stays at 130 ps with the
   reason in the script: the global route read 0.092 ns on a pin that read
-  0.189 ns on the final layout, a limit under that would hold 14 of the
-  1,379 clock nets of run 56's global route, and the tree step does not aim
-  that low. The final slew is mended after the route instead.
+  0.189 ns on the final layout, 14 of the 1,379 clock nets of run 56's
+  global route read more than 0.09 ns, and the tree step does not aim that
+  low. The final slew is mended after the route instead.
 - ECO stage (``flow/eco.tcl``): a leaf of a port register whose earliest
   sink comes in before 2.25 ns on the extracted layout gets buffers ahead of
   it up to 2.25 ns. A clock net whose loads see more than 150 ps at slow
@@ -167,6 +167,14 @@ models), the ECO nets (84 cells: 80 hold buffers and the four second
 buffers, worst input slew 0.406 ns at slow) with their failing case, and
 the failing cases of the clock figures (cut tree), the crossings and the
 scan tails. ``make signoff`` exited 0.
+
+``signoff run signoff/bicm.toml -j 12 --release`` on run 58's build, after
+the record:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS bicm: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Hold at fast is +0.023 ns in FUNC8 and FUNC6 (``u_ldpc_ctrl.g_lane[98]`` to
 the scan input of ``g_lane[103]``) and +0.017 ns in SHIFT, against +0.057 ns
