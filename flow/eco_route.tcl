@@ -48,6 +48,13 @@ bicm_repair_hold SHIFT $output/eco_before $output/eco_route_estimate $reports/ec
 check_placement -verbose
 bicm_report "SHIFT after hold repair, on the old routing"
 
+# antenna diodes beside the SRAMs' inputs and the loads of their outputs,
+# placed with the other cells locked, before the nets are routed again
+source $root/flow/diodes.tcl
+bicm_place_diodes eco_diode
+bicm_legalize
+check_placement -verbose
+
 puts "bicm eco: [bicm_eco_end] more nets to route again"
 
 # detailed route as in the flow
@@ -60,6 +67,9 @@ for {set round 1} {$round <= 3 && [repair_antennas]} {incr round} {
   detailed_route {*}$route_args
 }
 check_antennas -report_file $reports/drt_antennas.log
+if {[bicm_report_diodes $reports/eco_diodes.txt]} {
+  error "bicm eco: SRAM pins without a diode, see $reports/eco_diodes.txt"
+}
 if {![design_is_routed -verbose]} {
   error "bicm eco: nets are left unrouted"
 }

@@ -77,6 +77,9 @@ foreach item $pins {
 if {$buffers} {
   set ::bicm_start_places $start_places
   remove_fillers
+  # a buffer that takes an SRAM pin from its net gets a diode beside it too
+  source $root/flow/diodes.tcl
+  lappend changed {*}[bicm_place_diodes eco_fix_diode]
   set statuses {}
   foreach inst [$block getInsts] {
     dict set statuses [$inst getName] [$inst getPlacementStatus]
@@ -141,6 +144,9 @@ if {$buffers} {
   set markers [regexp -all -line {^\s*violation type} [read $channel]]
   close $channel
   puts "bicm fix: $antenna_nets nets over the antenna ratio, $markers routing markers"
+  if {[bicm_report_diodes $reports/5_fix_diodes.txt]} {
+    error "bicm fix: SRAM pins without a diode, see $reports/5_fix_diodes.txt"
+  }
 
   filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
   check_placement
