@@ -61,9 +61,11 @@ puts "bicm eco: [bicm_eco_end] more nets to route again"
 set route_args [list -output_drc $reports/5_route_drc.rpt -droute_end_iter 15 -verbose 1 -drc_report_iter_step 5]
 detailed_route {*}$route_args
 
-# Antenna diodes, up to three rounds. After one round two nets were left
-# over the ratio (run 34).
-for {set round 1} {$round <= 3 && [repair_antennas]} {incr round} {
+# Antenna diodes, up to three rounds, to 90% of the ratio. After one round
+# two nets were left over the ratio (run 34). Repaired to the exact ratio, a
+# gate of an sg13g2_o21ai_1 was at 200.3 against 200 on the GDS (run 60), where
+# the layout's gate areas and the SRAMs' inner metal count.
+for {set round 1} {$round <= 3 && [repair_antennas -ratio_margin 10]} {incr round} {
   detailed_route {*}$route_args
 }
 check_antennas -report_file $reports/drt_antennas.log

@@ -133,7 +133,7 @@ if {$buffers} {
   set route_args [list -output_drc $reports/5_fix_route_drc.rpt -droute_end_iter 15 -verbose 1 -drc_report_iter_step 5]
   detailed_route {*}$route_args
   for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-    repair_antennas
+    repair_antennas -ratio_margin 10
     detailed_route {*}$route_args
   }
   set antenna_nets [check_antennas -report_file $reports/5_fix_antennas.log]
