@@ -11,7 +11,7 @@ FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/bicm/eco
 PLACED_ODB_STAGE ?= 3_5_place_dp
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=8
 
-.PHONY: synth floorplan place place-report check-floorplan strip-crossings cts shift-hold route route-gate final gds eco eco-fix clock-figures check-clock-figures-case check-clock-crossings-case check-scan-tail-case scan-sim clean-flow
+.PHONY: antenna-check check-antenna-case synth floorplan place place-report check-floorplan strip-crossings cts shift-hold route route-gate final gds eco eco-fix clock-figures check-clock-figures-case check-clock-crossings-case check-scan-tail-case scan-sim clean-flow
 
 synth:
 	$(ORFS) synth
@@ -291,6 +291,8 @@ own-checks:
 	$(MAKE) eco-nets || status=1; \
 	$(MAKE) check-eco-nets-case || status=1; \
 	$(MAKE) check-fourstate-case || status=1; \
+	$(MAKE) antenna-check || status=1; \
+	$(MAKE) check-antenna-case || status=1; \
 	exit $$status
 
 # everything from a clean checkout: the layout, its ECO stage, the views,
@@ -331,3 +333,37 @@ path-compare:
 	PATH_RUN=$(CURDIR)/build/signoff/$(PATH_CONFIG) PATH_TO='$(PATH_TO)' PATH_DELAY=$(PATH_DELAY) PATH_CORNER=$(PATH_CORNER) \
 	  PATH_MODE=$(PATH_MODE) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
 	  openroad -no_init -no_splash -exit -threads 2 scripts/path_compare.tcl
+
+# Antenna ratios on the final GDS with the metal and gates inside the SRAMs,
+# by the kit's antenna deck with a driver or diode counted only from the
+# metal that joins it (scripts/antenna_deck.sh writes that copy of the deck
+# into the build folder). Any marker fails. Takes about 40 minutes on one
+# thread.
+ANTENNA_WORK ?= $(FLOW_WORK)/antenna
+ANTENNA_GDS ?= $(FINAL_RESULTS)/6_final.gds
+ANTENNA_TOP ?= bicm
+
+antenna-check:
+	rm -rf $(ANTENNA_WORK)
+	mkdir -p $(ANTENNA_WORK)
+	scripts/antenna_deck.sh $(ANTENNA_WORK)/antenna.drc
+	klayout -b -r $(ANTENNA_WORK)/antenna.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(ANTENNA_TOP) \
+	  -rd report=$(abspath $(ANTENNA_WORK))/antenna.lyrdb > $(ANTENNA_WORK)/antenna.log 2>&1 \
+	  || (tail -n 20 $(ANTENNA_WORK)/antenna.log; exit 1)
+	if grep -q "ERROR" $(ANTENNA_WORK)/antenna.log; then grep "ERROR" $(ANTENNA_WORK)/antenna.log; exit 1; fi
+	python3 scripts/antenna_check.py $(ANTENNA_WORK)/antenna.lyrdb $(ANTENNA_WORK)/antenna.txt
+
+# The antenna check must fail on a gate with 100 um2 of Metal4 and no diode,
+# and pass on the same gate with a diode on its Metal1
+# (tests/cases/antenna/make_case.py writes both layouts).
+ANTENNA_CASE_WORK ?= $(FLOW_WORK)/antenna_case
+
+check-antenna-case:
+	rm -rf $(ANTENNA_CASE_WORK)
+	$(PYTHON_EXE) tests/cases/antenna/make_case.py $(ANTENNA_CASE_WORK)
+	if $(MAKE) antenna-check ANTENNA_GDS=$(ANTENNA_CASE_WORK)/no_diode.gds ANTENNA_TOP=antenna_case \
+	  ANTENNA_WORK=$(ANTENNA_CASE_WORK)/no_diode; then \
+	  echo "antenna case: FAIL, the check passed a gate with no diode"; exit 1; fi
+	@echo "tests/cases/antenna no_diode.gds fails as it must"
+	$(MAKE) antenna-check ANTENNA_GDS=$(ANTENNA_CASE_WORK)/diode.gds ANTENNA_TOP=antenna_case \
+	  ANTENNA_WORK=$(ANTENNA_CASE_WORK)/diode
