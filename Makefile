@@ -360,7 +360,7 @@ ANTENNA_CASE_WORK ?= $(FLOW_WORK)/antenna_case
 
 check-antenna-case:
 	rm -rf $(ANTENNA_CASE_WORK)
-	$(PYTHON_EXE) tests/cases/antenna/make_case.py $(ANTENNA_CASE_WORK)
+	python3 tests/cases/antenna/make_case.py $(ANTENNA_CASE_WORK)
 	if $(MAKE) antenna-check ANTENNA_GDS=$(ANTENNA_CASE_WORK)/no_diode.gds ANTENNA_TOP=antenna_case \
 	  ANTENNA_WORK=$(ANTENNA_CASE_WORK)/no_diode; then \
 	  echo "antenna case: FAIL, the check passed a gate with no diode"; exit 1; fi

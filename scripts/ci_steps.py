@@ -9,6 +9,7 @@ STEPS = [
     ("flow through detailed placement", ["make", "placed"]),
     ("early sign-off of the placed database", ["make", "early"]),
     ("floorplan check of the placed database", ["make", "check-floorplan", "PLACED_ODB_STAGE=3_5_place_dp"]),
+    ("antenna check on its case", ["make", "check-antenna-case"]),
 ]
 
 passed = 0
