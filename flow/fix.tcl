@@ -33,24 +33,34 @@ read_sdc $root/constraints/bicm_func8.sdc
 set_propagated_clock [all_clocks]
 
 # pins over a limit, from a session of their own
+# pins over a limit in FUNC8, and register pins under the hold margin in
+# each mode, from a session of their own for each mode
 proc pins_over {odb out} {
   global root
-  set ::env(FIX_CHECK_ODB) $odb
-  set ::env(FIX_CHECK_OUT) $out
-  exec openroad -no_init -exit -threads 1 $root/flow/fix_check.tcl >& [file rootname $out].log
   set pins {}
-  set channel [open $out]
-  foreach line [split [read $channel] \n] {
-    if {[llength $line] == 2} {
-      lappend pins $line
+  set names {}
+  foreach mode {func8 func6 shift} {
+    set ::env(FIX_CHECK_ODB) $odb
+    set ::env(FIX_CHECK_MODE) $mode
+    set ::env(FIX_CHECK_OUT) [file rootname $out]_$mode.txt
+    exec openroad -no_init -exit -threads 1 $root/flow/fix_check.tcl >& [file rootname $out]_$mode.log
+    set channel [open $::env(FIX_CHECK_OUT)]
+    foreach line [split [read $channel] \n] {
+      if {[llength $line] == 2 && [lindex $line 0] ni $names} {
+        lappend pins $line
+        lappend names [lindex $line 0]
+      }
     }
+    close $channel
   }
+  set channel [open $out w]
+  puts $channel [join $pins \n]
   close $channel
   return $pins
 }
 
 set pins [pins_over $results/6_1_fill.odb $reports/5_fix_before.txt]
-puts "bicm fix: [llength $pins] pins over a limit after the route"
+puts "bicm fix: [llength $pins] pins over a limit or under the hold margin after the route"
 
 # A load pin over its limit gets a buffer beside it, so that the wire ends
 # at the buffer's input. A driver over its limit is left for the report.
@@ -59,17 +69,22 @@ set buffers 0
 foreach item $pins {
   lassign $item name direction
   set pin [sta::find_pin $name]
-  if {$direction ne "input"} {
+  if {$pin eq ""} {
+    error "bicm fix: pin $name not found"
+  }
+  if {$direction ni {input hold}} {
     puts "bicm fix: $name is a driver, left as it is"
     continue
   }
+  # a register pin under the hold margin gets a small buffer beside it
+  set cell [expr {$direction eq "hold" ? "sg13g2_buf_1" : "sg13g2_buf_4"}]
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
   lassign [$inst getLocation] x y
   set buffer eco_fix_$buffers
-  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+  insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins [list $pin] \
     -buffer_name $buffer -net_name ${buffer}_out -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  puts "bicm fix: $name taken from [$net getName] by $buffer"
+  puts "bicm fix: $name taken from [$net getName] by $buffer ($direction)"
   lappend changed [$net getName]
   incr buffers
 }
@@ -79,7 +94,7 @@ if {$buffers} {
   remove_fillers
   # a buffer that takes an SRAM pin from its net gets a diode beside it too
   source $root/flow/diodes.tcl
-  lappend changed {*}[bicm_place_diodes eco_fix_diode]
+  lappend changed {*}[bicm_place_diodes fix_diode]
   set statuses {}
   foreach inst [$block getInsts] {
     dict set statuses [$inst getName] [$inst getPlacementStatus]
@@ -169,7 +184,7 @@ if {$buffers} {
   write_db $results/5_fix.odb
   write_db $results/6_1_fill.odb
   set left [pins_over $results/6_1_fill.odb $reports/5_fix_after.txt]
-  puts "bicm fix: [llength $left] pins over a limit after the fix"
+  puts "bicm fix: [llength $left] pins over a limit or under the hold margin after the fix"
 } else {
   write_db $results/5_fix.odb
 }
