@@ -120,6 +120,36 @@ case analysis is lifted for that repair, which then buffers its wire to the
 eleven test muxes at both ends of the die. In run 36 it was one net of
 2,709 um with 66 antenna diodes.
 
+Antenna rules
+~~~~~~~~~~~~~
+
+The antenna rule of the layout rules holds the metal joined to a gate,
+summed from Metal1 up to each layer, to 200 times the gate's area, and a
+driver or diode protects the gate only from the layer that joins it to the
+gate. The router's own check (``check_antennas``) reads the SRAM pins' LEF
+figures and does not see the metal and gates inside the macros. An SRAM's
+own input wire takes up to 41% of the limit, and an SRAM output joins its
+net only through the macro's Metal2 pin. The routers repair antennas to 80%
+of the ratio at global route and to the exact ratio after detailed routing
+in the flow, the ECO stage and the fix stage.
+
+``make antenna-check`` measures the final GDS, with the macros' own metal
+and gates, by the kit's antenna deck changed so that a driver or diode
+counts only from the layer that joins it (``scripts/antenna_deck.sh``
+writes that copy into the build folder). Any marker fails. The release
+layout fails it (``runs/release17.rst``).
+
+The antenna ECO, ``BICM_ANTENNA_ECO=1``, is the planned repair and is off by
+default. The ECO stage then puts an ``sg13g2_antennanp`` beside each signal
+and clock input of the nine SRAMs and beside each cell input on a net that
+an SRAM output drives, with the other cells locked, before its route
+(``flow/diodes.tcl``), and stops if such a pin has no diode on its net
+within 60 um; the SRAMs' 20 um halo keeps cells off their edges. The ECO
+and fix stages repair antennas to 90% of the ratio, the fix stage gives a
+buffer that takes an SRAM pin a diode too, and it buffers register data
+pins under 0.02 ns of hold at fast in any mode. Its one run, run 61, left
+SRAM input pins over their 0.595 ns slew limit (``runs/release17.rst``).
+
 Macro placement
 ---------------
 

@@ -48,12 +48,20 @@ bicm_repair_hold SHIFT $output/eco_before $output/eco_route_estimate $reports/ec
 check_placement -verbose
 bicm_report "SHIFT after hold repair, on the old routing"
 
-# antenna diodes beside the SRAMs' inputs and the loads of their outputs,
-# placed with the other cells locked, before the nets are routed again
+# The antenna ECO (BICM_ANTENNA_ECO=1): antenna diodes beside the SRAMs'
+# inputs and the loads of their outputs, placed with the other cells locked
+# before the nets are routed again, and the antenna repair below to 90% of
+# the ratio. It is off unless asked for: on run 61 its route left 189 SRAM
+# pins over their slew limit, and the fix stage's buffers left 121 input
+# pins over it, up to 2.91 ns against 0.595 ns.
+set antenna_eco [expr {[info exists ::env(BICM_ANTENNA_ECO)] && $::env(BICM_ANTENNA_ECO)}]
+set antenna_args [expr {$antenna_eco ? {-ratio_margin 10} : {}}]
 source $root/flow/diodes.tcl
-bicm_place_diodes eco_diode
-bicm_legalize
-check_placement -verbose
+if {$antenna_eco} {
+  bicm_place_diodes eco_diode
+  bicm_legalize
+  check_placement -verbose
+}
 
 puts "bicm eco: [bicm_eco_end] more nets to route again"
 
@@ -61,15 +69,15 @@ puts "bicm eco: [bicm_eco_end] more nets to route again"
 set route_args [list -output_drc $reports/5_route_drc.rpt -droute_end_iter 15 -verbose 1 -drc_report_iter_step 5]
 detailed_route {*}$route_args
 
-# Antenna diodes, up to three rounds, to 90% of the ratio. After one round
-# two nets were left over the ratio (run 34). Repaired to the exact ratio, a
-# gate of an sg13g2_o21ai_1 was at 200.3 against 200 on the GDS (run 60), where
-# the layout's gate areas and the SRAMs' inner metal count.
-for {set round 1} {$round <= 3 && [repair_antennas -ratio_margin 10]} {incr round} {
+# Antenna diodes, up to three rounds. After one round two nets were left
+# over the ratio (run 34). With the antenna ECO the repair works to 90% of
+# the ratio: repaired to the exact ratio, a gate of an sg13g2_o21ai_1 was at
+# 200.3 against 200 on the GDS (run 60), where the layout's gate areas count.
+for {set round 1} {$round <= 3 && [repair_antennas {*}$antenna_args]} {incr round} {
   detailed_route {*}$route_args
 }
 check_antennas -report_file $reports/drt_antennas.log
-if {[bicm_report_diodes $reports/eco_diodes.txt]} {
+if {$antenna_eco && [bicm_report_diodes $reports/eco_diodes.txt]} {
   error "bicm eco: SRAM pins without a diode, see $reports/eco_diodes.txt"
 }
 if {![design_is_routed -verbose]} {

@@ -33,13 +33,17 @@ read_sdc $root/constraints/bicm_func8.sdc
 set_propagated_clock [all_clocks]
 
 # pins over a limit, from a session of their own
-# pins over a limit in FUNC8, and register pins under the hold margin in
-# each mode, from a session of their own for each mode
+# pins over a limit in FUNC8, and with the antenna ECO (BICM_ANTENNA_ECO=1,
+# see flow/eco_route.tcl) register pins under the hold margin in each mode,
+# from a session of their own for each mode
+set antenna_eco [expr {[info exists ::env(BICM_ANTENNA_ECO)] && $::env(BICM_ANTENNA_ECO)}]
+set antenna_args [expr {$antenna_eco ? {-ratio_margin 10} : {}}]
 proc pins_over {odb out} {
-  global root
+  global root antenna_eco
   set pins {}
   set names {}
-  foreach mode {func8 func6 shift} {
+  set ::env(FIX_CHECK_HOLD) $antenna_eco
+  foreach mode [expr {$antenna_eco ? {func8 func6 shift} : {func8}}] {
     set ::env(FIX_CHECK_ODB) $odb
     set ::env(FIX_CHECK_MODE) $mode
     set ::env(FIX_CHECK_OUT) [file rootname $out]_$mode.txt
@@ -92,9 +96,12 @@ foreach item $pins {
 if {$buffers} {
   set ::bicm_start_places $start_places
   remove_fillers
-  # a buffer that takes an SRAM pin from its net gets a diode beside it too
+  # with the antenna ECO, a buffer that takes an SRAM pin from its net gets
+  # a diode beside it too
   source $root/flow/diodes.tcl
-  lappend changed {*}[bicm_place_diodes fix_diode]
+  if {$antenna_eco} {
+    lappend changed {*}[bicm_place_diodes fix_diode]
+  }
   set statuses {}
   foreach inst [$block getInsts] {
     dict set statuses [$inst getName] [$inst getPlacementStatus]
@@ -148,7 +155,7 @@ if {$buffers} {
   set route_args [list -output_drc $reports/5_fix_route_drc.rpt -droute_end_iter 15 -verbose 1 -drc_report_iter_step 5]
   detailed_route {*}$route_args
   for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-    repair_antennas -ratio_margin 10
+    repair_antennas {*}$antenna_args
     detailed_route {*}$route_args
   }
   set antenna_nets [check_antennas -report_file $reports/5_fix_antennas.log]
@@ -159,7 +166,7 @@ if {$buffers} {
   set markers [regexp -all -line {^\s*violation type} [read $channel]]
   close $channel
   puts "bicm fix: $antenna_nets nets over the antenna ratio, $markers routing markers"
-  if {[bicm_report_diodes $reports/5_fix_diodes.txt]} {
+  if {$antenna_eco && [bicm_report_diodes $reports/5_fix_diodes.txt]} {
     error "bicm fix: SRAM pins without a diode, see $reports/5_fix_diodes.txt"
   }
 

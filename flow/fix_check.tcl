@@ -1,7 +1,8 @@
 # Input pins over the library's slew or capacitance limits on sign-off's
-# extraction of a database, one a line, and register data pins under the
-# hold margin at fast in the mode FIX_CHECK_MODE (func8, func6 or shift)
-# whose setup slack at slow leaves room for a buffer. The extraction leaves parasitics in
+# extraction of a database, one a line, and where FIX_CHECK_HOLD is 1,
+# register data pins under the hold margin at fast in the mode
+# FIX_CHECK_MODE (func8, func6 or shift) whose setup slack at slow leaves
+# room for a buffer. The extraction leaves parasitics in
 # the database that the detailed router takes for wires, so it runs in a
 # session of its own.
 set root [file normalize [file join [file dirname [info script]] ..]]
@@ -42,26 +43,28 @@ set hold_margin [expr {[info exists ::env(FIX_HOLD_MARGIN)] ? $::env(FIX_HOLD_MA
 set setup_room [expr {[info exists ::env(FIX_HOLD_SETUP_ROOM)] ? $::env(FIX_HOLD_SETUP_ROOM) : 0.5}]
 set hold_pins {}
 set hold_left {}
-set report [file rootname $::env(FIX_CHECK_OUT)]_hold.rpt
-report_checks -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 \
-  -slack_max $hold_margin -format end -digits 3 > $report
-set channel [open $report]
-set text [read $channel]
-close $channel
-foreach line [split $text \n] {
-  if {![regexp {^\s*(\S+)\s+(?:\(\S+\)\s+)?\S+\s+\S+\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line -> name hold]} continue
-  set pin [sta::find_pin $name]
-  if {$pin eq "" || [lindex [split $name /] end] ni {D SCD SCE}} {
-    lappend hold_left [format "%s %.3f not a register data pin" $name $hold]
-    continue
-  }
-  set setup [get_property $pin slack_max]
-  if {$setup eq "" || $setup <= $setup_room} {
-    lappend hold_left [format "%s %.3f setup %s" $name $hold $setup]
-    continue
-  }
-  if {$name ni $pins && $name ni $hold_pins} {
-    lappend hold_pins $name
+if {[info exists ::env(FIX_CHECK_HOLD)] && $::env(FIX_CHECK_HOLD)} {
+  set report [file rootname $::env(FIX_CHECK_OUT)]_hold.rpt
+  report_checks -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $hold_margin -format end -digits 3 > $report
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)\s+(?:\(\S+\)\s+)?\S+\s+\S+\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line -> name hold]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || [lindex [split $name /] end] ni {D SCD SCE}} {
+      lappend hold_left [format "%s %.3f not a register data pin" $name $hold]
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup eq "" || $setup <= $setup_room} {
+      lappend hold_left [format "%s %.3f setup %s" $name $hold $setup]
+      continue
+    }
+    if {$name ni $pins && $name ni $hold_pins} {
+      lappend hold_pins $name
+    }
   }
 }
 set channel [open [file rootname $::env(FIX_CHECK_OUT)]_hold_left.txt w]
