@@ -14,15 +14,20 @@ mode.
 
 ![layout](runs/layout.png)
 
-Release 1.6 is a new layout of release 1.5's RTL, run 58. Release 1.5's
-layout gave SIGNOFF PASS but missed two of the project's own clock figures,
-the baseband port register window and the clock-pin slew at typical. The
-tree step now delays the port registers' leaves, the gate before detailed
-routing holds them to a window with margin, and the ECO stage mends both
-figures on the extracted layout. Sign-off gives **SIGNOFF PASS** (29
-checks, lock among them), and every own check passes, so `make signoff`
-passes as a whole (see Release 1.6 below). The block is flat, so its timing
-is flat timing. Figures below come from run 58 unless a row says otherwise.
+Release 1.7 adds an own check of the final GDS by the kit's antenna deck,
+with the metal and gates inside the SRAMs and a driver or diode counted
+only from the metal that joins it. Release 1.6's layout fails it: run 60, a
+clean `make signoff` of release 1.6, gives 132 markers on 15 gates, up to a
+ratio of 229.8 against 200. That miss stands in this release. The repair,
+diodes at the SRAMs' pins in the ECO stage, is in the flow behind
+`BICM_ANTENNA_ECO=1` and off by default, because its one run (run 61) left
+SRAM input pins over their slew limit (see Release 1.7 below). The layout
+is release 1.6's, run 58. Run 60 repeats its sign-off figures to the
+picosecond with **SIGNOFF PASS**, and of the own checks only the antenna
+check fails on it. `make signoff` of this release, whose own checks
+include that check, therefore ends with an error; it was not run as a
+whole at this release. The block is flat, so its timing is flat timing. Figures below come
+from run 58 unless a row says otherwise.
 
 RTL freeze was declared at commit "Reader keeps a local copy of the code and
 modulation", with a die of 2,755.20 x 1,837.08 um (5,061,523 um2) and a core
@@ -46,7 +51,7 @@ after freeze each have a written reason.
 ## Targets and results
 
 The targets are the specification's, judged on release 1.6's final
-database (run 58). Release 1.5's figures are in its record,
+database (run 58), which is release 1.7's too. Release 1.5's figures are in its record,
 `runs/release15.rst`, release 1.4's in `runs/release14.rst`, release 1.3's
 in `runs/eco_release13.rst`, and release 1.2's in its section below.
 
@@ -71,6 +76,7 @@ in `runs/eco_release13.rst`, and release 1.2's in its section below.
 | utilization, outline | 47% start, frozen die | the die and core of release 1.2, 48.28% at floorplan, 51.5% of the core with cells and SRAMs | outline met; the floorplan check holds the start to 46% to 49% |
 | routing layers | Metal1 to TopMetal1 | nothing on TopMetal2 | met |
 | router markers, antennas | 0 | 0 markers, 0 antenna nets | met |
+| antenna ratio on the GDS with the SRAMs' own metal and gates (own check, `make antenna-check`) | 200 | 132 markers on 15 gates, 14 of them inside five SRAMs, highest 229.8 (run 60, a clean build of release 1.6 whose sign-off figures equal run 58's) | **missed** |
 | DRC (kit deck) and LVS | clean | 0 violations (SRAMs as black boxes, density not checked); 12 of 12 LVS items | met |
 | logic cells | about 31,000 estimated in the requirements, corrected to about 42,000 after the first synthesis at `LANES` 120 (`runs/synthesis_lanes.rst`); locked ceiling 62,000 | 44,685 (sign-off's count), 7,859 registers | met |
 | bench: starved requests, CELL cycles per cell, request latency | 0, at most 8, at most 5 | 0, 8, 2 | met |
@@ -86,6 +92,55 @@ Setup, hold and the electrical limits are sign-off's figures with its own
 extraction, one corner a session. The clock rows come from the project's
 clock figures script on sign-off's extraction (`runs/clock_figures.txt`,
 run 58), which also checks the inner pins of the tree.
+
+## Release 1.7
+
+Release 1.7 changes the checks and the flow, not the layout
+(`runs/release17.rst`):
+
+- `make antenna-check`, run by `make own-checks`, runs the kit's antenna
+  deck on the final GDS with a driver or diode counted only from the metal
+  that joins it, and fails on any marker. `scripts/antenna_deck.sh` writes
+  that copy of the deck into the build folder. `make check-antenna-case`
+  holds the check to two layouts from `tests/cases/antenna/make_case.py`,
+  and CI runs it: a gate with 100 um2 of Metal4 and no diode fails (4
+  markers, ratio 507.2), and the same gate with a diode passes.
+- Run 60 is `make signoff` in a clean clone of release 1.6 (commit
+  24af821), built in one pass. Its sign-off figures equal run 58's to the
+  picosecond, with **SIGNOFF PASS** in 28 checks; the lock was not beside
+  the clone, so the lock check did not apply. Every own check of release
+  1.6 passed. The antenna check on its GDS (14 min) gives 132 markers on 15
+  gates: 14 inside `u_store[0]`, `[1]`, `[3]`, `[4]` and `[5]`, from Metal2
+  up, highest 229.8, and one gate of `sg13g2_o21ai_1` `_140253_` at 200.3
+  from Metal4. This is the release's antenna miss.
+- `BICM_ANTENNA_ECO=1` turns on the repair, off by default. The ECO stage
+  puts an `sg13g2_antennanp` beside each signal and clock input of the nine
+  SRAMs and beside each cell input on a net that an SRAM output drives,
+  before its route (`flow/diodes.tcl`). It repairs the other nets to 90% of
+  the ratio. The fix stage also buffers register data pins under 0.02 ns
+  of hold at fast in any mode.
+- Run 61 is that ECO on a copy of run 60's build, taken up at the ECO
+  stage. It added 2,918 diodes and routed 2,495 nets again with 0 markers.
+  The antenna check on its GDS gives 8 markers on 1 gate inside
+  `u_store[1]`, at 211.5. But the route left 189 SRAM input pins over their
+  0.595 ns slew limit, and after the fix stage's 203 buffers, 125 pins were
+  still over a limit, up to 2.91 ns. Its sign-off was not finished when
+  this README was written.
+
+Open, and listed in `runs/release17.rst`:
+
+- The antenna miss above stands in the release layout, and the antenna
+  ECO leaves one gate over the ratio (211.5).
+- The antenna ECO leaves SRAM input pins over their slew limit. Each of
+  2,918 diodes sits up to 50.6 um from its pin behind the 20 um halo, and
+  the nets that carry several SRAM pins, such as the byte masks, gained a
+  branch for each. The fix stage's buffers, legalized up to 168 um away,
+  made it worse. Neither a diode inside the halo nor one diode for
+  neighbouring pins on a net was tried.
+- The antenna check's runtime, 14 min on one thread, is not in CI; CI runs
+  its case only.
+- The open items of release 1.6 below stand, but one: run 60 is the clean
+  one-pass build of release 1.6 that was missing.
 
 ## Release 1.6
 
@@ -352,20 +407,23 @@ clocks in SHIFT too, so no limit of the lock is in question now.
 
 ## Building and testing
 
-The test command is `.ci/run`, which installs pytest and runs `make ci`:
-the model tests, sign-off of the lock, design, bench, coverage and mutants
-(`make bench`), the flow through detailed placement, early sign-off of the
-placed database and the floorplan check. It ends with a line
-`ci: N passed, N failed`. CI takes `FLOW_HOME` and `PDK_ROOT` from its
-environment, else the machine's install folders. On this machine a clean
-clone of commit "Tree: CORE mean target 2.25 ns ..." with an empty `HOME`
-passed all five steps in 25.4 min (model 0.3, bench 5.4, placement 17.5,
-early sign-off 1.3, floorplan check 0.9), while run 58's own checks shared
-the machine.
+The test command is `.ci/run`, which installs pytest and the klayout
+module and runs `make ci`: the model tests, sign-off of the lock, design,
+bench, coverage and mutants (`make bench`), the flow through detailed
+placement, early sign-off of the placed database, the floorplan check and
+the antenna check's case. It ends with a line `ci: N passed, N failed`. CI
+takes `FLOW_HOME` and `PDK_ROOT` from its environment, else the machine's
+install folders. On this machine a clean clone of commit 3a9df91 ("Antenna
+ECO behind BICM_ANTENNA_ECO=1 ...") with an empty `HOME` and no
+`PYTHON_EXE` passed all six steps in 20.2 min (model 0.2, bench 4.6,
+placement 13.8, early sign-off 0.8, floorplan check 0.6, antenna case 0.1),
+while run 61's sign-off shared the machine.
 
 `make signoff` builds the release from a clean checkout: synthesis of
 `rtl/`, the layout, its ECO stage, the hand-off views, `signoff run
-signoff/bicm.toml --record` and `make own-checks`.
+signoff/bicm.toml --record` and `make own-checks`. It exits non-zero while
+the antenna check fails. `make signoff BICM_ANTENNA_ECO=1` builds with the
+antenna ECO.
 
 | Target | What it does |
 |---|---|
@@ -387,6 +445,8 @@ signoff/bicm.toml --record` and `make own-checks`.
 | `make clock-figures` | insertion, skew, port-register window, CELL match and clock-pin slew at every corner and mode, on sign-off's extraction |
 | `make check-clock-figures-case` | the clock figures on a copy of the final database with a cut tree, which must fail |
 | `make eco-nets`, `make check-eco-nets-case` | slew and load on the nets of the cells that the ECO stage added, and the same report with a 1 ps slew limit, which must fail |
+| `make antenna-check` | antenna ratios on the final GDS with the SRAMs' own metal and gates, by the kit's antenna deck with a driver or diode counted only from the layer that joins it; any marker fails (about 15 min) |
+| `make check-antenna-case` | the antenna check on two layouts that `tests/cases/antenna/make_case.py` writes: a gate with 100 um2 of Metal4 and no diode, which must fail, and the same gate with a diode, which must pass |
 | `make path-compare` | one path in full (`PATH_TO`, `PATH_DELAY`, `PATH_CORNER`, `PATH_MODE`) on the database and extraction of a sign-off run of `PATH_CONFIG`; it judges nothing |
 | `make signoff` | everything from a clean checkout, as above |
 | `make own-checks` | the project's own checks on the final layout, each run, failing at the end if one failed |
