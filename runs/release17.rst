@@ -39,6 +39,10 @@ gates belongs to was not read.
 What changed
 ------------
 
+- Sign-off's antenna check is ``check_antennas``, which does not see the
+  SRAMs' own metal and gates. ``signoff/pending`` lists that as a ``tool:``
+  row, and ``make antenna-check`` stands in.
+
 - ``make antenna-check`` runs the changed deck on the final GDS and fails on
   any marker, and ``make own-checks`` runs it. ``make check-antenna-case``
   holds it to two layouts (``tests/cases/antenna/make_case.py``): a gate

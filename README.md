@@ -98,6 +98,10 @@ run 58), which also checks the inner pins of the tree.
 Release 1.7 changes the checks and the flow, not the layout
 (`runs/release17.rst`):
 
+- Sign-off's antenna check is `check_antennas`, which does not see the
+  SRAMs' own metal and gates, so it passes a layout with these faults.
+  `signoff/pending` lists that as a `tool:` row, and `make antenna-check`
+  stands in.
 - `make antenna-check`, run by `make own-checks`, runs the kit's antenna
   deck on the final GDS with a driver or diode counted only from the metal
   that joins it, and fails on any marker. `scripts/antenna_deck.sh` writes
