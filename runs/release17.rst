@@ -16,20 +16,19 @@ Run 60 is ``make signoff`` in a clean clone of commit 24af821 (release
 beside the clone, so sign-off's lock check did not apply; everything else
 gave **SIGNOFF PASS** (28 checks), with sign-off's figures equal to run 58's
 to the picosecond (setup +0.160 ns, hold +0.023 ns at fast in FUNC8 and
-FUNC6 and +0.017 ns in SHIFT, 44,685 cells, 56.7 mW), and every own check
-passed.
+FUNC6 and +0.017 ns in SHIFT, 44,685 cells, 56.7 mW), and every own check of
+release 1.6 passed.
 
 The antenna deck, changed as ``scripts/antenna_deck.sh`` changes it, ran on
 run 60's final GDS in 14 min 14 s and gave 132 markers on 15 gates, which is
-the check failing on its bad input. Each gate shows as two polygons, and
-its marker repeats on each layer from the first one over the limit up to
-TopMetal2:
+the check failing on its bad input. Here a gate is a place with two gate
+polygons, one above the other, and its marker repeats on each layer from
+the first one over the limit up to TopMetal2:
 
 .. code-block:: text
 
    gates   where                                          first layer over   highest cumulative ratio
    14      inside u_store[0], [1], [3], [4] and [5]        Metal2 to Metal4   229.8 (limit 200)
-           (SRAM input gates, beside their A_DIN pins)
    1       _140253_ (sg13g2_o21ai_1), an ordinary net      Metal4             200.3
 
 The cells in the table come from finding the instance under each marker's
