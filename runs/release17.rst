@@ -107,19 +107,32 @@ markers on 1 gate**, inside ``u_store[1]``, from Metal4 up, at a ratio of
 211.5 against 200. Run 60 had 132 markers on 15 gates, up to 229.8. Why
 that gate is still over, with diodes beside its SRAM's pins, was not read.
 
-Sign-off of run 61 (``signoff run`` without the record) was still running
-when this record was written; its figures are not in this release. The
-fix stage's own report already shows the input pins over their slew limit
-that sign-off's electrical check reads.
+Sign-off of run 61 (``signoff run`` without the record, 46 min): **SIGNOFF
+FAIL**, 27 checks passed, and slack, electrical and record failed.
+
+.. code-block:: text
+
+   setup FUNC8/FUNC6 slow  -6.196 ns  u_ldpc_ctrl.store_mask[2] to u_store[4] A_BM[62]; 74 of 16,849 endpoints miss
+   setup FUNC8/FUNC6 typ   -0.275 ns  the same path, 1 endpoint
+   hold                    +0.019 ns  SHIFT fast; +0.024 ns FUNC8 and FUNC6 fast
+   slew, every mode, slow  123 pins over; worst u_store[4] A_BM[40] 2.911 ns (at most 0.5952)
+   capacitance, slow       4 pins over; worst place41964/X 615.6 fF (at most 300)
+   antenna, DRC, LVS       pass
+   power                   56.9 mW
+   utilization             51.87% of the core with cells and SRAMs
+
+The record check compares figures with the record that release 1.6 left,
+so it fails on any changed layout; run 61 wrote no record.
 
 Open
 ----
 
 - The release layout (run 58, repeated by run 60) fails the antenna check:
   132 markers on 15 gates, highest 229.8 against 200.
-- The antenna ECO, off by default, leaves one gate over the ratio (211.5)
-  and 125 pins over a limit on the fix stage's extraction, up to 2.91 ns
-  against 0.60 ns at an SRAM input. Each diode sits up to 50.6 um from its
+- The antenna ECO, off by default, leaves one gate over the ratio (211.5),
+  and sign-off fails on its layout: setup -6.196 ns at slow, 123 pins over
+  their slew limit, up to 2.911 ns against 0.5952 ns at an SRAM input, and
+  4 drivers over their capacitance limit. Each diode sits up to 50.6 um from its
   pin behind the SRAMs' 20 um halo, and nets that carry several SRAM pins,
   such as the byte masks, gained a branch for each. The fix stage's
   buffers were legalized up to 168.2 um from their pins. Neither a diode

@@ -128,8 +128,10 @@ Release 1.7 changes the checks and the flow, not the layout
   The antenna check on its GDS gives 8 markers on 1 gate inside
   `u_store[1]`, at 211.5. But the route left 189 SRAM input pins over their
   0.595 ns slew limit, and after the fix stage's 203 buffers, 125 pins were
-  still over a limit, up to 2.91 ns. Its sign-off was not finished when
-  this README was written.
+  still over a limit. Sign-off gives **SIGNOFF FAIL** on it: setup
+  -6.196 ns at slow into `u_store[4]` A_BM[62], 123 pins over their slew
+  limit (up to 2.911 ns), 4 drivers over their capacitance limit; hold
+  +0.019 ns.
 
 Open, and listed in `runs/release17.rst`:
 
