@@ -102,12 +102,15 @@ foreach item $pins {
 
 # With the antenna ECO the stage also routes and repairs where a net is over
 # 90% of the antenna ratio or an SRAM input over the ratio of
-# flow/diodes.tcl, with no pin to buffer.
+# flow/diodes.tcl, with no pin to buffer. The nets of this pass's buffers
+# have no wire yet, so the SRAM inputs on them are not in the check's
+# report; every input must be in it only where no buffer went in, and
+# after the route below every input is read again.
 source $root/flow/diodes.tcl
 set antenna_work 0
 if {$antenna_eco} {
   set over_nets [bicm_at_antenna_fraction check_antennas]
-  set over_srams [llength [bicm_sram_antenna_pins $reports/5_fix_sram_antennas_0.txt 1]]
+  set over_srams [llength [bicm_sram_antenna_pins $reports/5_fix_sram_antennas_0.txt [expr {$buffers == 0}]]]
   puts "bicm fix: $over_nets nets over 90% of the antenna ratio, $over_srams SRAM inputs over the ratio of flow/diodes.tcl"
   set antenna_work [expr {$over_nets + $over_srams}]
 }
