@@ -354,8 +354,8 @@ path-compare:
 # Antenna ratios on the final GDS with the metal and gates inside the SRAMs,
 # by the kit's antenna deck with a driver or diode counted only from the
 # metal that joins it (scripts/antenna_deck.sh writes that copy of the deck
-# into the build folder). Any marker fails. Takes about 40 minutes on one
-# thread.
+# into the build folder). Any marker fails. On run 65's GDS it took 16
+# minutes on one thread.
 ANTENNA_WORK ?= $(FLOW_WORK)/antenna
 ANTENNA_GDS ?= $(FINAL_RESULTS)/6_final.gds
 ANTENNA_TOP ?= bicm

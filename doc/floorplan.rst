@@ -126,29 +126,33 @@ Antenna rules
 The antenna rule of the layout rules holds the metal joined to a gate,
 summed from Metal1 up to each layer, to 200 times the gate's area, and a
 driver or diode protects the gate only from the layer that joins it to the
-gate. The router's own check (``check_antennas``) reads the SRAM pins' LEF
-figures and does not see the metal and gates inside the macros. An SRAM's
-own input wire takes up to 41% of the limit, and an SRAM output joins its
-net only through the macro's Metal2 pin. The routers repair antennas to 80%
-of the ratio at global route and to the exact ratio after detailed routing
-in the flow, the ECO stage and the fix stage.
+gate. The router's own check (``check_antennas``) reads an SRAM input's
+figures from the SRAM's LEF, which leave out most of the macro's own input
+wire: on run 60's GDS it added 10.2 to the ratio at each data input over
+the limit (``runs/release18.rst``). An SRAM output is a driver joined at
+the macro's Metal2 pin in the LEF, and the router counts it from that layer
+as the GDS check does, so it sees the loads of SRAM outputs as it sees any
+other gate.
+
+The ECO stage therefore reads, for each signal and clock input of the nine
+SRAMs, the router's cumulative ratio on the layers that no driver or diode
+joins yet, and puts an ``sg13g2_antennanp`` at each input whose ratio is
+over 98: the 90% of the limit that the repair works to, less 41% of the
+limit kept for the SRAM's own wire (``flow/diodes.tcl``). Each diode goes in
+the SRAM pin's column, in the first row outside the SRAMs' 20 um halo with
+room for it, with the other cells locked, and only the diodes' nets and the
+ECO's own nets are routed again. After the route the inputs are read again,
+up to two more rounds of diodes follow, and an input still over 98 stops the
+stage; the fix stage does the same after its route. The routers repair the
+other nets to 90% of the ratio in the ECO and fix stages.
+``BICM_ANTENNA_ECO=0`` leaves the diodes, the 90% and the fix stage's hold
+buffers out.
 
 ``make antenna-check`` measures the final GDS, with the macros' own metal
 and gates, by the kit's antenna deck changed so that a driver or diode
 counts only from the layer that joins it (``scripts/antenna_deck.sh``
-writes that copy into the build folder). Any marker fails. The release
-layout fails it (``runs/release17.rst``).
-
-The antenna ECO, ``BICM_ANTENNA_ECO=1``, is the planned repair and is off by
-default. The ECO stage then puts an ``sg13g2_antennanp`` beside each signal
-and clock input of the nine SRAMs and beside each cell input on a net that
-an SRAM output drives, with the other cells locked, before its route
-(``flow/diodes.tcl``), and stops if such a pin has no diode on its net
-within 60 um; the SRAMs' 20 um halo keeps cells off their edges. The ECO
-and fix stages repair antennas to 90% of the ratio, the fix stage gives a
-buffer that takes an SRAM pin a diode too, and it buffers register data
-pins under 0.02 ns of hold at fast in any mode. Its one run, run 61, left
-SRAM input pins over their 0.595 ns slew limit (``runs/release17.rst``).
+writes that copy into the build folder). Any marker fails; the release
+layout, run 65, has none (``runs/release18.rst``).
 
 Macro placement
 ---------------

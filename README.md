@@ -14,20 +14,16 @@ mode.
 
 ![layout](runs/layout.png)
 
-Release 1.7 adds an own check of the final GDS by the kit's antenna deck,
-with the metal and gates inside the SRAMs and a driver or diode counted
-only from the metal that joins it. Release 1.6's layout fails it: run 60, a
-clean `make signoff` of release 1.6, gives 132 markers on 15 gates, up to a
-ratio of 229.8 against 200. That miss stands in this release. The repair,
-diodes at the SRAMs' pins in the ECO stage, is in the flow behind
-`BICM_ANTENNA_ECO=1` and off by default, because its one run (run 61) left
-SRAM input pins over their slew limit (see Release 1.7 below). The layout
-is release 1.6's, run 58. Run 60 repeats its sign-off figures to the
-picosecond with **SIGNOFF PASS**, and of the own checks only the antenna
-check fails on it. `make signoff` of this release, whose own checks
-include that check, therefore ends with an error; it was not run as a
-whole at this release. The block is flat, so its timing is flat timing. Figures below come
-from run 58 unless a row says otherwise.
+Release 1.8 mends the antenna faults that the own antenna check found on
+the layout. The ECO stage puts a diode at each SRAM input that the router's
+own ratio, with room kept for the SRAM's own input wire, takes over the
+rule, in the SRAM pin's column outside the halo, and the ECO and fix stages
+repair the other nets to 90% of the ratio. The release layout is run 65: a
+new layout of release 1.7's RTL, which `make signoff` built from synthesis
+in a clean clone and whose fix stage was taken up again after a fault of
+that stage (see Release 1.8 below). It gives **SIGNOFF PASS**, every own
+check passes, and the antenna check finds no marker on its GDS. The block
+is flat, so its timing is flat timing. Figures below come from run 65.
 
 RTL freeze was declared at commit "Reader keeps a local copy of the code and
 modulation", with a die of 2,755.20 x 1,837.08 um (5,061,523 um2) and a core
@@ -50,33 +46,34 @@ after freeze each have a written reason.
 
 ## Targets and results
 
-The targets are the specification's, judged on release 1.6's final
-database (run 58), which is release 1.7's too. Release 1.5's figures are in its record,
-`runs/release15.rst`, release 1.4's in `runs/release14.rst`, release 1.3's
-in `runs/eco_release13.rst`, and release 1.2's in its section below.
+The targets are the specification's, judged on release 1.8's final
+database (run 65). Release 1.6's figures (run 58) are in its record,
+`runs/release16.rst`, release 1.5's in `runs/release15.rst`, release 1.4's
+in `runs/release14.rst`, release 1.3's in `runs/eco_release13.rst`, and
+release 1.2's in its section below.
 
-| Target | Limit | Measured (run 58, release 1.6) | Verdict |
+| Target | Limit | Measured (run 65, release 1.8) | Verdict |
 |---|---|---|---|
-| setup at slow with 5% OCV, FUNC8 and FUNC6 | slack >= 0 at 8.6956 ns | +0.160 ns (`u_ldpc_ctrl.op_shift[8]` to the row shifter); +1.755 ns at typical, +2.121 ns at fast | met |
-| hold, FUNC8 and FUNC6 | >= 0 | +0.151 ns slow, +0.102 ns typical, +0.023 ns fast | met |
-| SHIFT setup and hold | >= 0 | setup +11.541 ns at slow, hold +0.017 ns at fast | met |
-| CORE insertion at slow, latest sink | 2.7 ns | 2.657 ns in FUNC8 and FUNC6, 2.665 ns in SHIFT | met |
+| setup at slow with 5% OCV, FUNC8 and FUNC6 | slack >= 0 at 8.6956 ns | +0.157 ns (`u_ldpc_ctrl.op_shift[8]` to the row shifter); +1.752 ns at typical, +2.118 ns at fast | met |
+| hold, FUNC8 and FUNC6 | >= 0 | +0.190 ns slow, +0.096 ns typical, +0.022 ns fast | met |
+| SHIFT setup and hold | >= 0 | setup +11.558 ns at slow, hold +0.022 ns at fast | met |
+| CORE insertion at slow, latest sink | 2.7 ns | 2.652 ns in FUNC8 and FUNC6, 2.660 ns in SHIFT | met |
 | CFG insertion at slow | 2.7 ns | 2.259 ns | met |
-| CELL insertion at slow | 2.7 ns | 2.146 ns FUNC8, 2.139 ns FUNC6, 1.644 ns SHIFT | met |
+| CELL insertion at slow | 2.7 ns | 2.144 ns FUNC8, 2.137 ns FUNC6, 1.643 ns SHIFT | met |
 | CELL insertion, FUNC8 against FUNC6 at every sink | 150 ps | 6 ps | met |
-| skew at slow, CORE and CELL | 0.6 ns | 0.477 ns, 0.077 ns | met |
-| baseband port registers at slow | 2.1 to 2.7 ns | 2.307 to 2.373 ns | met |
-| clock-pin slew at typical, every pin of the tree (own script) | 150 ps | 0.111 ns at `scan_trunk_3/A` | met |
+| skew at slow, CORE and CELL | 0.6 ns | 0.473 ns, 0.075 ns | met |
+| baseband port registers at slow | 2.1 to 2.7 ns | 2.306 to 2.373 ns | met |
+| clock-pin slew at typical, every pin of the tree (own script) | 150 ps | 0.110 ns at `scan_trunk_3/A` | met |
 | clock-pin slew at typical, register pins (sign-off) | 150 ps | 88.8 ps | met |
 | clock nets across a store row or macro, besides the four crossings (own script) | 0 | 0; the crossings routed at 1.00 to 1.04 of their pins' distance | met |
 | clock-net fanout, registers only on leaf nets (own script) | 8, 0 | 8, 0 | met |
-| slew limits (sign-off) | Liberty | no pin over in every mode and corner; worst `u_store[0]` A_DIN[36] at 0.5936 ns (0.5952 ns) | met |
-| capacitance limits (sign-off) | Liberty | no pin over in every mode and corner; worst an SRAM data output at 57.7 fF (64 fF) | met |
+| slew limits (sign-off) | Liberty | no pin over in every mode and corner; worst `u_store[3]` A_DIN[61] at 0.592 ns (0.5952 ns) | met |
+| capacitance limits (sign-off) | Liberty | no pin over in every mode and corner; worst an SRAM data output at 57.6 fF (64 fF) | met |
 | static IR drop per rail | 3% | 0.062% (0.742 mV) on the worse rail | met |
 | utilization, outline | 47% start, frozen die | the die and core of release 1.2, 48.28% at floorplan, 51.5% of the core with cells and SRAMs | outline met; the floorplan check holds the start to 46% to 49% |
 | routing layers | Metal1 to TopMetal1 | nothing on TopMetal2 | met |
 | router markers, antennas | 0 | 0 markers, 0 antenna nets | met |
-| antenna ratio on the GDS with the SRAMs' own metal and gates (own check, `make antenna-check`) | 200 | 132 markers on 15 gates, 14 of them inside five SRAMs, highest 229.8 (run 60, a clean build of release 1.6 whose sign-off figures equal run 58's) | **missed** |
+| antenna ratio on the GDS with the SRAMs' own metal and gates (own check, `make antenna-check`) | 200 | 0 markers | met |
 | DRC (kit deck) and LVS | clean | 0 violations (SRAMs as black boxes, density not checked); 12 of 12 LVS items | met |
 | logic cells | about 31,000 estimated in the requirements, corrected to about 42,000 after the first synthesis at `LANES` 120 (`runs/synthesis_lanes.rst`); locked ceiling 62,000 | 44,685 (sign-off's count), 7,859 registers | met |
 | bench: starved requests, CELL cycles per cell, request latency | 0, at most 8, at most 5 | 0, 8, 2 | met |
@@ -91,7 +88,77 @@ in `runs/eco_release13.rst`, and release 1.2's in its section below.
 Setup, hold and the electrical limits are sign-off's figures with its own
 extraction, one corner a session. The clock rows come from the project's
 clock figures script on sign-off's extraction (`runs/clock_figures.txt`,
-run 58), which also checks the inner pins of the tree.
+run 65), which also checks the inner pins of the tree.
+
+## Release 1.8
+
+Release 1.8 mends the antenna faults of the layout. No RTL changed. Its
+record, with runs 62 to 65, is `runs/release18.rst`.
+
+- The router reads an SRAM input's antenna figures from the SRAM's LEF,
+  which leave out most of the macro's own input wire: on run 60's GDS that
+  wire added 10.2 to the ratio at each data input over the limit.
+  `flow/diodes.tcl` reads each signal and clock input of the nine SRAMs
+  with `check_antennas -net` and puts an `sg13g2_antennanp` at each one
+  whose ratio, on the layers that no driver or diode joins yet, is over
+  98: 90% of the limit less 41% of it kept for the SRAM's own wire. The
+  diode goes in the SRAM pin's column, in the first row outside the 20 um
+  halo with room, so that the pin's Metal2 wire can drop onto it.
+- The ECO stage reads the inputs on the routing that it starts from and
+  after its route, with up to two more rounds of diodes, and stops if an
+  input is still over 98. The fix stage does the same after its route.
+- The ECO and fix stages repair antennas to 90% of each layer's ratio.
+- The fix stage puts a buffer in at the pin that it takes, and `make
+  eco-fix` runs it again from its own result while a pin is over a limit
+  or under the hold margin, up to three passes.
+- The loads of SRAM outputs get no diode of their own: the SRAM's LEF
+  gives an output its driver diffusion at its Metal2 pin, which the router
+  counts from that layer as the GDS check does.
+- The antenna ECO is on by default; `BICM_ANTENNA_ECO=0` leaves it out.
+
+Run 65 is the release. `make signoff` in a clean clone of commit 5652b40,
+with the locked limits beside it, built synthesis, placement, the tree,
+the route and the ECO route in one pass. The first fix pass stopped: the
+check before its route took the SRAM inputs behind its own new buffers,
+which had no wire yet, as missing from the antenna report. Commit 5bf4028
+mends that, and the fix stage, the flow's final report and GDS, the views,
+`signoff run signoff/bicm.toml -j 14 --record` and `make own-checks` ran
+from the ECO route's database in the same clone at that commit:
+
+- ECO route: 99 SRAM inputs over 98, 98 of their diodes in the pin's
+  column, then 9 more in a second round; the repair at 90% of the ratio
+  added 135 diodes. Fix stage: 8 buffers at SRAM inputs over their slew
+  limit and 7 at register pins under the hold margin, then no pin left.
+- Antenna check on the final GDS (`make antenna-check`, 16 min beside
+  sign-off and 14 min inside the own checks): **no marker**.
+- Sign-off: **SIGNOFF PASS**, 29 checks, lock among them (frozen, rebuilt,
+  levels, faults and record not applicable). `runs/signoff.csv` holds its
+  record.
+- Own checks: every check passes (`make own-checks` exit status 0). The
+  clock figures read CORE insertion at 2.652 ns, the port registers at
+  2.306 to 2.373 ns and the worst tree pin at 0.110 ns at typical; scan
+  shift gives 0 mismatches over 7,859 flops; the four-state simulation
+  passes on the RTL and on the final netlist; the mode switch gives 6.783
+  ns at eight phases; the view check 3 ps worst over the nine models; the
+  ECO cells' nets (99 cells: 80 hold buffers and 19 others) pass; the
+  antenna check finds no marker; and the failing cases of the clock figures,
+  the crossings, the scan tails, the ECO nets, the four-state simulation
+  and the antenna check fail as they must.
+
+Open, and listed in `runs/release18.rst`:
+
+- Run 65's fix stage ran at commit 5bf4028 and the stages before it at
+  5652b40, whose flow differs from 5bf4028's only in that check; no clean
+  clone has built release 1.8 in one `make signoff`.
+- `make eco-fix` takes a pin list that holds only a line end as not empty,
+  so run 65 ran a second fix pass that found nothing to do (5 min).
+- The 41% of the limit kept for an SRAM's own input wire is a margin, not a
+  measurement: at four SRAM gates over the limit on run 60's GDS, which
+  input each belongs to was not found.
+- Hold at fast is +0.022 ns in every mode, positive but under the 0.06 ns
+  margin that the ECO stage repairs to.
+- The other open items of release 1.6 below stand; its hold item is the
+  one above, and run 60 is the clean build of release 1.6 that it lacked.
 
 ## Release 1.7
 
@@ -117,12 +184,13 @@ Release 1.7 changes the checks and the flow, not the layout
   gates: 14 inside `u_store[0]`, `[1]`, `[3]`, `[4]` and `[5]`, from Metal2
   up, highest 229.8, and one gate of `sg13g2_o21ai_1` `_140253_` at 200.3
   from Metal4. This is the release's antenna miss.
-- `BICM_ANTENNA_ECO=1` turns on the repair, off by default. The ECO stage
-  puts an `sg13g2_antennanp` beside each signal and clock input of the nine
-  SRAMs and beside each cell input on a net that an SRAM output drives,
-  before its route (`flow/diodes.tcl`). It repairs the other nets to 90% of
-  the ratio. The fix stage also buffers register data pins under 0.02 ns
-  of hold at fast in any mode.
+- `BICM_ANTENNA_ECO=1` turned on the repair, which this release left off
+  by default. The ECO stage then put an `sg13g2_antennanp` beside each
+  signal and clock input of the nine SRAMs and beside each cell input on a
+  net that an SRAM output drives, before its route (`flow/diodes.tcl` of
+  that release, now `eco/diodes_every_pin.tcl`). It repaired the other
+  nets to 90% of the ratio, and the fix stage also buffered register data
+  pins under 0.02 ns of hold at fast in any mode.
 - Run 61 is that ECO on a copy of run 60's build, taken up at the ECO
   stage. It added 2,918 diodes and routed 2,495 nets again with 0 markers.
   The antenna check on its GDS gives 8 markers on 1 gate inside
@@ -419,17 +487,17 @@ bench, coverage and mutants (`make bench`), the flow through detailed
 placement, early sign-off of the placed database, the floorplan check and
 the antenna check's case. It ends with a line `ci: N passed, N failed`. CI
 takes `FLOW_HOME` and `PDK_ROOT` from its environment, else the machine's
-install folders. On this machine a clean clone of commit 3a9df91 ("Antenna
-ECO behind BICM_ANTENNA_ECO=1 ...") with an empty `HOME` and no
-`PYTHON_EXE` passed all six steps in 20.2 min (model 0.2, bench 4.6,
-placement 13.8, early sign-off 0.8, floorplan check 0.6, antenna case 0.1),
-while run 61's sign-off shared the machine.
+install folders. A clean clone of commit 5652b40, whose CI steps are this
+release's, with an empty `HOME` and no `PYTHON_EXE`, passed all six steps
+in 22.8 min (model 0.3, bench 5.8, placement 15.0, early sign-off 1.0,
+floorplan check 0.7, antenna case 0.1), while a layout run shared the
+machine.
 
 `make signoff` builds the release from a clean checkout: synthesis of
-`rtl/`, the layout, its ECO stage, the hand-off views, `signoff run
-signoff/bicm.toml --record` and `make own-checks`. It exits non-zero while
-the antenna check fails. `make signoff BICM_ANTENNA_ECO=1` builds with the
-antenna ECO.
+`rtl/`, the layout, its ECO stage with the antenna ECO, the hand-off
+views, `signoff run signoff/bicm.toml --record` and `make own-checks`, the
+antenna check among them. `make signoff BICM_ANTENNA_ECO=0` leaves the
+antenna ECO out.
 
 | Target | What it does |
 |---|---|
@@ -445,17 +513,23 @@ antenna ECO.
 | `make strip-crossings` | counts the nets with cells on both sides of each store row in a placed database |
 | `make cts`, `make route`, `make gds` | the tree with its SHIFT hold repair, routing, and the finished GDS |
 | `make eco` | the ECO stage on the routed database: clock trims, the port register leaves, clock nets over 150 ps at slow, driver upsizing, setup by sizing and hold repair on sign-off's extraction, an incremental route of the changed nets, then `make eco-fix` and the GDS (`build/flow/results/ihp-sg13g2/bicm/eco`) |
-| `make eco-fix` | a buffer beside each input pin that is still over its slew or capacitance limit on sign-off's extraction, an incremental route, and a stop if a routed cell moved or a marker is left (`flow/fix.tcl`) |
+| `make eco-fix` | a buffer at each input pin that is still over its slew or capacitance limit and at each register pin under the hold margin on sign-off's extraction, an incremental route with antenna repair and SRAM diode rounds, and a stop if a routed cell moved or a marker is left (`flow/fix.tcl`); up to three passes while a pin is left |
 | `make views`, `make check-views` | the hand-off views (`build/views`), and their check against the database and flat timing |
 | `make check-views-cases` | the view check on each bad input in `tests/cases/views`, each of which must fail |
 | `make clock-figures` | insertion, skew, port-register window, CELL match and clock-pin slew at every corner and mode, on sign-off's extraction |
 | `make check-clock-figures-case` | the clock figures on a copy of the final database with a cut tree, which must fail |
 | `make eco-nets`, `make check-eco-nets-case` | slew and load on the nets of the cells that the ECO stage added, and the same report with a 1 ps slew limit, which must fail |
-| `make antenna-check` | antenna ratios on the final GDS with the SRAMs' own metal and gates, by the kit's antenna deck with a driver or diode counted only from the layer that joins it; any marker fails (about 15 min) |
+| `make antenna-check` | antenna ratios on the final GDS with the SRAMs' own metal and gates, by the kit's antenna deck with a driver or diode counted only from the layer that joins it; any marker fails (16 min on run 65's GDS) |
 | `make check-antenna-case` | the antenna check on two layouts that `tests/cases/antenna/make_case.py` writes: a gate with 100 um2 of Metal4 and no diode, which must fail, and the same gate with a diode, which must pass |
 | `make path-compare` | one path in full (`PATH_TO`, `PATH_DELAY`, `PATH_CORNER`, `PATH_MODE`) on the database and extraction of a sign-off run of `PATH_CONFIG`; it judges nothing |
 | `make signoff` | everything from a clean checkout, as above |
 | `make own-checks` | the project's own checks on the final layout, each run, failing at the end if one failed |
+
+Release 1.7's antenna diodes, one at every SRAM input and every load of an
+SRAM output (`eco/diodes_every_pin.tcl`), are kept for reference and are
+not part of the build or CI. They ran as `flow/diodes.tcl` with `make
+signoff BICM_ANTENNA_ECO=1` at commit d778bf0 ("Run 61's sign-off in the
+records ...").
 
 Release 1.3's patches and ECO scripts (`eco/`, `signoff/bicm_eco.toml`,
 `scripts/eco_cells.tcl`, `scripts/eco_closeup.py`, `tests/cases/scan_chains`)
