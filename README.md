@@ -487,11 +487,11 @@ bench, coverage and mutants (`make bench`), the flow through detailed
 placement, early sign-off of the placed database, the floorplan check and
 the antenna check's case. It ends with a line `ci: N passed, N failed`. CI
 takes `FLOW_HOME` and `PDK_ROOT` from its environment, else the machine's
-install folders. A clean clone of commit 5652b40, whose CI steps are this
-release's, with an empty `HOME` and no `PYTHON_EXE`, passed all six steps
-in 22.8 min (model 0.3, bench 5.8, placement 15.0, early sign-off 1.0,
-floorplan check 0.7, antenna case 0.1), while a layout run shared the
-machine.
+install folders. A clean clone of commit e461edb ("Release 1.8 records:
+run 65 ...") with an empty `HOME` and no `PYTHON_EXE` passed all six steps
+in 20.3 min (model 0.2, bench 5.0, placement 13.2, early sign-off 1.1,
+floorplan check 0.7, antenna case 0.1), while a `--release` sign-off of
+run 65 shared the machine.
 
 `make signoff` builds the release from a clean checkout: synthesis of
 `rtl/`, the layout, its ECO stage with the antenna ECO, the hand-off
