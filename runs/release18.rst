@@ -193,6 +193,10 @@ in all).
   +0.022 ns at fast in every mode; worst slew ``u_store[3]`` A_DIN[61]
   0.592 ns against 0.5952 ns; 44,685 cells; 56.7 mW; wire 4,958,988 um;
   51.5% of the core. ``runs/signoff.csv`` holds the record.
+- ``signoff run signoff/bicm.toml -j 6 --release`` on the same build after
+  the record, with its own ``--out`` (39 min, beside CI): **SIGNOFF PASS**,
+  30 checks passed, record among them with 18 of 18 figures (frozen,
+  rebuilt, levels and faults not applicable).
 - Own checks (``make own-checks``): every check passed (exit status 0). Floorplan check
   pass (48.28% at floorplan, 8 chains of 982 and 983); clock figures pass
   (CORE insertion 2.652 ns in FUNC8 and FUNC6 and 2.660 ns in SHIFT, CORE

@@ -134,6 +134,10 @@ from the ECO route's database in the same clone at that commit:
 - Sign-off: **SIGNOFF PASS**, 29 checks, lock among them (frozen, rebuilt,
   levels, faults and record not applicable). `runs/signoff.csv` holds its
   record.
+- `signoff run signoff/bicm.toml -j 6 --release --out ...` on the same
+  build after the record: **SIGNOFF PASS**, 30 checks passed, record among
+  them with 18 of 18 figures (frozen, rebuilt, levels and faults not
+  applicable).
 - Own checks: every check passes (`make own-checks` exit status 0). The
   clock figures read CORE insertion at 2.652 ns, the port registers at
   2.306 to 2.373 ns and the worst tree pin at 0.110 ns at typical; scan
