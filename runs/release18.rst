@@ -194,7 +194,7 @@ in all).
   0.592 ns against 0.5952 ns; 44,685 cells; 56.7 mW; wire 4,958,988 um;
   51.5% of the core. ``runs/signoff.csv`` holds the record.
 - ``signoff run signoff/bicm.toml -j 6 --release`` on the same build after
-  the record, with its own ``--out`` (39 min, beside CI): **SIGNOFF PASS**,
+  the record, with its own ``--out`` (51 min, beside CI): **SIGNOFF PASS**,
   30 checks passed, record among them with 18 of 18 figures (frozen,
   rebuilt, levels and faults not applicable).
 - Own checks (``make own-checks``): every check passed (exit status 0). Floorplan check
