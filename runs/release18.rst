@@ -176,7 +176,9 @@ in all).
   5bf4028 lets an input be missing there only when the pass has put in a
   buffer; after the route every input must still be in the report. The
   fix stage ran again from the ECO route's database in the same clone at
-  that commit, followed by the rest of ``make signoff``.
+  that commit, followed by the remaining steps of ``make signoff`` run one
+  by one: the final report and GDS, the views, sign-off with the record
+  and the own checks.
 - Fix pass 1: 8 SRAM inputs over their slew limit and 7 register pins under
   the hold margin got 15 buffers; before the route no net was over 90% of
   the ratio and no SRAM input over 98. The router's repair added 1 diode,
@@ -197,8 +199,8 @@ in all).
   the record, with its own ``--out`` (51 min, beside CI): **SIGNOFF PASS**,
   30 checks passed, record among them with 18 of 18 figures (frozen,
   rebuilt, levels and faults not applicable).
-- Own checks (``make own-checks``): every check passed (exit status 0). Floorplan check
-  pass (48.28% at floorplan, 8 chains of 982 and 983); clock figures pass
+- Own checks (``make own-checks``): every check passed (exit status 0).
+  Floorplan check pass (48.28% at floorplan, 8 chains of 982 and 983); clock figures pass
   (CORE insertion 2.652 ns in FUNC8 and FUNC6 and 2.660 ns in SHIFT, CORE
   skew 0.473 ns, port registers 2.306 to 2.373 ns, worst tree pin 0.110 ns
   at typical at ``scan_trunk_3/A``, CELL match 6 ps); scan shift 0
